@@ -1,0 +1,439 @@
+Interface of POTHOLE-MCS
+========================
+
+POTHOLE-MCS schedules the requests of one DDR5 channel. It takes request headers from the mesh crosspoint, answers each with an accept or a retry, grants tokens to refused requesters when slots free, and sends column commands to the DDR5 command sequencer of each subchannel. Software sets the QoS reservations, the class priorities and memory BIST over AHB-Lite.
+
+This document gives what is seen at the ports and registers. Cycle numbers count rising edges of ``ck_mc``. A transfer "in cycle n" has its valid and ready high during cycle n and is sampled at the rising edge that ends it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - use
+   * - ``ck_mc``
+     - in
+     - 850 MHz scheduler clock (1176.5 ps), a quarter of the DRAM clock
+   * - ``mc_rst_n``
+     - in
+     - ck_mc domain reset, active low, asynchronous at the pin and synchronized inside
+   * - ``hclk``
+     - in
+     - 400 MHz AHB-Lite clock, asynchronous to ``ck_mc``
+   * - ``hresetn``
+     - in
+     - hclk domain reset, active low, released in step with ``hclk`` as AHB-Lite requires
+
+Each reset must be held low for at least 16 ``ck_mc`` cycles and 8 ``hclk`` cycles, whichever is longer. Both clocks must run during a reset.
+
+A ck_mc reset alone is a channel reset. The block drops ``mesh_req_ready`` and every valid output no later than the third ``ck_mc`` edge after ``mc_rst_n`` falls, and from then on takes no transfer until the reset has ended. It flushes the queues, the retry lists, every count and the granted-tag record. The crosspoint must drop all tags outstanding on this channel with it. After release the ck_mc copies of the configuration are loaded again from the AHB registers, and only then does ``mesh_req_ready`` rise, within 64 ``ck_mc`` cycles of the release. The AHB registers keep their values.
+
+An hreset alone returns the AHB registers to their defaults. The block keeps scheduling under the values it holds until the defaults have been transferred to ck_mc, which completes within 64 ``ck_mc`` cycles of the release. ``ahb_hreadyout`` is high during the reset, and a transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
+
+Mesh crosspoint (north edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``mesh_req_valid``, ``mesh_req_ready``
+     - in, out
+     - 1, 1
+     - request handshake
+   * - ``mesh_req_hdr``
+     - in
+     - 112
+     - request header
+   * - ``mesh_rsp_valid``, ``mesh_rsp_retry``
+     - out
+     - 1, 1
+     - one response per taken header, retry = 1 when refused
+   * - ``mesh_rsp_tag``
+     - out
+     - 8
+     - tag of the answered header
+   * - ``mesh_gnt0_valid``, ``mesh_gnt0_tag``, ``mesh_gnt0_class``
+     - out
+     - 1, 8, 2
+     - token grant for subchannel 0
+   * - ``mesh_gnt1_valid``, ``mesh_gnt1_tag``, ``mesh_gnt1_class``
+     - out
+     - 1, 8, 2
+     - token grant for subchannel 1
+
+The response and the grant channels have no ready. The crosspoint must sink one response and one grant on each grant channel in every cycle.
+
+Request header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use in the block
+   * - [3:0]
+     - opcode
+     - stored and sent in the command, not interpreted
+   * - [5:4]
+     - class
+     - QoS class 0 to 3, selects the reservation and the retry list
+   * - [6]
+     - token
+     - 1 on a resend after a grant
+   * - [7]
+     - subchannel
+     - 0 or 1
+   * - [10:8]
+     - bank group
+     - kept in the entry, sent in the command
+   * - [12:11]
+     - bank
+     - kept in the entry, sent in the command
+   * - [30:13]
+     - row
+     - kept in the entry for row-hit tracking, sent in the command
+   * - [41:31]
+     - column
+     - stored and sent in the command
+   * - [49:42]
+     - source node
+     - stored and sent in the command
+   * - [57:50]
+     - tag
+     - returned in the response and the grant, sent in the command
+   * - [72:58]
+     - sideband
+     - stored and sent in the command unchanged
+   * - [111:73]
+     - reserved
+     - must be zero, ignored and not stored
+
+The bank index of a request is {bank group, bank}, 0 to 31. It selects the bit of ``seqN_bank_ready`` and matches ``seqN_evt_bank``.
+
+Admission
+~~~~~~~~~
+
+A header is taken in cycle T0 when ``mesh_req_valid`` and ``mesh_req_ready`` are both high. The response for it is in cycle T0 + 2 (``mesh_rsp_valid`` = 1 with its tag), and responses come in the order of the taken headers. An accepted request can be picked from cycle T0 + 4.
+
+The block keeps these counts for each subchannel s and class c, and a free count per subchannel:
+
+- occ[s][c], entries in use or held for a granted token
+- held[s][c], granted tokens whose resend has not arrived
+- owed[s][c], refused requests waiting in the retry list
+- free[s], entries neither in use nor held, starting at QUEUE_DEPTH
+
+In each cycle the grant is decided first, from the state at the start of the cycle. A request in its admission cycle (T0 + 1) is then judged as follows.
+
+- A resend (token = 1) whose tag has a grant on record and whose held[s][c] is above zero is accepted. held[s][c] falls by one and the record is cleared. occ and free do not change, since the grant already counted them.
+- Any other request, including a resend without a grant on record (a stale or duplicate token), is a new request. A stale or duplicate token also sets ERROR.STALE_TOKEN of its subchannel and clears the record if set.
+- A new request is accepted when occ[s][c] < RESV[s][c], owed[s][c] = 0 and free[s] minus the grants of this cycle in subchannel s is at least one. occ and free then change by one each.
+- Otherwise it is refused (retry = 1) and joins the tail of retry list (s, c) with its tag, and owed[s][c] rises by one. A refusal into a list that holds 512 entries is answered with retry = 1, is not logged, and sets ERROR.LIST_OVERFLOW of its subchannel.
+
+The owed rule keeps a new request from passing requesters that already wait in its class. A reservation may be lowered below occ. Nothing is evicted, and new requests of that class are refused until occ falls below it. The reservations of a subchannel may add up to more than QUEUE_DEPTH, because the free count governs.
+
+``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and whenever ``bist_mode`` = 1. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. Under traffic that alternates between the subchannels ready stays high.
+
+Decision timing
+~~~~~~~~~~~~~~~
+
+These rules fix the cycle in which each event counts, so that a model of the counts can follow the block exactly.
+
+- The admission of a header taken in cycle T0 is decided in cycle T0 + 1, and its response shows in T0 + 2.
+- A grant shown on ``mesh_gntN`` in cycle G + 1 was decided in cycle G, ahead of the admissions of cycle G.
+- A refusal decided in cycle D makes its list non-empty for grants from cycle D + 1.
+- A command taken at ``seqN`` in cycle F lowers occ and raises free for the decisions of cycle F + 3 and later.
+- The stamp counter is zero in the cycle in which ``mesh_req_ready`` first rises after a ck_mc reset, and advances by one every 16 cycles from then.
+- A configuration transfer lands in one cycle, at most 64 cycles after the register write, and counts for the decisions of that cycle.
+
+Grants
+~~~~~~
+
+A class (s, c) is eligible in a cycle when its retry list is not empty, occ[s][c] < RESV[s][c] and free[s] is at least one. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
+
+The aged priority of list (s, c) is PRIO[c] + min(15, wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles from reset, and wait = (stamp now - stamp at refusal) mod 256. The highest aged priority wins, then the larger wait, then the lower class number. A head that has waited 4,096 cycles or more has its wait taken modulo 256 ticks.
+
+A slot frees when its command is taken at the sequencer port. If any class of that subchannel is eligible after a slot frees in cycle F, a grant appears on ``mesh_gntN`` no later than cycle F + 5. A raised reservation makes classes eligible too, and those grants use the cycles that freed slots leave.
+
+The crosspoint must resend a granted request with token = 1, the same tag, subchannel and class, and no change to the rest of its header.
+
+Sequencer (south edge)
+----------------------
+
+For N = 0 and 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``seqN_cmd_valid``, ``seqN_cmd_ready``
+     - out, in
+     - 1, 1
+     - command handshake
+   * - ``seqN_cmd``
+     - out
+     - 72
+     - column command
+   * - ``seqN_bank_ready``
+     - in
+     - 32
+     - bit b = 1 when bank b can take a column command
+   * - ``seqN_evt_valid``, ``seqN_evt_act``, ``seqN_evt_all``
+     - in
+     - 1, 1, 1
+     - row event: activate (act = 1), precharge (act = 0), precharge of all banks (all = 1)
+   * - ``seqN_evt_bank``, ``seqN_evt_row``
+     - in
+     - 5, 18
+     - bank and row of the event
+
+Command
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - source
+   * - [3:0]
+     - opcode
+     - header [3:0]
+   * - [6:4]
+     - bank group
+     - header [10:8]
+   * - [8:7]
+     - bank
+     - header [12:11]
+   * - [26:9]
+     - row
+     - header [30:13]
+   * - [37:27]
+     - column
+     - header [41:31]
+   * - [45:38]
+     - tag
+     - header [57:50]
+   * - [46]
+     - row hit
+     - 1 when the picker saw the bank's open row equal to the request's row
+   * - [48:47]
+     - class
+     - header [5:4]
+   * - [56:49]
+     - source node
+     - header [49:42]
+   * - [71:57]
+     - sideband
+     - header [72:58]
+
+Every accepted request, new or resent, leaves as exactly one command on its subchannel's port. ``seqN_cmd_valid`` stays high with the command unchanged until ``seqN_cmd_ready`` is high. The block never drops a command. When the port is idle, a request accepted into an empty subchannel with its bank ready appears at the port no later than cycle T0 + 9.
+
+Bank ready and events
+~~~~~~~~~~~~~~~~~~~~~
+
+``seqN_bank_ready[b]`` = 1 means that the sequencer can take a column command for bank b now, whatever the bank's row state. A closed bank must read 1 unless timing holds it, because the sequencer opens the row itself. The block only picks entries whose bank reads ready. After it sends a command to bank group g, the block holds g out of its picks until the third cycle after the command is taken. The sequencer must show the command's effect on ``seqN_bank_ready`` from the cycle after it takes the command.
+
+A row event takes one cycle. An activate of bank b opens row r, a precharge closes bank b, and a precharge of all banks closes every bank (bank and row are then ignored). A request is a row hit when its bank's open row equals its row. An event in cycle E counts for every pick whose first stage is in cycle E + 3 or later, including requests still on their way into the queue. The row-hit bit of a command can be wrong without harm, because the sequencer opens the row itself. It then costs only efficiency.
+
+Picking
+~~~~~~~
+
+Each subchannel starts a pick at most every second cycle and sends at most one command every two cycles, which is the rate at which BL16 bursts fill a 32-bit subchannel. A pick chooses among the entries that are ready (valid, not yet picked, bank ready, bank group not held). Of these it takes, in order of importance:
+
+1. the highest class rank,
+2. an urgent entry (age 127),
+3. a row hit,
+4. the highest age,
+5. the lowest entry index.
+
+Each entry's age counts the requests accepted into its subchannel after it, and stops at 127.
+
+The class rank of subchannel s orders the classes by PRIO[c] + min(15, starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses was computed in the cycle before the pick started.
+
+Order of requests
+~~~~~~~~~~~~~~~~~
+
+The block gives no order between requests to the same address. Class rank, urgency and row hits reorder accepted requests, and a refused request can be passed by later ones. The crosspoint must hold back a request that conflicts with an outstanding one to the same address until the earlier one has completed.
+
+AHB-Lite and test pins (west end)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1 each
+     - AHB-Lite slave select, direction, previous transfer done
+   * - ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hwdata``
+     - in
+     - 12, 2, 3, 32
+     - address, transfer type, size, write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - always ready (no wait states), always OKAY, read data
+   * - ``test_mode``, ``scan_en``, ``bist_mode``
+     - in
+     - 1 each
+     - static in every mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains
+   * - ``bist_sel``
+     - in
+     - 4
+     - macro whose result drives ``bist_fail``
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - BIST finished, selected macro failed
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only word transfers (``ahb_hsize`` = 2) at word addresses act. Other sizes read normally and write nothing. Unmapped addresses read 0 and ignore writes.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D435301
+     - block identifier
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - [0] BIST_START, write 1 to request a BIST run, reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - see fields
+     - [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL (any macro), [4] CFG_BUSY
+   * - 0x00C
+     - ERROR
+     - W1C
+     - 0
+     - [0] STALE_TOKEN0, [1] STALE_TOKEN1, [2] LIST_OVERFLOW0, [3] LIST_OVERFLOW1, [4] BIST_REFUSED
+   * - 0x010
+     - RESV0
+     - RW
+     - 0x10101010
+     - reserved slots of subchannel 0, class c in [8c+6:8c], 0 to 127
+   * - 0x014
+     - RESV1
+     - RW
+     - 0x10101010
+     - reserved slots of subchannel 1, as RESV0
+   * - 0x018
+     - PRIO
+     - RW
+     - 0x00AA048C
+     - PRIO[c] in [4c+3:4c], SHIFT[c] in [2c+17:2c+16]
+   * - 0x020
+     - BIST_RESULT
+     - RO
+     - 0
+     - [15:0] FAIL per macro, [31:16] PASS per macro
+   * - 0x024
+     - BIST_CYCLES
+     - RO
+     - 0
+     - ``ck_mc`` cycles from the accepted start to done of the last run
+   * - 0x028
+     - ACCEPT_COUNT
+     - RO
+     - 0
+     - accepted requests since the last ck_mc reset, wraps
+   * - 0x02C
+     - RETRY_COUNT
+     - RO
+     - 0
+     - refused requests since the last ck_mc reset, wraps
+
+The PRIO reset value gives PRIO = 12, 8, 4, 0 for classes 0 to 3 and SHIFT = 2 for every class, so class 0 ranks highest.
+
+Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has. All fields of one transfer take effect in the same cycle. STATUS, ERROR, BIST_RESULT, BIST_CYCLES and the counters show ck_mc state that is at most 64 ``ck_mc`` cycles old. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set.
+
+IDLE is 1 when every occ, held and owed count is zero, no entry is valid, and no header or command is on its way through the block.
+
+Macro numbering
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - macro
+   * - 4s + c (0 to 7)
+     - retry list of subchannel s, class c (``fakeram7_256x32``)
+   * - 8 + 4s + k (8 to 15)
+     - header slice k of subchannel s (``fakeram7_64x28``)
+
+The index selects the bits of BIST_RESULT and the value of ``bist_sel``.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1 and the block idle. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
+
+Scan
+~~~~
+
+With ``test_mode`` = 1 and ``scan_en`` = 1 the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]`` on both clocks at 100 MHz. The functional resets are bypassed under ``test_mode``. The chain lengths and order are in the hand-off files of the layout.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a grant and a new request need the last free entry of a subchannel in one cycle
+     - the grant takes it and the request is refused
+   * - an accept, a grant and an issued command change one count in one cycle
+     - every change applies
+   * - a refusal joins a list in the cycle in which that list's head is granted
+     - both apply; the refused request goes to the tail
+   * - a refusal joins an empty list
+     - the list's head is valid from the next cycle, and it can be granted from then on
+   * - a new request of class c arrives while owed[s][c] > 0 and the head is granted in that cycle
+     - the request is refused, since owed counts from the start of the cycle
+   * - a configuration transfer lands in a cycle with a request in admission
+     - the request is judged under the new values
+   * - a row event and the write of an entry of the same bank in one cycle
+     - the entry's row hit counts the event
+   * - a resend and a new request carry one tag
+     - not allowed: tags are unique among outstanding requests of the channel
+   * - two requests to one address
+     - the order is free (see Order of requests)
+   * - grants of both subchannels in one cycle
+     - both go out, each on its own channel
+   * - a write of 1 to an ERROR bit in the cycle in which the event arrives
+     - the bit stays set
+   * - a BIST start written while one is pending or running
+     - ignored
