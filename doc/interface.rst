@@ -29,7 +29,7 @@ Clocks and resets
 
 Each reset must be held low for at least 16 ``ck_mc`` cycles and 8 ``hclk`` cycles, whichever is longer. Both clocks must run during a reset.
 
-A ck_mc reset alone is a channel reset. The block drops ``mesh_req_ready`` and every valid output no later than the third ``ck_mc`` edge after ``mc_rst_n`` falls, and from then on takes no transfer until the reset has ended. It flushes the queues, the retry lists, every count and the granted-tag record. The crosspoint must drop all tags outstanding on this channel with it. After release the ck_mc copies of the configuration are loaded again from the AHB registers, and only then does ``mesh_req_ready`` rise, within 64 ``ck_mc`` cycles of the release. The AHB registers keep their values.
+A ck_mc reset alone is a channel reset. The block drops ``mesh_req_ready`` and every valid output no later than the fourth ``ck_mc`` edge after ``mc_rst_n`` falls, and from then on takes no transfer until the reset has ended. It flushes the queues, the retry lists, every count and the granted-tag record. The crosspoint must drop all tags outstanding on this channel with it. After release the ck_mc copies of the configuration are loaded again from the AHB registers, and only then does ``mesh_req_ready`` rise, within 64 ``ck_mc`` cycles of the release. The AHB registers keep their values.
 
 An hreset alone returns the AHB registers to their defaults. The block keeps scheduling under the values it holds until the defaults have been transferred to ck_mc, which completes within 64 ``ck_mc`` cycles of the release. ``ahb_hreadyout`` is high during the reset, and a transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
 
@@ -133,7 +133,7 @@ The block keeps these counts for each subchannel s and class c, and a free count
 In each cycle the grant is decided first, from the state at the start of the cycle. A request in its admission cycle (T0 + 1) is then judged as follows.
 
 - A resend (token = 1) whose tag has a grant on record and whose held[s][c] is above zero is accepted. held[s][c] falls by one and the record is cleared. occ and free do not change, since the grant already counted them.
-- Any other request, including a resend without a grant on record (a stale or duplicate token), is a new request. A stale or duplicate token also sets ERROR.STALE_TOKEN of its subchannel and clears the record if set.
+- Any other request is a new request. If it carries token = 1 (a stale or duplicate token, or a resend with no held slot in its class), it also sets ERROR.STALE_TOKEN of its subchannel and clears the record of its tag.
 - A new request is accepted when occ[s][c] < RESV[s][c], owed[s][c] = 0 and free[s] minus the grants of this cycle in subchannel s is at least one. occ and free then change by one each.
 - Otherwise it is refused (retry = 1) and joins the tail of retry list (s, c) with its tag, and owed[s][c] rises by one. A refusal into a list that holds 512 entries is answered with retry = 1, is not logged, and sets ERROR.LIST_OVERFLOW of its subchannel.
 
@@ -156,13 +156,13 @@ These rules fix the cycle in which each event counts, so that a model of the cou
 Grants
 ~~~~~~
 
-A class (s, c) is eligible in a cycle when its retry list is not empty, occ[s][c] < RESV[s][c] and free[s] is at least one. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
+A class (s, c) is eligible in a cycle when its retry list is not empty, the tag at its head has no grant on record, occ[s][c] < RESV[s][c] and free[s] is at least one. The record rule matters only when two live copies of one tag reach the lists, which the tag rule forbids; without it the tag could be granted twice and a held slot would leak. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
 
-The aged priority of list (s, c) is PRIO[c] + min(15, wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles from reset, and wait = (stamp now - stamp at refusal) mod 256. The highest aged priority wins, then the larger wait, then the lower class number. A head that has waited 4,096 cycles or more has its wait taken modulo 256 ticks.
+The aged priority of list (s, c) is PRIO[c] + min(16, wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles. Each list keeps a wait counter for its head that advances with the stamp and stops at 255. When an entry becomes head, its counter starts at (stamp now - stamp at refusal) mod 256, or at 255 if the previous head's counter had stopped there. The highest aged priority wins, then the larger wait, then the lower class number. Because the aged term reaches 16 and PRIO differences are at most 15, a waiting class always overtakes in the end.
 
 A slot frees when its command is taken at the sequencer port. If any class of that subchannel is eligible after a slot frees in cycle F, a grant appears on ``mesh_gntN`` no later than cycle F + 5. A raised reservation makes classes eligible too, and those grants use the cycles that freed slots leave.
 
-The crosspoint must resend a granted request with token = 1, the same tag, subchannel and class, and no change to the rest of its header.
+During a ck_mc reset the crosspoint must withdraw any request it holds at the port, so that no token from before the reset arrives after it. The crosspoint must resend a granted request with token = 1, the same tag, subchannel and class, and no change to the rest of its header. A resend whose class or subchannel differs from its grant finds held of its own class at zero, so it is judged as a new request and the record is cleared. The held slot of the granted class then stays counted until the next ck_mc reset.
 
 Sequencer (south edge)
 ----------------------
@@ -244,7 +244,7 @@ Bank ready and events
 
 ``seqN_bank_ready[b]`` = 1 means that the sequencer can take a column command for bank b now, whatever the bank's row state. A closed bank must read 1 unless timing holds it, because the sequencer opens the row itself. The block only picks entries whose bank reads ready. After it sends a command to bank group g, the block holds g out of its picks until the third cycle after the command is taken. The sequencer must show the command's effect on ``seqN_bank_ready`` from the cycle after it takes the command.
 
-A row event takes one cycle. An activate of bank b opens row r, a precharge closes bank b, and a precharge of all banks closes every bank (bank and row are then ignored). A request is a row hit when its bank's open row equals its row. An event in cycle E counts for every pick whose first stage is in cycle E + 3 or later, including requests still on their way into the queue. The row-hit bit of a command can be wrong without harm, because the sequencer opens the row itself. It then costs only efficiency.
+A row event takes one cycle. An activate of bank b opens row r, a precharge closes bank b, and a precharge of all banks closes every bank (bank and row are then ignored). A request is a row hit when its bank's open row equals its row. An event in cycle E counts for every pick whose first stage is in cycle E + 3 or later, including requests still on their way into the queue. Whether it counts for a pick whose first stage is in E + 2 is not specified. The row-hit bit of a command can be wrong without harm, because the sequencer opens the row itself. It then costs only efficiency.
 
 Picking
 ~~~~~~~
@@ -259,7 +259,7 @@ Each subchannel starts a pick at most every second cycle and sends at most one c
 
 Each entry's age counts the requests accepted into its subchannel after it, and stops at 127.
 
-The class rank of subchannel s orders the classes by PRIO[c] + min(15, starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses was computed in the cycle before the pick started.
+The class rank of subchannel s orders the classes by PRIO[c] + min(16, starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses counts the picks committed at least two cycles before the pick's first stage.
 
 Order of requests
 ~~~~~~~~~~~~~~~~~
