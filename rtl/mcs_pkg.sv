@@ -38,7 +38,7 @@ package mcs_pkg;
     logic       we;
     logic       compare;   // check the read data of this access
     logic       pattern;   // solid background value
-    logic       checker;   // checkerboard background
+    logic       checkerboard;   // checkerboard background
     logic [7:0] addr;
   } bist_bus_t;
 

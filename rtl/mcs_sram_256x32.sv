@@ -1,0 +1,52 @@
+// Retry-list memory on one 256x32 macro, with its BIST collar and scan bypass.
+module mcs_sram_256x32 (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+  input  logic               ce,
+  input  logic               we,
+  input  logic [7:0]         addr,
+  input  logic [31:0]        wdata,
+  output logic [31:0]        rdata,
+  input  mcs_pkg::bist_bus_t bist_bus,
+  output logic               bist_fail
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_wdata;
+  logic [31:0] macro_rdata;
+
+  mcs_mbist_collar #(
+    .ADDR_BITS (8),
+    .DATA_BITS (32)
+  ) u_collar (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .bist_bus    (bist_bus),
+    .ce          (ce),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata),
+    .macro_ce    (macro_ce),
+    .macro_we    (macro_we),
+    .macro_addr  (macro_addr),
+    .macro_wdata (macro_wdata),
+    .macro_rdata (macro_rdata),
+    .bist_fail   (bist_fail)
+  );
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // The write data stands in for the macro under test mode, so the logic behind it stays testable.
+  assign rdata = test_mode ? wdata : macro_rdata;
+
+endmodule
