@@ -91,11 +91,11 @@ Request header
    * - [7]
      - subchannel
      - 0 or 1
-   * - [10:8]
-     - bank group
-     - kept in the entry, sent in the command
-   * - [12:11]
+   * - [9:8]
      - bank
+     - kept in the entry, sent in the command
+   * - [12:10]
+     - bank group
      - kept in the entry, sent in the command
    * - [30:13]
      - row
@@ -116,7 +116,7 @@ Request header
      - reserved
      - must be zero, ignored and not stored
 
-The bank index of a request is {bank group, bank}, 0 to 31. It selects the bit of ``seqN_bank_ready`` and matches ``seqN_evt_bank``.
+The bank index of a request is header [12:8], that is {bank group, bank}, 0 to 31. It selects the bit of ``seqN_bank_ready`` and matches ``seqN_evt_bank``.
 
 Admission
 ~~~~~~~~~
@@ -135,7 +135,9 @@ In each cycle the grant is decided first, from the state at the start of the cyc
 - A resend (token = 1) whose tag has a grant on record and whose held[s][c] is above zero is accepted. held[s][c] falls by one and the record is cleared. occ and free do not change, since the grant already counted them.
 - Any other request is a new request. If it carries token = 1 (a stale or duplicate token, or a resend with no held slot in its class), it also sets ERROR.STALE_TOKEN of its subchannel and clears the record of its tag.
 - A new request is accepted when occ[s][c] < RESV[s][c], owed[s][c] = 0 and free[s] minus the grants of this cycle in subchannel s is at least one. occ and free then change by one each.
-- Otherwise it is refused (retry = 1) and joins the tail of retry list (s, c) with its tag, and owed[s][c] rises by one. A refusal into a list that holds 512 entries is answered with retry = 1, is not logged, and sets ERROR.LIST_OVERFLOW of its subchannel.
+- Otherwise it is refused (retry = 1) and joins the tail of retry list (s, c) with its tag, and owed[s][c] rises by one.
+- A refused request whose tag already waits in a retry list or has a grant on record is answered with retry = 1 but is not logged, and sets ERROR.STALE_TOKEN of its subchannel. So one tag is never in the lists twice, and never granted twice. Only a crosspoint that breaks the tag rule meets this case.
+- A refusal into a list that holds 512 entries is answered with retry = 1, is not logged, and sets ERROR.LIST_OVERFLOW of its subchannel.
 
 The owed rule keeps a new request from passing requesters that already wait in its class. A reservation may be lowered below occ. Nothing is evicted, and new requests of that class are refused until occ falls below it. The reservations of a subchannel may add up to more than QUEUE_DEPTH, because the free count governs.
 
@@ -156,9 +158,9 @@ These rules fix the cycle in which each event counts, so that a model of the cou
 Grants
 ~~~~~~
 
-A class (s, c) is eligible in a cycle when its retry list is not empty, the tag at its head has no grant on record, occ[s][c] < RESV[s][c] and free[s] is at least one. The record rule matters only when two live copies of one tag reach the lists, which the tag rule forbids; without it the tag could be granted twice and a held slot would leak. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
+A class (s, c) is eligible in a cycle when its retry list is not empty, occ[s][c] < RESV[s][c] and free[s] is at least one. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
 
-The aged priority of list (s, c) is PRIO[c] + min(16, wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles. Each list keeps a wait counter for its head that advances with the stamp and stops at 255. When an entry becomes head, its counter starts at (stamp now - stamp at refusal) mod 256, or at 255 if the previous head's counter had stopped there. The highest aged priority wins, then the larger wait, then the lower class number. Because the aged term reaches 16 and PRIO differences are at most 15, a waiting class always overtakes in the end.
+A list is capped when its current head has been the head for at least 16 << SHIFT[c] stamp ticks (a per-list counter that restarts at every change of head and stops at 255). Capped lists go first, in round-robin order: a pointer per subchannel moves past the class of each grant, and the first capped class at or after the pointer wins. Among the other lists, the aged priority of list (s, c) is PRIO[c] + (wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles. Each list keeps a wait counter for its head that advances with the stamp and stops at 255. When an entry becomes head, its counter starts at (stamp now - stamp at refusal) mod 256, or at 255 if the previous head's counter had stopped there. The highest aged priority wins, then the larger wait, then the lower class number. A head is capped after at most 16 << SHIFT[c] ticks and is then served within three further grants of capped lists, so no class starves.
 
 A slot frees when its command is taken at the sequencer port. If any class of that subchannel is eligible after a slot frees in cycle F, a grant appears on ``mesh_gntN`` no later than cycle F + 5. A raised reservation makes classes eligible too, and those grants use the cycles that freed slots leave.
 
@@ -209,12 +211,12 @@ Command
    * - [3:0]
      - opcode
      - header [3:0]
-   * - [6:4]
-     - bank group
-     - header [10:8]
-   * - [8:7]
+   * - [5:4]
      - bank
-     - header [12:11]
+     - header [9:8]
+   * - [8:6]
+     - bank group
+     - header [12:10]
    * - [26:9]
      - row
      - header [30:13]
@@ -259,7 +261,7 @@ Each subchannel starts a pick at most every second cycle and sends at most one c
 
 Each entry's age counts the requests accepted into its subchannel after it, and stops at 127.
 
-The class rank of subchannel s orders the classes by PRIO[c] + min(16, starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses counts the picks committed at least two cycles before the pick's first stage.
+The class rank of subchannel s puts the capped classes first (starve[s][c] >> SHIFT[c] at 16 or more), in round-robin order from a pointer that moves past the class of each committed pick. The other classes follow by PRIO[c] + (starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses counts the picks committed at least two cycles before the pick's first stage.
 
 Order of requests
 ~~~~~~~~~~~~~~~~~
@@ -342,7 +344,7 @@ Register map
      - RESV0
      - RW
      - 0x10101010
-     - reserved slots of subchannel 0, class c in [8c+6:8c], 0 to 127
+     - reserved slots of subchannel 0, class c in [8c+6:8c], 1 to 127 (a write of 0 is stored as 1)
    * - 0x014
      - RESV1
      - RW
