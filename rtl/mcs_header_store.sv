@@ -14,10 +14,10 @@ module mcs_header_store (
   input  logic [72:0]          wr_hdr,
 
   // PICK
-  input  logic                 pick_valid,      // P2, the slices read in every such cycle
+  input  logic                 pick_valid,      // P2, the slices read in its first cycle
   input  logic [5:0]           pick_index,
   input  logic                 pick_landing,    // P3
-  output logic                 fwd_hit,         // P3, the header of the pick is still buffered
+  output logic                 fwd_hit,         // P3, take fwd_hdr instead of the slices
   output logic [72:0]          fwd_hdr,
   output logic [72:0]          read_hdr,        // P3, the header read from the slices
 
@@ -49,6 +49,8 @@ module mcs_header_store (
   logic [WBUF_DEPTH-1:0][WORD_BITS-1:0] slot_word;
 
   logic [WBUF_DEPTH-1:0]            slot_match;
+  logic                             buffer_hit;
+  logic [WORD_BITS-1:0]             match_word;
   logic [WBUF_DEPTH-1:0]            slot_remove;
   logic [WBUF_DEPTH-1:0]            slot_kept;
   logic [WBUF_DEPTH-1:0]            slot_load;
@@ -56,6 +58,11 @@ module mcs_header_store (
   logic [WBUF_DEPTH-1:0]            above_valid;     // the next slot up, empty above the top
   logic [WBUF_DEPTH-1:0][5:0]       above_index;
   logic [WBUF_DEPTH-1:0][WORD_BITS-1:0] above_word;
+
+  logic                             pick_valid_q;
+  logic                             read;            // first P2 cycle
+  logic                             read_q;          // the slices show the read
+  logic [WORD_BITS-1:0]             hold_word;       // header of a pick held in P2
 
   logic                             head_write;
   logic                             drain;
@@ -87,39 +94,64 @@ module mcs_header_store (
   end
 
   // PORT SCHEDULE
-  // The slices read in every cycle that a pick holds P2, also while the
-  // command port stalls, and write in the other cycles. While the buffer
+  // The slices read once per pick, in its first P2 cycle, and write in every
+  // other cycle. A pick that waits in P2 for the command port would otherwise
+  // keep the port and let the buffer fill beyond two headers. While the buffer
   // holds a header, new headers queue behind it. In a cycle that drops a
   // forwarded header, slot 0 is still written but stays in the buffer, so the
   // forwarding match never reaches the slices' control pins. It is written
   // again later, which is harmless.
-  assign head_write = !pick_valid && slot_valid[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+      read_q <= 1'b0;
+    end else begin
+      pick_valid_q <= pick_valid;
+      read_q <= read;
+    end
+  end
+
+  assign read = pick_valid && !pick_valid_q;
+  assign head_write = !read && slot_valid[0];
   assign drain = head_write && !drop;
-  assign direct = !pick_valid && !slot_valid[0] && wr_valid;
+  assign direct = !read && !slot_valid[0] && wr_valid;
   assign insert = wr_valid && !direct;
 
-  assign slice_ce = pick_valid || head_write || direct;
-  assign slice_we = !pick_valid;
-  assign slice_addr = pick_valid ? pick_index : (head_write ? slot_index[0] : wr_index);
+  assign slice_ce = read || head_write || direct;
+  assign slice_we = !read;
+  assign slice_addr = read ? pick_index : (head_write ? slot_index[0] : wr_index);
   assign slice_word = head_write ? slot_word[0] : wr_word;
 
   // FORWARDING
   always_comb begin
-    fwd_word = '0;
+    match_word = '0;
     for (int j = 0; j < WBUF_DEPTH; j++) begin
       slot_match[j] = slot_valid[j] && slot_index[j] == pick_index;
       if (slot_match[j]) begin
-        fwd_word = fwd_word | slot_word[j];
+        match_word = match_word | slot_word[j];
       end
     end
   end
 
-  assign fwd_hit = |slot_match;
+  assign buffer_hit = |slot_match;
 
-  // A forwarded header is dropped, since its entry is never read again.
-  // Nothing moves the buffer in the last P2 cycle, so the match found in P3
-  // is the one that the read of P2 missed.
-  assign drop = pick_landing && fwd_hit;
+  // The buffer does not drain in the read cycle, so in the next cycle a match
+  // is exactly the header that the read missed. That header is dropped then,
+  // since its entry is never read again.
+  assign drop = read_q && buffer_hit;
+
+  // HOLD OF A WAITING PICK
+  // The header of the pick is caught in the cycle after the read. A pick that
+  // lands later takes it from here through the forwarding path, which keeps
+  // the slices' read data on its direct path to the command register.
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      hold_word <= buffer_hit ? match_word : read_word;
+    end
+  end
+
+  assign fwd_hit = !read_q || buffer_hit;
+  assign fwd_word = read_q ? match_word : hold_word;
 
   // WRITE BUFFER
   // Slot 0 is the oldest. A removal shifts the younger slots down, and a new
@@ -234,8 +266,10 @@ module mcs_header_store (
                       slice_rdata[0][SLICE1_LSB-SLICE0_LSB-1:0]};
 
   // CHECKS
-  // Admission keeps the buffer from overflowing. A freed entry has no buffered
-  // header left, so a new header never meets an older one of its index.
+  // Admission keeps the buffer from overflowing, which at two places relies on
+  // reads never being in consecutive cycles. The hold is loaded for a pick that
+  // is either landing or still in P2. A freed entry has no buffered header
+  // left, so a new header never meets an older one of its index.
   always_comb begin
     for (int j = 0; j < WBUF_DEPTH; j++) begin
       slot_same_index[j] = slot_valid[j] && slot_index[j] == wr_index;
@@ -245,6 +279,8 @@ module mcs_header_store (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(insert && (&slot_kept)));
+      assert (!(read && read_q));
+      assert (!(read_q && !pick_landing && !pick_valid));
       assert (!(wr_valid && (|slot_same_index)));
     end
   end

@@ -39,7 +39,6 @@ module mcs_picker #(
   localparam int ENTRIES = 64;
   localparam int GROUPS = 8;
   localparam int CLASSES = 4;
-  localparam logic [7:0] AGED_LIMIT = 8'd16;
 
   // Key, most important first: ready, class rank (2), urgent, row hit, age (7).
   localparam int KEY_READY = 11;
@@ -77,7 +76,10 @@ module mcs_picker #(
   logic [2:0]                     pick_group;
 
   logic [CLASSES-1:0][7:0]        starve;
+  logic [1:0]                     turn;            // round-robin pointer of the capped classes
+  logic [CLASSES-1:0]             capped;
   logic [CLASSES-1:0][4:0]        aged;
+  logic [CLASSES-1:0][1:0]        turn_distance;
   logic [CLASSES-1:0][1:0]        class_rank_next;
   logic [CLASSES-1:0][1:0]        class_rank;
 
@@ -109,20 +111,30 @@ module mcs_picker #(
   end
 
   // CLASS RANK
+  // A class whose aged term has reached 16 is capped. Capped classes rank
+  // first, in round-robin order from the turn pointer, and the others follow
+  // by PRIO + aged term. Only the uncapped sum is needed, so it stays 5 bits.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       logic [7:0] boost;
       boost = starve[c] >> cfg_shift[2*c +: 2];
-      if (boost > AGED_LIMIT) begin
-        boost = AGED_LIMIT;
-      end
-      aged[c] = {1'b0, cfg_prio[4*c +: 4]} + boost[4:0];
+      capped[c] = |boost[7:4];
+      aged[c] = {1'b0, cfg_prio[4*c +: 4]} + {1'b0, boost[3:0]};
+      turn_distance[c] = 2'(c) - turn;
     end
 
     for (int c = 0; c < CLASSES; c++) begin
       class_rank_next[c] = 2'd0;
       for (int d = 0; d < CLASSES; d++) begin
-        if (d != c && (aged[c] > aged[d] || (aged[c] == aged[d] && c < d))) begin
+        logic above;
+        if (capped[c] != capped[d]) begin
+          above = capped[c];
+        end else if (capped[c]) begin
+          above = turn_distance[c] < turn_distance[d];
+        end else begin
+          above = aged[c] > aged[d] || (aged[c] == aged[d] && c < d);
+        end
+        if (d != c && above) begin
           class_rank_next[c] = class_rank_next[c] + 2'd1;
         end
       end
@@ -256,11 +268,13 @@ module mcs_picker #(
     end
   end
 
-  // STARVE COUNTERS
+  // STARVE COUNTERS AND TURN
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starve <= '0;
+      turn <= 2'd0;
     end else if (commit) begin
+      turn <= winner.qos_class + 2'd1;
       for (int c = 0; c < CLASSES; c++) begin
         if (winner.qos_class == 2'(c)) begin
           starve[c] <= '0;

@@ -28,7 +28,7 @@ package mcs_pkg;
   // SIZES
   localparam int ENTRIES         = 64;  // macro depth, whatever QUEUE_DEPTH is
   localparam int AGE_BITS        = 7;
-  localparam int WBUF_DEPTH      = 4;
+  localparam int WBUF_DEPTH      = 2;
 
   // MBIST BROADCAST
   typedef struct packed {
