@@ -80,9 +80,14 @@ module mcs_ahb_regs (
   assign cfg_write  = write_resv0 | write_resv1 | write_prio;
   assign bist_start = data_write & (data_sel == REG_CTRL) & ahb_hwdata[0];
 
+  // A reservation of zero is stored as one, so that every class can still be granted.
+  function automatic logic [6:0] resv_field(input logic [6:0] value);
+    return (value == 7'd0) ? 7'd1 : value;
+  endfunction
+
   logic [27:0] resv_word;
 
-  assign resv_word = {ahb_hwdata[30:24], ahb_hwdata[22:16], ahb_hwdata[14:8], ahb_hwdata[6:0]};
+  assign resv_word = {resv_field(ahb_hwdata[30:24]), resv_field(ahb_hwdata[22:16]), resv_field(ahb_hwdata[14:8]), resv_field(ahb_hwdata[6:0])};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

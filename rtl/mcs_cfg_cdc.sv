@@ -102,6 +102,8 @@ module mcs_cfg_cdc (
   end
 
   // Held from the launch until the next launch, which comes only after a full handshake.
+  // No launch is made while either reset is active, because ck_mc may still capture a
+  // request it caught just before the reset reached it.
   always_ff @(posedge hclk) begin
     if (cfg_launch) begin
       held_resv  <= resv_h;
@@ -189,6 +191,8 @@ module mcs_cfg_cdc (
     end
   end
 
+  // Loaded only at a launch, which waits out both resets, because hclk learns of a ck_mc
+  // reset two edges late and may still capture a request it has already caught.
   // PASS is not carried, since it follows from DONE and FAIL.
   always_ff @(posedge clk) begin
     if (status_launch) begin
