@@ -1,0 +1,45 @@
+export DESIGN_NAME = pothole_mcs
+export DESIGN_NICKNAME = pothole_mcs
+export PLATFORM = asap7
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export ASAP7_USE_VT = LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# CORNERS
+# The macros ship one typical view, so it serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+include $(FLOW_BUILD)/floorplan/floorplan.mk
+export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/channels_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export SCAN_REPORT = $(FLOW_BUILD)/scan_chains.txt
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/channels_hold.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/channels_release.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/pre_place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/post_place_repair.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
