@@ -90,6 +90,15 @@ if {$timing_mode eq "flow"} {
     set_input_delay {*}$ck_mc_edge -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$ck_mc_edge -min 0 [get_ports scan_en]
 }
+# The reset pin and bist_sel also carry a budget against ck_mc, so that every
+# input is clocked; the max-delay bounds below are what binds them.
+set slow_inputs [get_ports {mc_rst_n bist_sel*}]
+set_input_delay {*}$ck_mc_edge -max $scan_budget $slow_inputs
+set_input_delay {*}$ck_mc_edge -min 0 $slow_inputs
+if {$timing_mode eq "flow"} {
+    set_input_delay {*}$ck_mc_edge -max $scan_budget [get_ports {test_mode bist_mode}]
+    set_input_delay {*}$ck_mc_edge -min 0 [get_ports {test_mode bist_mode}]
+}
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_output_delay {*}$ck_mc_edge -max [expr {$ck_mc_period / 2.0}] $bist_outputs
 set_output_delay {*}$ck_mc_edge -min 0 $bist_outputs
