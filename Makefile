@@ -1,0 +1,36 @@
+# Build and check targets of POTHOLE-MCS. Tool names and options are in tools/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+THREADS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+include model/model_py.mk
+
+CONFIG := signoff/pothole_mcs.toml
+
+.PHONY: ci check-function check-early
+
+# FUNCTION
+# The bench runs on the RTL in the sign-off command's own simulator set-up.
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_ci/function
+
+# EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
+check-early: $(FLOW_BUILD)/3_place_gp.def
+	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff_ci/early
+
+# CONTINUOUS INTEGRATION
+# Each check runs even when an earlier one fails, and the last line counts them.
+CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv check-early
+
+ci:
+	@pass=0; fail=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
