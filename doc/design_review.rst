@@ -1,16 +1,18 @@
 Design review of POTHOLE-MCS
 ============================
 
-The plan went through one review round before any design work. The reviewers had no part in the plan and worked only from the requirements and the plan. Every finding was shown by a failing case worked through the plan, and the plan was then fixed. A second reading of the plan found the cases A1 to A5, which amended it before the RTL was written.
+The plan was reviewed once before any design work. The reviewers had no part in the plan and worked only from the requirements and the plan. Every finding was shown by a failing case worked through the plan, and the plan was then fixed. A second reading of the fixed plan found the cases A1 to A5.
 
-The "covered by" column names the testbench runs, the Murphi models and the floorplan check in CI that exercise each case.
+The amendments changed the architecture, so the amended plan was reviewed three more times, each time by a reviewer who saw only the requirements and the plan as amended (rounds 2, 3 and 4, items R2, R3 and R4). Two more findings came from the work itself: M1 from the Murphi message model, and I1 while the header store was built.
 
-Findings
---------
+The "covered by" column names the testbench runs (by their names in ``design.json``), the Murphi models, the floorplan check in CI, or says why a case is not covered. *Specification of POTHOLE-MCS* carries every fix.
+
+Plan review
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 30 20
+   :widths: 5 35 7 30 23
 
    * - item
      - failing case
@@ -18,82 +20,267 @@ Findings
      - fix
      - covered by
    * - 1
-     - Requests for subchannel 0 are taken in cycles 10 and 11. The second one's header write in T3 (cycle 14) meets the slice read of the pick whose P0 was in cycle 12. Either that pick gets no header, or the new entry is picked with its predecessor's header.
+     - Requests for subchannel 0 are taken in cycles 10 and 11, and the second one's header write in T3 (cycle 14) meets the slice read of the pick whose P0 was in cycle 12, so either that pick gets no header or the new entry is picked with its predecessor's header.
      - high
-     - The slices read only in a pick's P2 cycle and write in the others. A write buffer holds the headers that meet a read and forwards them to P2, and ``mesh_req_ready`` keeps it from overflowing.
-     - directed (back-to-back requests to one subchannel during picks, a pick of a buffered header), workload (``ingress_per_kcycle``, ``issue_per_kcycle``)
+     - The slices read only once per pick and write in the other cycles. A write buffer holds the headers that meet a read and forwards them to the pick, and ``mesh_req_ready`` keeps it from overflowing.
+     - picks (back-to-back requests to one subchannel while it picks, picks of headers still buffered), workload (``ingress_per_kcycle``, ``issue_per_kcycle``)
    * - 2
-     - Class 1 of subchannel 0 is at its reservation with 10 owed. A class-1 request every cycle is refused and pushed, while an issue every two cycles pops a head and needs a refill read. One single-port macro would need 1.5 accesses a cycle, so pushes are lost or grants stop.
+     - Class 1 of subchannel 0 is at its reservation with 10 owed, and a class-1 request every cycle is refused and pushed while an issue every two cycles pops a head and needs a refill read, which is 1.5 accesses a cycle on one single-port macro.
      - high
-     - Entries of 16 bits (tag and stamp), two to a word, with write pairing. The demand falls to 0.75 accesses a cycle. Each list stays in one macro.
-     - storm (``grant_latency``)
+     - Entries of 16 bits (tag and stamp), two to a word, with write pairing. The demand falls to 0.75 accesses a cycle, and each list stays in one macro.
+     - storm (refusals into one list in every cycle while that class issues, ``grant_latency``)
    * - 3
-     - The class-2 list of subchannel 0 is empty. Request A is refused in the cycle in which a class-2 slot frees. In the next cycle the arbiter sees owed = 1 and room, and pops a head that A has not yet reached. The grant carries a stale tag and A is never granted.
+     - The class-2 list of subchannel 0 is empty and request A is refused in the cycle in which a class-2 slot frees, so in the next cycle the arbiter sees owed = 1 and pops a head that A has not yet reached.
      - high
      - Eligibility uses head-valid flops at the centre, which the refusal writes in the same edge that raises owed.
-     - admit_pipeline, directed (refusal in the cycle in which a slot frees)
+     - admit_pipeline, same_cycle (a refusal into an empty list around the cycle in which its slot frees)
    * - 4
-     - Depth 64, every class at occ = 16 = reserved. Software moves 8 slots from class 0 to class 1, and class 1 (3 owed) is granted with no free entry. The free count wraps and a resend overwrites a live entry. An accept and a grant taking the last entry in one cycle do the same.
+     - At depth 64 every class is at occ = 16 = RESV, software moves 8 slots from class 0 to class 1, and class 1 (3 owed) is granted with no free entry, so the free count wraps and a resend overwrites a live entry.
      - high
-     - A grant needs a free entry, and the grant takes the last one ahead of a new request (as amended by A1). Reservations may add up to more than the depth, because the free count governs.
-     - reservation, admit_pipeline
+     - A grant needs a free entry and takes the last one ahead of a new request (as amended by A1). Reservations may add up to more than the depth, because the free count governs.
+     - reservations (eight slots moved from class 0 to class 1 with no entry free), same_cycle (the last free entry), admit_pipeline
    * - 5
-     - Request A is granted, then a ``ck_mc`` reset alone clears the counts. A's resend finds held = 0, is refused without a log entry, and A waits forever. In another case, a stale token takes the slot held for A and A's real resend is refused.
+     - Request A is granted, then a ``ck_mc`` reset alone clears the counts, so A's resend finds held = 0 and is refused without a log entry, or a stale token takes the slot held for A.
      - high
-     - A 256-bit granted-tag vector. A token without its bit is judged as a new request and sets a sticky error. A ``ck_mc`` reset alone is a channel reset, and the crosspoint must drop the channel's tags with it.
-     - tokens, reset_mc, mesh_messages
+     - A 256-bit granted-tag vector. A token without its record is judged as a new request and sets ERROR.STALE_TOKEN. A ``ck_mc`` reset is a channel reset, and the crosspoint must drop the channel's tags with it.
+     - tokens (stale token, stale token while another requester holds a grant, duplicate resend, channel reset with grants outstanding), resets, mesh_messages
    * - 6
-     - Row hits H1, H2 and H3 go to one bank of bank group 0 while other bank groups have ready entries. ``seqN_bank_ready`` shows H1's command about five cycles after its pick, so H2 and H3 are picked as well, and tCCD_L spaces the three commands about five cycles apart.
+     - Row hits H1, H2 and H3 go to one bank of bank group 0 while other bank groups have ready entries, and ``seqN_bank_ready`` shows H1's command only about five cycles after its pick, so all three are picked and tCCD_L spaces their commands five cycles apart.
      - medium
      - The picker holds the bank group of each pick out of the keys until ``seqN_bank_ready`` shows the command.
-     - workload (sequencer model with tCCD_L and tCCD_S), directed (row-hit stream to one bank group, issue rate)
+     - picks (row hits to one bank group with ready entries elsewhere, ``rowhit_issue_per_kcycle``), and the bench's sequencer model enforces tCCD_L and tCCD_S in every run
    * - 7
-     - 20 entries are queued and 4 owed when ``bist_mode`` rises. The collars take the macros at once, so P3 reads BIST data and a wrong command goes out, or issue stalls, the queue never drains and BIST never starts.
+     - 20 entries are queued and 4 owed when ``bist_mode`` rises, and the collars take the macros at once, so P3 reads BIST data and a wrong command goes out, or the queue never drains and BIST never starts.
      - medium
-     - The collars take the macros only from an accepted BIST start until done. A start is accepted only with ``bist_mode`` = 1 and the block idle, and IDLE is readable.
-     - bist_entry, mbist
+     - The collars take the macros only from an accepted BIST start until done. A start is accepted only with ``bist_mode`` = 1 and the block idle, and STATUS.IDLE is readable.
+     - mbist (``bist_mode`` raised with entries queued, refusals owed and a token held, a start refused, then a full run)
    * - 8
-     - With one grant channel for both subchannels and both issuing every two cycles, the channel is full. A reservation raised over AHB releases 16 tokens at once, the backlog never drains, and every later grant is more than 5 cycles late.
+     - With one grant channel for both subchannels, both issuing every two cycles fill it, and a reservation raised over AHB releases 16 tokens that never drain, so every later grant is more than 5 cycles late.
      - medium
      - One grant channel per subchannel. Grants for command-freed slots keep their cycles, and released tokens use the cycles left over.
-     - workload (reservation raise, ``grant_latency``)
+     - workload (class 3 reservation raised in the measured window, ``grant_latency``)
    * - 9
-     - The 256x32 has its pins on its 42 um long edge. The drawn floorplan stacked the 24 um header column under a 42 um macro, which does not fit the core height, and left the pin channels, halos and scan-swapped cell area out of the core size.
+     - The 256x32 has its pins on its 42 um long edge, and the drawn floorplan stacked the 24 um header column under a 42 um macro, which does not fit the core height, and left the pin channels, halos and scan-swapped cells out of the core size.
      - medium
-     - Pin edges stated from the macro views, the header column in its own x slot, the core sized from the scan-swapped area (about 320 x 64 um), cell density budgeted against the free area, and pin channels as soft blockages.
-     - floorplan check in CI (utilization, keep-outs, pin sides, macro orientation)
+     - Pin edges taken from the macro views, the header column in its own x slot, the core sized from the scan-swapped area, cell density budgeted against the free area, and pin channels as soft blockages.
+     - floorplan check (utilization, flush edges, header columns with no retry list above, pin channels, halos, pin sides, macro orientation), run p01
    * - 10
-     - AHB-Lite releases ``hresetn`` in step with ``hclk``, and the master may start a transfer in the next cycle. A slave that synchronizes the reset leaves it two cycles later and misses that transfer.
+     - AHB-Lite releases ``hresetn`` in step with ``hclk`` and the master may start a transfer in the next cycle, which a slave that synchronizes the reset misses.
      - medium
      - ``hresetn`` is used directly as the synchronous reset of the ``hclk`` domain.
-     - reset_h (AHB write and read in the first cycle after ``hresetn`` rises)
+     - resets (an AHB write and read in the first cycle after ``hresetn`` rises)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - A1
-     - The plan let the grant win the last free entry, but also asked for an entry still free after this cycle's admission. When a grant and a new request both need the last entry, no order of evaluation meets both rules, and a grant that waits for the admission result puts a second decision into the single-cycle loop.
+     - The plan let the grant win the last free entry but also asked for an entry still free after this cycle's admission, so when a grant and a new request both need the last entry no order of evaluation meets both rules.
      - high
-     - The grant is decided first from registered state, with at most one grant per subchannel. Admission then sees the free count minus this cycle's grants.
-     - admit_pipeline, reservation, directed
+     - The grant is decided first from registered state, with at most one grant per subchannel. Admission then sees the free count minus this cycle's grant.
+     - same_cycle (the last free entry), reservations (slots freed one at a time against the grant that takes the last entry), admit_pipeline
    * - A2
-     - A two-header write buffer with ready falling only when it is full. Ready is registered and three headers are already in T1 to T3, so a burst into one subchannel during picks delivers up to four headers after the buffer has filled.
+     - Ready is registered and three headers are already in T1 to T3, so a burst into one subchannel during picks delivers up to four headers after a two-header buffer has filled.
      - high
-     - Four headers per buffer, and a registered ready that is high only while buffered plus on-the-way headers are at most 3 for both subchannels.
-     - directed (burst into one subchannel during picks), workload
+     - A registered ready that is high only while buffered plus on-the-way headers are at most 3 for both subchannels. The buffer was first made four places, then cut to two (R3-F6).
+     - picks (back-to-back requests to one subchannel while it picks, also with the port stalling), workload (ready checked high under alternating traffic). The bench sees the buffer limit only through ready.
    * - A3
-     - A 6-bit age saturates at 63, which the oldest entries of a backlogged queue of 64 always reach. Many entries are then urgent at once, urgency overrides row hits at nearly every pick, and the saturated entries tie, so the lowest index wins instead of the oldest entry.
+     - A 6-bit age saturates at 63, which the oldest entries of a backlogged queue of 64 always reach, so urgency overrides row hits at nearly every pick and the saturated entries tie to the lowest index instead of the oldest.
      - medium
      - A 7-bit age, urgent only at 127, and the key order ready, class rank, urgent, row hit, age, then the lower index.
-     - workload, random
+     - not covered: the bench checks class rank and the bank-group spacing, not the order within a class (urgency, row hit, age)
    * - A4
-     - The plan did not define ``seqN_bank_ready`` for a closed bank. A sequencer that shows a closed bank as not ready never gets a command for it, and after reset, with every bank closed, nothing issues.
+     - The plan did not define ``seqN_bank_ready`` for a closed bank, and a sequencer that shows a closed bank as not ready never gets a command for it, so after reset, with every bank closed, nothing issues.
      - high
-     - ``seqN_bank_ready[b]`` = 1 means that bank b can take a column command now, whatever its row state, because the sequencer opens the row itself. The integration notes state this as a requirement on the sequencer.
-     - workload and directed, whose sequencer model starts with every bank closed
+     - ``seqN_bank_ready[b]`` = 1 means that bank b can take a column command now, whatever its row state. The integration notes state this as a requirement on the sequencer.
+     - picks (every bank closed, no activate sent ahead), and the bench's sequencer model starts every run with every bank closed
    * - A5
-     - The plan did not say whether requests to one address keep their order. Class rank, urgency and row hits reorder accepted requests, and a refused request is passed by later ones, so a read can overtake an earlier write to the same address.
+     - The plan did not say whether requests to one address keep their order, and class rank, urgency and row hits reorder accepted requests, so a read can overtake an earlier write to the same address.
      - medium
-     - The block gives no order between requests to one address. The crosspoint must hold back a request that conflicts with an outstanding one until the earlier one has completed, as the integration notes state.
-     - no test in the block, which gives no order to check. It is a requirement on the crosspoint.
+     - The block gives no order between requests to one address. The crosspoint must hold back a conflicting request until the earlier one has completed.
+     - not covered: the block gives no order to check, and the rule is a requirement on the crosspoint
 
-Review of the amendments
-------------------------
+Round 2
+-------
 
-The amendments change the architecture, so they get the same review from reviewers who work only from the requirements, the plan and the amendments. Its findings take the same columns as the table above and follow this paragraph.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-F1
+     - With the grant decided first from registered state, the planned stages put the grant for a slot freed by a command taken in cycle F on ``mesh_gntN`` in F+6, one over the limit.
+     - high
+     - The slot-free path is fixed at F+1 command-out register, F+2 centre register and counts written, F+3 grant decided, F+4 on the port.
+     - workload (``grant_latency`` 4), same_cycle (the third of three refusals granted within 5 cycles of two freed slots), storm
+   * - R2-F2
+     - The four-header buffers, the 7-bit age, the rank counters, the registered ready bits and the head wait counters bring the flop budget to 9,648, over the chain room of 9,600.
+     - high
+     - Each write-buffer place keeps only the 46 header bits that the slices store plus index and valid (53 bits).
+     - floorplan check (16 chains of 552 to 553 flops in run p01, limit 600)
+   * - R2-F3
+     - Once the class's aged value and the 7-bit age enter the key it is wider than stated, and with ready formed inside P0 the stage does not close in the 950 ps budget.
+     - high
+     - A 12-bit key with the class rank as a registered 2-bit ordinal, the ready bits registered a cycle ahead, and the pick in P2 and its bank group masked after that register.
+     - not covered by a test, since it closes only in sign-off timing, which has not run. In run p01 (placement, ideal clocks) the worst P0 endpoint has +115 ps.
+   * - R2-F4
+     - With ready registered a cycle ahead, the pick just made is not yet in the ready bits, so the next P0 can take the same bank group, and an entry written in T3 is not a candidate until T5.
+     - medium
+     - The pick in P2 and its bank group are masked after the ready register, and a T3 write loads its entry's ready bit from the write data.
+     - picks (row hits to one bank group), workload (``admit_latency`` 3)
+   * - R2-F5
+     - With PRIO 15 for class 0 and 0 for class 3, class 3's aged term stops at 15 and ties go to the lower class, so class 3 never wins while class 0 has ready entries.
+     - medium
+     - The aged terms reach 16. Round 3 replaced this by the capped classes (R3-F1).
+     - picks (class rank under several PRIO words), storm (aged priority above 16 in the grant)
+   * - R2-F6
+     - The 8-bit stamp advances every 16 cycles and wraps every 4,096, so a head that has waited longer appears young and loses to later arrivals.
+     - medium
+     - Each list keeps a saturating wait counter for its head, loaded at each change of head.
+     - storm (grants checked against the bench's model of the counters, over waits of about 30 ticks). A wait past the wrap is not run.
+   * - R2-F7
+     - A reset of one domain in the middle of a configuration transfer clears the data hold register while the other side is capturing it, so a torn word lands.
+     - medium
+     - The hold registers are not reset and load only while request and acknowledge are both low.
+     - reset_sweep (minimum-length resets of each domain and both in each cycle of a configuration transfer)
+   * - R2-F8
+     - A header refused at T1 stays in the count of headers on their way to the write buffer, so after a few refusals ``mesh_req_ready`` stays low until a channel reset.
+     - low
+     - A header leaves the count when it is refused at T1, and the ``ck_mc`` reset clears the count.
+     - storm, same_cycle and tokens, whose traffic after many refusals would stall
+   * - R2-F9
+     - A buffered header of entry i is written to the slices after entry i has been picked, freed and allocated again, so the new request's header is overwritten by the old one.
+     - low
+     - The buffer drains in order, a forwarded header is dropped, and a freed entry therefore has no buffered header left (asserted in the header store).
+     - picks (back-to-back requests to one subchannel while it picks, also with the port stalling, each command checked against its header)
+
+Model checking
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A stale token held at the port across a ``ck_mc`` reset is refused and logged, and a reused tag is logged beside it, so the arbiter grants the tag twice while its record is set and one held slot leaks until the next channel reset.
+     - high
+     - First a per-head flag that kept a head with a recorded tag from being granted. Round 3 replaced it by the owed vector (R3-F4).
+     - tokens (a reset with a resend held at the port and its tag reused, a duplicate copy of a waiting tag, a tag reused after a reset with tags owed), mesh_messages
+
+Round 3
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-F1
+     - With PRIO 15, 15 and 0 for classes 0, 1 and 2, classes 0 and 1 lose picks to each other and reach 31, while class 2 stops at 16 and never wins.
+     - high
+     - Capped classes (aged term at 16) rank above all others in round-robin order from a pointer per picker, and the grant arbiter does the same with the list heads.
+     - picks (class rank under several PRIO words), storm (capped lists in round-robin order, a higher PRIO never taking a capped list's turn)
+   * - R3-F2
+     - A reservation of 0 lets a class never be granted, so its refused requesters keep their tags until the crosspoint runs out of tags and the channel stops.
+     - medium
+     - RESV fields take 1 to 127, and a write of 0 is stored as 1.
+     - storm (a reservation written as 0 holds one entry)
+   * - R3-F3
+     - A saturated wait is passed on to each following head, so a list that once waited long keeps the top aged priority for good.
+     - medium
+     - The capped order of R3-F1, and whether a list is capped was later taken from a separate counter (R4-F2).
+     - storm (capped lists in round-robin order)
+   * - R3-F4
+     - A granted tag is never resent, and a copy of it waits at a list head whose flag keeps it from being granted, so that class's list is blocked until the next channel reset.
+     - high
+     - A 256-bit owed vector. A refused request is logged only if its tag is neither owed nor on record, and otherwise is answered with a retry, not logged, and sets ERROR.STALE_TOKEN. The per-head flag is removed.
+     - tokens (a copy of a waiting tag refused without a log entry and the waiting one granted exactly once), storm (a list filled with every tag once)
+   * - R3-F5
+     - The per-head flag misses two heads with one tag granted in the same cycle by both subchannels, and a resend that clears the record in the cycle the flag loads.
+     - medium
+     - The owed vector of R3-F4.
+     - tokens
+   * - R3-F6
+     - Under the ready rule at most two headers are ever buffered, so two of the four places never fill while the owed vector needs 256 flops of chain room.
+     - medium
+     - The write buffer is cut to two places (212 flops), which pays for the owed vector.
+     - picks (back-to-back requests to one subchannel while it picks, also with the port stalling). The bench sees the buffer limit only through ready.
+   * - R3-F7
+     - A ``ck_mc`` reset in the first phase of a status transfer drops the request, and the ``ck_mc`` side loads its hold register again while ``hclk``, which sees the reset two edges late, still captures it, so a torn status word is read.
+     - low
+     - A hold register loads only while its request and acknowledge are low and neither reset is active.
+     - reset_sweep
+
+Round 4
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-F1
+     - The owed vector has no reset, so after a ``ck_mc`` reset every tag that was owed is refused without a log entry and is never granted.
+     - high
+     - The owed vector is reset with the list pointers, head-valid bits and owed counts.
+     - tokens (refusals owed at a channel reset, and their tags used again and refused after it)
+   * - R4-F2
+     - A new head inherits a saturated wait of 255, so under the capped rule its list stays capped for as long as heads follow one another.
+     - medium
+     - Whether a list is capped comes from a head-time counter that restarts at every change of head. The wait counter keeps the inherited 255 for the aged priority.
+     - storm and random (every grant choice is checked against the bench's model of the wait and head-time counters)
+   * - R4-F3
+     - The picker's rank is registered a cycle ahead and does not see the last pick's starve clear and pointer move, so a capped class is served within two picks per turn, not one.
+     - low
+     - None. The bound of two picks per turn is written into the specification.
+     - picks (class rank under several PRIO words)
+   * - R4-F4
+     - The planned bypass of this cycle's push, pop and record changes into the push decision runs through the grant choice and back, which is a combinational loop.
+     - low
+     - The push decision reads the registered vectors only, and no bypass is built.
+     - not covered by a test of its own, since no bypass is left to test. tokens and same_cycle run refusals against pops and records in the same cycle.
+
+The fourth round also worked through the slot-free timeline, the reservation floor, the owed vector, the two-place write buffer (1,000 headers per 1,000 cycles under alternating traffic, 502 for a burst into one subchannel that picks) and the crossing hold rule in every phase of a transfer, and found them to hold.
+
+Implementation
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - While the sequencer stalls the command port, the header store read the slices again in every P2 cycle of the waiting pick, so reads fell in consecutive cycles and four headers could pile into the two-place write buffer.
+     - high
+     - The slices are read once per pick, in its first P2 cycle, and the header is kept in a 46-bit hold register. The two places then hold by an exhaustive search of the ready rule.
+     - picks (back-to-back requests to one subchannel while it picks, with the port stalling)

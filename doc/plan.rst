@@ -5,7 +5,7 @@ POTHOLE-MCS is the request scheduler of one DDR5 channel. The server die carries
 
 We build it as one flat ASAP7 block at 850 MHz with about 50,000 cells, 16 SRAM macros, memory BIST on every macro and full scan. Each subchannel has a back end in one half of the strip, and the front end that admits and grants sits at the centre between them.
 
-What is seen at the ports and registers is given in *Interface of POTHOLE-MCS*. This document gives the structure behind those rules, its timing, its clocking and its floorplan. Where both documents speak of the same rule, the interface is the reference.
+What is seen at the ports and registers is given in *Interface of POTHOLE-MCS*. This document gives the structure behind those rules, its timing, its clocking and its floorplan. Where both documents speak of the same rule, the interface is the reference. The findings quoted here by item (for example R3-F4) are rows of *Design review of POTHOLE-MCS*.
 
 Rates and latencies
 -------------------
@@ -35,7 +35,7 @@ The rates follow from the channel. We take one request per cycle and issue one c
      - 16 transfers of 4 bytes
    * - peak data per subchannel
      - 27.2 GB/s
-     - 64 bytes every 2 cycles at 850 MHz, equal to 6800 MT/s on 4 bytes
+     - 64 bytes every 2 cycles at 850 MHz
    * - column commands per subchannel
      - one every 2 cycles
      - each burst holds the bus for 2 cycles
@@ -63,13 +63,13 @@ The latencies are counted from T0, the cycle in which a header is taken at the m
    * - slot freeing to grant
      - 4
      - 5
-     - F+1 slot-free event from the back end, F+2 registered at the centre, F+3 grant decided, F+4 on ``mesh_gntN``
+     - F+1 slot-free event from the back end, F+2 registered at the centre and counted, F+3 grant decided, F+4 on ``mesh_gntN``
    * - header to command, idle subchannel
      - 8
      - 9
      - P0 in T4, P1, P2, P3, command on ``seqN_cmd`` in T8
 
-The grant path keeps one cycle in hand only because the grant is chosen inside the admission loop, in the same cycle as the count update that frees the slot.
+The workload run measures ``admit_latency`` 3 and ``grant_latency`` 4 against the limits of 4 and 5.
 
 Units
 -----
@@ -90,7 +90,7 @@ The block has one module per file. Units marked x2 have one copy per subchannel,
    * - ``mcs_admit``
      - 1
      - centre
-     - counts, accept or refuse, granted-tag vector, response register
+     - counts, granted-tag and owed vectors, accept or refuse, stamp counter, response register
    * - ``mcs_free_list``
      - x2
      - centre
@@ -98,27 +98,27 @@ The block has one module per file. Units marked x2 have one copy per subchannel,
    * - ``mcs_retry_list``
      - x8
      - centre, macro on the north edge
-     - FIFO of one 256x32 macro, write pairing, four head entries in flops
+     - FIFO of one 256x32 macro, write pairing, four head entries in flops, head wait and head-time counters
    * - ``mcs_grant``
      - x2
      - centre
-     - aged priorities of the heads, class choice, grant port register
+     - capped order and aged priorities of the heads, class choice, grant port register
    * - ``mcs_entry_array``
      - x2
      - half
-     - per entry: valid, in flight, bank, row, class, age, row hit
+     - per entry: waiting flag, bank, row, class, age, urgent flag, row hit
    * - ``mcs_header_store``
      - x2
      - half, macros on the south edge
-     - four 64x28 slices, port schedule, four-header write buffer with forwarding
+     - four 64x28 slices, port schedule, two-place write buffer, hold register
    * - ``mcs_rowhit``
      - x2
      - half
-     - open-row table of 32 banks, event input registers
+     - open-row table of 32 banks, event input register
    * - ``mcs_picker``
      - x2
      - half
-     - class rank, starve counts, keys, bank-group holds, selection tree
+     - class rank, starve counts, round-robin pointer, ready bits, keys, bank-group holds, selection tree
    * - ``mcs_cmd_out``
      - x2
      - half, beside the header column
@@ -161,7 +161,7 @@ The port-level rules are in *Interface of POTHOLE-MCS*, sections "Admission", "D
      - 7
      - 0 to QUEUE_DEPTH
      - accepted new request, grant
-     - command taken, counted at F+3
+     - command taken, counted at the end of F+2
    * - held[s][c]
      - 7
      - 0 to QUEUE_DEPTH
@@ -169,37 +169,86 @@ The port-level rules are in *Interface of POTHOLE-MCS*, sections "Admission", "D
      - accepted resend
    * - owed[s][c]
      - 10
-     - 0 to 512
+     - 0 to 512, at most 256 while tags are unique
      - refusal logged in the list
      - grant
    * - free[s]
      - 7
      - 0 to QUEUE_DEPTH
-     - command taken, counted at F+3
+     - command taken, counted at the end of F+2
      - accepted new request, grant
    * - RESV[s][c] (ck_mc copy)
      - 7
-     - 0 to 127
+     - 1 to 127
      - configuration transfer
      - configuration transfer
+
+Beside the counts sit two vectors of 256 bits, one bit per tag of the channel. The granted-tag vector records a tag from its grant until its resend. The owed vector marks a tag from the refusal that logs it until the grant that pops it. Both are channel-wide, because tags are unique across the channel.
 
 The admission loop runs in T1 and closes in one cycle. It has three steps, in this order.
 
 1. Each subchannel's grant arbiter chooses from registered state only. A list is eligible when its head is valid, occ < RESV and free is at least one. At most one grant per subchannel is made.
-2. The header in T1 is judged. A resend with its tag on record and held above zero is accepted against held. Any other request is a new request and is accepted when occ < RESV, owed = 0 and free minus this cycle's grant in its subchannel is at least one. Otherwise it is refused.
-3. The next state of every count sums the grant, the accept or refusal, and the slot freed by a command taken three cycles before.
+2. The header in T1 is judged. A resend (token = 1) whose tag is set in the granted-tag vector and whose held is above zero is accepted against held and clears the record. Any other request is a new request, and a token = 1 on it also sets ERROR.STALE_TOKEN and clears the tag's record. A new request is accepted when occ < RESV, owed = 0 and free minus this cycle's grant in its subchannel is at least one. Otherwise it is refused.
+3. The next state of every count and vector sums the grant, the accept or refusal, and the slot freed by a command.
 
-The slot-free events arrive from the back ends through a register at the centre, and the loop does not wait on a wire from a half. Its estimate is 450 ps.
+A refused request is logged only if its tag is clear in both vectors. The lookup reads the registered vectors at the T1 tag, and every change (push, pop, record set and record clear) is written at the end of the cycle. There is no bypass of this cycle's changes, because a full one would close a loop through the grant choice and a partial one brings back the double grant (R4-F4, M1). A refused request whose tag is owed or on record is answered with retry = 1, is not logged, and sets ERROR.STALE_TOKEN of its subchannel. So at most one copy of a tag waits in the lists, none waits while its grant is on record, and no tag is granted twice (R3-F4, R3-F5). The ck_mc reset clears the owed vector in the same cycle as the list pointers, head-valid bits and owed counts (R4-F1).
 
-The aged priority of each list head is computed one cycle ahead and registered, from the head and the stamp that will be current in the deciding cycle. A pop therefore makes the next head's priority ready for the next cycle, and the choice in cycle G uses the head and stamp of cycle G, as the interface defines them. The stamp counter is 8 bits with a 4-bit prescaler.
+A list holds 512 entries, and a push onto a full list would set ERROR.LIST_OVERFLOW. With one copy of each tag at most 256 entries can wait on the channel, so that error cannot be reached. The storm run fills one list with all 256 tags to show it.
 
-A refused request is written into the head flops of its list in the same T1 edge that raises owed, when a head place is free and nothing waits in the macro part or the tail register. Its head is then valid for the arbiter from the next cycle, which is the interface's rule that a list is non-empty for grants from D + 1. Head-valid and owed therefore agree in every cycle, and the arbiter cannot pop an empty head.
+A write of 0 to a RESV field is stored as 1, so every class can always be granted and no tag waits forever (R3-F2).
 
-The granted-tag vector has 256 bits, one per tag of the channel, and sits in ``mcs_admit`` beside the counts. A grant of either subchannel sets its bit at the end of the grant cycle. The resend's T1 reads and clears it. A token whose bit is clear is a stale or duplicate token, and the request is judged as new.
+Slot-free timing
+~~~~~~~~~~~~~~~~
 
-The free list of each subchannel is a vector of QUEUE_DEPTH bits. It gives the lowest free index one cycle after admission (T2), from its registered vector, so the priority encoder is outside the admission loop. A freed index returns to the vector for cycle F+3, the same cycle in which the free count counts it. The count and the vector agree, so an accepted request always finds an index.
+The path from a taken command to its grant is fixed cycle by cycle.
 
-A retry list refuses a push when it already holds 512 entries. The request is answered with retry = 1, is not logged, and raises the overflow error of its subchannel. This happens only if the crosspoint breaks its rule of unique tags, because at most 256 requests can wait on the channel.
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+     - place
+   * - F
+     - command taken at ``seqN`` (valid and ready high)
+     - ``mcs_cmd_out`` port register
+   * - F+1
+     - slot-free event leaves the command-out register
+     - subchannel half
+   * - F+2
+     - event registered at the centre, occ lowered and free raised at the end of the cycle, index returned to the free vector
+     - centre
+   * - F+3
+     - grant decided from the registered counts, which show the freed slot
+     - ``mcs_grant``
+   * - F+4
+     - grant on ``mesh_gntN``
+     - grant port register
+
+The limit is F+5, so the path keeps one cycle in hand. The slot-free events reach the loop only through the register at the centre, so the loop never waits on a wire from a half. Its estimate was 450 ps.
+
+Grant choice
+~~~~~~~~~~~~
+
+The stamp is an 8-bit counter in ``mcs_admit`` behind a 4-bit prescaler, so it ticks once every 16 ``ck_mc`` cycles. Each retry list keeps two 8-bit counters for its head, both in stamp ticks.
+
+- The wait counter gives the age of the head. When a new entry becomes head it is loaded with (stamp now - stamp at refusal) mod 256, or with 255 if the previous head's counter had saturated, because a later arrival cannot have waited less. It then advances with the stamp and stops at 255, so a long wait never wraps (R2-F6).
+- The head-time counter restarts at 0 at every change of head, advances with the stamp and stops at 255. A list is capped once it reaches 16 << SHIFT[c]. A list that once saturated the wait counter is therefore not capped for good (R4-F2).
+
+Capped lists are served first, in round-robin order from a 2-bit pointer per subchannel that moves past the class of each grant. The other lists follow by the aged priority of *Interface of POTHOLE-MCS*, section "Grants", then the larger wait, then the lower class. A head that keeps losing is capped after at most 16 << SHIFT[c] ticks and then waits at most three grants of other capped lists, so no class starves (R3-F1, R3-F3). With SHIFT = 2 that is 64 ticks, or 1,024 cycles.
+
+The wait and head-time counters are flops beside the head entries at the centre, so the arbiter never waits on a macro read.
+
+Retry-list heads
+~~~~~~~~~~~~~~~~
+
+A refused request is written straight into the head flops of its list in the same T1 edge that raises owed, when the head has room after this cycle's grant and the pair register, word write register, macro and read register of the list are all empty. Otherwise it joins the tail. Its head is then valid for the arbiter from the next cycle, which is the interface's rule that a list is non-empty for grants from D + 1. Head-valid and owed therefore agree in every cycle, and the arbiter cannot pop an empty head (item 3).
+
+The head holds four entries, at least one macro word. A lone entry in the pair register moves to the head when nothing older is behind it. A refill read starts when the head falls below one word and a word waits in the macro.
+
+Free list
+~~~~~~~~~
+
+The free list of each subchannel is a vector of QUEUE_DEPTH bits. It gives the lowest free index one cycle after admission (T2), from its registered vector, so the priority encoder is outside the admission loop. A freed index returns to the vector at the end of F+2, the same edge at which the free count counts it. The count and the vector agree (free = QUEUE_DEPTH minus the sum of occ), so an accepted request always finds an index.
 
 Pipeline
 --------
@@ -218,15 +267,15 @@ A request passes five stages from the mesh port to the picker. The T3 register i
      - ingress port register (the 73 used header bits and valid)
      - centre, under the mesh pins
    * - T1
-     - decode, grant first, then accept or refuse, next counts
-     - counts, head flops or list tail, granted-tag vector, response, T2 register
+     - decode, grant first, then accept or refuse, vector lookup, next counts
+     - counts, vectors, head flops or list tail, response, T2 register
      - centre
    * - T2
      - response on ``mesh_rsp_*``, lowest free index from the free list
      - T3 register (entry fields, header bits, index)
      - centre, on its edge toward each half
    * - T3
-     - entry fields written, header written to the slices or held in the write buffer, row hit set from the open-row table with that cycle's event applied, ages of older entries raised
+     - entry fields written, header written to the slices or to the write buffer, row hit set from the open-row table with that cycle's event applied, ages of older entries raised, ready bit loaded from the write data
      - entry flops, slices or write buffer
      - subchannel half
    * - T4
@@ -244,26 +293,28 @@ A pick takes four stages, and its command is on the port in the cycle after P3.
      - registered at its end
      - place
    * - P0
-     - keys of all entries, first three tree levels (64 to 8)
-     - eight partial winners (key and index)
+     - keys of all entries, first three tree levels (64 to 8), bank group of the pick in P2 masked
+     - eight group winners (key and position)
      - beside the entry array
    * - P1
-     - last three tree levels (8 to 1)
-     - winner index, entry marked in flight, bank group held, starve counts
+     - last three tree levels (8 to 1), pick committed if P2 will be free
+     - pick index, bank group held, starve counts, round-robin pointer
      - beside the entry array
    * - P2
-     - winner index to the four slices (the read), or forwarding from the write buffer, winner masked in the P0 of this cycle
-     - slice read
+     - slices read at the pick index in the first P2 cycle only, header kept in the hold register, waits while the port register holds an untaken command
+     - slice read data, hold register
      - header column
    * - P3
-     - header data and entry fields form the command
+     - command built from the slice data, the hold register or a forwarded header, forwarded header dropped from the write buffer
      - ``seqN`` port register
      - beside the header column, over the ``seqN`` pins
+
+A pick commits at the end of P1 only when P2 will be free. Picks are therefore at least two cycles apart, and a command can only wait in the port register. No skid register exists, and a sequencer stall holds the pick in P2 without re-reading the slices.
 
 Picking and aging
 -----------------
 
-Each subchannel's picker chooses among ready entries. An entry is ready when it is valid, not in flight, its bank reads ready, and its bank group is not held. The order of importance is given in *Interface of POTHOLE-MCS*, section "Picking": class rank, then urgent, then row hit, then age, then the lower index.
+Each subchannel's picker chooses among ready entries. An entry is ready when it is waiting (valid and not yet picked), its bank reads ready, and its bank group is not held. The order of importance is given in *Interface of POTHOLE-MCS*, section "Picking": class rank, then urgent, then row hit, then age, then the lower index.
 
 The key of an entry has 12 bits, compared as one number.
 
@@ -283,19 +334,21 @@ The key of an entry has 12 bits, compared as one number.
    * - [6:0]
      - age
 
-The index does not enter the key. Each comparator of the tree passes its lower input on a tie, so the lower index wins a full tie. The class enters as its 2-bit rank position rather than its aged value, which keeps the key at 12 bits.
+The index does not enter the key. Each comparator of the tree passes its lower input on a tie, so the lower index wins a full tie. The class enters as its registered 2-bit rank ordinal rather than its aged value, which keeps the key at 12 bits (R2-F3).
 
 Ages
 ~~~~
 
-An entry's age is 0 when it is written and rises by one at each later T3 write into its subchannel, up to 127. An entry is urgent only at 127. In a full queue of 64 the oldest entry has an age of at least 63. It becomes urgent only after about 64 more requests have been accepted while it waited, so urgency is rare and bounds the wait of an entry that row hits keep passing. Urgency ranks above row hits but below class rank, so an urgent entry of a low class still waits for the class rank described next.
+An entry's age is 0 when it is written and rises by one at each later T3 write into its subchannel, up to 127. A separate urgent flop per entry is set when the age reaches 127, which keeps a 7-input AND out of P0. In a full queue of 54 the oldest entry has an age of at least 53. It becomes urgent only after about 74 more requests have been accepted while it waited, so urgency is rare and bounds the wait of an entry that row hits keep passing. Urgency ranks above row hits but below class rank, so an urgent entry of a low class still waits for the class rank described next.
 
 Class rank
 ~~~~~~~~~~
 
-The rank of class c in subchannel s orders PRIO[c] + min(15, starve[s][c] >> SHIFT[c]), highest first, with ties to the lower class. starve[s][c] is 8 bits. It rises when a committed pick goes to another class while c had a ready entry in that pick's P0, and is cleared when c wins. It is updated at the end of P1. The rank is computed every cycle from the starve counts of that cycle and registered, so a pick uses the rank of the cycle before its P0. The pick that follows a win therefore does not yet see that win.
+starve[s][c] is 8 bits and saturates at 255. It rises when a committed pick goes to another class while c had a ready entry in that pick's P0, and is cleared when c wins. A class is capped when starve[s][c] >> SHIFT[c] is 16 or more. Capped classes rank above every other class, in round-robin order from a 2-bit pointer per picker that moves past the class of each committed pick. The others follow by PRIO[c] + (starve[s][c] >> SHIFT[c]), highest first, with ties to the lower class. That sum is at most 30, so it fits 5 bits.
 
-With the reset values (PRIO 12, 8, 4, 0 and SHIFT 2) a class with ready entries that loses every pick to class 0 ranks above it after this many lost picks, and wins the pick after next because the rank lags by one pick.
+The rank is computed every cycle and registered, and it counts the picks committed up to two cycles before the P0 that uses it. So the pick after a win may not yet see that win, and a capped class is served within two picks per turn rather than one (R4-F3). With four capped classes a class waits at most six picks.
+
+With the reset values (PRIO 12, 8, 4, 0 and SHIFT 2) a class with ready entries that loses every pick to class 0 ranks above it after this many lost picks, and wins within two picks after that.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +366,8 @@ With the reset values (PRIO 12, 8, 4, 0 and SHIFT 2) a class with ready entries 
      - 0
      - 52
 
+Any class is capped after 64 lost picks at SHIFT 2, whatever the PRIO values, so a class with PRIO 0 also overtakes two classes with PRIO 15 (R3-F1).
+
 Timing of the inputs
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -328,27 +383,20 @@ We fix when each input reaches the keys of a P0 in cycle k, so that a reference 
    * - ``seqN_bank_ready``
      - as on the pins in cycle k-2 (input register, then the ready bits registered a cycle ahead)
    * - row event
-     - on the pins in cycle k-3 or earlier
+     - on the pins in cycle k-2 or earlier
    * - class rank
-     - computed in cycle k-1
-   * - winner of the pick in P2
-     - masked from the P1 winner register in cycle k
+     - picks committed up to cycle k-2
+   * - pick in P2
+     - its bank group, and with it the picked entry, masked after the ready register
 
-The ready bits are registered a cycle ahead from the start, because P0 is the thinnest stage. A T3 write loads its entry's ready bit directly, which keeps the entry a candidate at T4. Row events pass the input register and a second register beside the entry array, and are compared with all entries in the third cycle. The entry written in that same cycle takes its row hit from the table with the event applied.
-
-Starting and ending a pick
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A pick starts in cycle k when no pick started in cycle k-1, at least one entry is ready, and the command port was not stalled in cycle k-1. The port is stalled when it holds a command that the sequencer does not take. A started pick is committed at the end of P1. It marks its entry in flight, holds its bank group and updates the starve counts.
-
-If the port still holds an untaken command at the end of a pick's P3, that pick is cancelled. Its entry leaves the in-flight state and its bank group is released, both for the P0 of the next cycle. No command is lost and none is reordered at the port. A sequencer stall costs the cancelled pick's four cycles and no flops, which is why we chose cancelling over a second command register.
+The ready bits are registered a cycle ahead because P0 is the thinnest stage. A T3 write loads its entry's ready bit from the write data, which keeps the entry a candidate at T4 (R2-F4). Row events pass the input register and are applied to the entries in the next cycle. An entry written in that same cycle takes its row hit from the table with the event applied. A precharge of all banks wins over the act flag. The interface leaves the count at E+2 unspecified and fixes it from E+3, so the block meets it with a cycle to spare.
 
 Bank-group hold
 ~~~~~~~~~~~~~~~
 
-``seqN_bank_ready`` reaches the keys two cycles late, and DDR5 holds a bank group for tCCD_L (about 4.3 ``ck_mc`` cycles) after a column command. So the bank group of a committed pick is held out of the keys from that pick's P2 through cycle F+2, where F is the cycle in which its command is taken. From the P0 of cycle F+3 the keys see ``seqN_bank_ready`` of cycle F+1, which shows the command. That is the interface's rule in *Interface of POTHOLE-MCS*, section "Bank ready and events". A row-hit stream then cannot pile onto one bank group.
+``seqN_bank_ready`` reaches the keys two cycles late, and DDR5 holds a bank group for tCCD_L (about 4.3 ``ck_mc`` cycles) after a column command. So the bank group of a committed pick is held out of the keys from that pick until the P0 of cycle F+3, where F is the cycle in which its command is taken. From that P0 the keys see ``seqN_bank_ready`` of cycle F+1, which shows the command, as *Interface of POTHOLE-MCS*, section "Bank ready and events" requires of the sequencer. A row-hit stream then cannot pile onto one bank group (item 6).
 
-A bank group can be picked at most once in 11 cycles. A pick with P0 in cycle c has its command taken at F = c+4 at the earliest, the sequencer's tCCD_L keeps that group not ready on the pins in cycles F+1 to F+4, and those pins reach the keys two cycles later. The peak of one pick every two cycles therefore needs ready entries in at least six of the eight bank groups. A backlogged queue with requests spread over the banks has them.
+The hold alone spaces two picks of one bank group by at least 7 cycles: P0 in cycle c, command taken at F = c+4 at the earliest, next P0 at F+3. With tCCD_L the group reads not ready on the pins in cycles F+1 to F+4, which the keys see two cycles later, so in practice a group repeats every 11 cycles. The peak of one pick every two cycles therefore needs ready entries in at least six of the eight bank groups. A backlogged queue with requests spread over the banks has them. The picks run measures ``rowhit_issue_per_kcycle`` 500 for a row-hit stream to one bank group with ready entries in other groups.
 
 Memory port schedules
 ---------------------
@@ -358,17 +406,19 @@ Both macro kinds are single-port, so we schedule every access.
 Header store
 ~~~~~~~~~~~~
 
-The four slices of a subchannel are accessed together at the entry index. They read only in the P2 cycle of a committed pick and write in every other cycle. Picks start at most every second cycle, so reads take at most half the cycles. At peak each subchannel needs 0.5 writes and 0.5 reads a cycle, which is the whole port. That balances when the queue is backlogged, because each accepted request then follows a freed slot.
+The four slices of a subchannel are accessed together at the entry index. The slices keep only the 46 header bits that the command takes from the store (opcode 4, column 11, source 8, tag 8, sideband 15), split 12, 12, 11 and 11 over the four slices. Bank, row and class come from the entry flops.
 
-A header in T3 that meets a read, or finds older headers in the write buffer, joins the tail of the buffer. In each cycle without a read the oldest buffered header is written. A pick of an entry whose header is still buffered takes it from the buffer in P2. The buffer holds four headers.
+The slices read once per pick, in its first P2 cycle, and write in every other cycle. Picks start at least two cycles apart, so reads take at most half the cycles. The header read is caught in a 46-bit hold register, and a pick that waits in P2 for the port takes it from there. An earlier version re-read the slices in every P2 cycle of a waiting pick, which kept the port busy during a sequencer stall and let four headers pile into the buffer (I1).
+
+A header in T3 that meets a read, or finds older headers in the write buffer, joins the tail of the buffer. In each cycle without a read the oldest buffered header is written, so the buffer drains in order (R2-F9). A pick of an entry whose header is still buffered takes the youngest match from the buffer, and that header is dropped once forwarded. A freed entry therefore has no buffered header left, and a new header never meets an older one of its index (an assertion in ``mcs_header_store`` checks this). Each place holds 53 bits (the 46 header bits, the 6-bit index and valid), so the two buffers take 2 x 2 x 53 = 212 flops.
 
 ``mesh_req_ready`` keeps the buffer from overflowing. It is a registered output, computed in cycle t for cycle t+1. For each subchannel s the front end forms
 
     n[s] = wbuf_count[s] + T3[s] + T2[s] + T1[s] + T0[s]
 
-where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1 (registered in the back end), T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, ``bist_mode`` is 0 and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. The block therefore keeps that rule.
+where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1, T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. A header refused at T1 is not counted in T2, so it leaves the count (R2-F8). Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, ``bist_mode`` is 0 and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. It is at most one above it, so ready stays low for at most one extra cycle.
 
-The buffer size follows cycle by cycle from this rule. The worst case is a burst into subchannel 0 while every write is blocked.
+With reads at most every second cycle and this rule, an exhaustive search of the buffer states finds at most two headers buffered, so two places suffice (R3-F6). The worst case is a burst into subchannel 0 while it reads in every second cycle.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +428,13 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - T1
      - T2
      - T3
+     - read
      - buffer at end
      - n[0]
      - ready next
    * - 0
      - h0
+     - 
      - 
      - 
      - 
@@ -394,6 +446,7 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - h0
      - 
      - 
+     - yes
      - 0
      - 2
      - 1
@@ -401,6 +454,7 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - h2
      - h1
      - h0
+     - 
      - 
      - 0
      - 3
@@ -410,6 +464,7 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - h2
      - h1
      - h0
+     - yes
      - 1
      - 4
      - 0
@@ -418,7 +473,8 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - h3
      - h2
      - h1
-     - 2
+     - 
+     - 1
      - 4
      - 0
    * - 5
@@ -426,19 +482,30 @@ The buffer size follows cycle by cycle from this rule. The worst case is a burst
      - 
      - h3
      - h2
+     - yes
+     - 2
      - 3
-     - 4
-     - 0
+     - 1
    * - 6
-     - 
+     - h4
      - 
      - 
      - h3
-     - 4
+     - 
+     - 2
      - 4
      - 0
+   * - 7
+     - 
+     - h4
+     - 
+     - 
+     - yes
+     - 2
+     - 3
+     - 1
 
-Ready is still high in cycle 3 because it was computed from cycle 2, so four headers are committed before it falls. The buffer then holds all four and no fifth can be taken. By induction, the headers buffered or on their way stay at four or fewer, whatever the read schedule. With reads at most every second cycle the buffer drains in every other cycle, so in normal operation it holds far fewer, and the four places are what the rule needs rather than what the schedule uses.
+From cycle 5 on the buffer holds one or two headers and the port takes one header every two cycles, which is that subchannel's write rate.
 
 The rule sets these sustained rates at the mesh port.
 
@@ -454,14 +521,14 @@ The rule sets these sustained rates at the mesh port.
    * - all into one subchannel that does not pick
      - 0.8 (n reaches 4 in every fifth cycle)
 
-The last figure is the cost of counting the header in T3 although it may be written in that cycle. The exact count would need the back end's read schedule at the centre in the same cycle, and we do not route it there.
+The last figure is the cost of counting the header in T3 although it may be written in that cycle. The exact count would need the back end's read schedule at the centre in the same cycle, and we do not route it there. The workload run measures ``ingress_per_kcycle`` 1000 under alternating traffic.
 
 Retry list
 ~~~~~~~~~~
 
-An entry is 16 bits (tag 8, stamp 8) and a macro word holds two. Pushes pair up in a tail register and write a word for every two, and a refill read brings two entries into the four head flops at the centre. The macro is accessed at most once a cycle. A refill read goes first, and a full tail word waits at most one cycle for the port.
+An entry is 16 bits (tag 8, stamp 8) and a macro word holds two. Pushes pair up in a pair register and write a word for every two, and a refill read brings two entries into the four head flops at the centre. The macro is accessed at most once a cycle, and a word write has the port ahead of a refill read.
 
-A refusal storm into one list is one push a cycle, which is 0.5 word writes a cycle. Commands free slots of that subchannel at most once every two cycles, so command-freed grants pop that list at most every second cycle, which is 0.25 refill reads a cycle. The storm plus the pops needs 0.75 accesses a cycle, and the remaining quarter absorbs the phase between reads and writes. A raised reservation can release a token every cycle to the same list, which raises the demand to 1.0. Reads and writes then alternate and still fit the port, with the heads serving one grant a cycle.
+A refusal storm into one list is one push a cycle, which is 0.5 word writes a cycle. Commands free slots of that subchannel at most once every two cycles, so command-freed grants pop that list at most every second cycle, which is 0.25 refill reads a cycle. The storm plus the pops needs 0.75 accesses a cycle, and the remaining quarter absorbs the phase between reads and writes (item 2). A raised reservation can release a token every cycle to the same list, which raises the demand to 1.0. Reads and writes then alternate and still fit the port, with the heads serving one grant a cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -484,9 +551,27 @@ The block has two clocks, and they are asynchronous.
      - west edge
      - ``mcs_ahb_regs`` and the hclk side of ``mcs_cfg_cdc``
 
-The ``ck_mc`` tree has its root at the centre of the strip and is balanced to both halves and to the west end. There are no generated or divided clocks. Clock gates (``mcs_clock_gate``, with ``scan_en`` as test enable) sit on flop groups that load rarely, such as entry fields written only at allocation, open-row table rows and configuration copies.
+The ``ck_mc`` tree has its root at the centre of the strip and is balanced to both halves and to the west end. There are no generated or divided clocks. Clock gates (``mcs_clock_gate``, with ``scan_en`` as test enable) sit only on the bank, row and class flops of each entry, which load at allocation alone. That is one gate per entry, 108 at QUEUE_DEPTH = 54.
 
-Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles. A register write therefore lands within about 24 ``ck_mc`` cycles, even when it waits for a transfer in progress. The interface allows 64. The held data is constrained between the clocks by a maximum delay of one ``ck_mc`` period and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
+Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles. The held data is constrained between the clocks by a maximum delay of one period of the receiving clock and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
+
+The crossing unit's own testbench measured these times, all within the interface's 64 ``ck_mc`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``ck_mc`` cycles
+   * - register write to its use in ``ck_mc``
+     - 19
+   * - reload of the configuration after a ``ck_mc`` reset
+     - 11
+   * - defaults in ``ck_mc`` after an ``hclk`` reset
+     - 9
+   * - age of the status read over AHB
+     - 22
+
+The data hold register of each direction is not reset. It is loaded only while its request and acknowledge are both low and neither its own domain's reset nor the synchronized copy of the other domain's reset is active. A reset therefore only drops the request, and the receiver always captures a complete old or a complete new word (R2-F7, R3-F7).
 
 Modes
 ~~~~~
@@ -523,12 +608,12 @@ Modes
      - 2500 ps
      - mesh port closed, March C- after an accepted start
 
-The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins.
+The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins. ``bist_mode`` passes a synchronizer into ``ck_mc``, and ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
 
 Resets
 ~~~~~~
 
-``mc_rst_n`` is asynchronous at the pin and enters ``mcs_reset_sync``, two ``ck_mc`` flops whose output is the synchronous reset of every ``ck_mc`` flop. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset, and ``test_mode`` bypasses the synchronizer with the pin itself. ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flops, because AHB-Lite releases it in step with ``hclk`` and a slave that released it later would miss the first transfer. Every handshake flop of the crossing is reset by its own domain's reset and by a synchronized copy of the other domain's reset.
+``mc_rst_n`` is asynchronous at the pin and enters ``mcs_reset_sync``, two ``ck_mc`` flops whose output is the synchronous reset of every ``ck_mc`` flop. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset, and ``test_mode`` bypasses the synchronizer with the pin itself. ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flops, because AHB-Lite releases it in step with ``hclk`` and a slave that released it later would miss the first transfer (item 10). Every handshake flop of the crossing is reset by its own domain's reset and by a synchronized copy of the other domain's reset.
 
 A reset of each domain alone has these effects.
 
@@ -541,21 +626,30 @@ A reset of each domain alone has these effects.
    * - AHB registers
      - keep their values
      - return to their reset values
-   * - ERROR
+   * - ERROR (held in ``hclk``)
      - keeps its bits
      - cleared
-   * - queues, retry lists, counts, granted-tag vector, free lists, stamp, pickers, port registers
+   * - queues, retry lists, counts, granted-tag and owed vectors, free lists, stamp, pickers, port registers
      - cleared
      - kept, scheduling goes on
    * - open-row tables
      - every bank closed
      - kept
+   * - ``ck_mc`` copies of the configuration
+     - cleared, not valid until the reload lands
+     - kept until the reset values land
    * - BIST results, BIST_CYCLES, ACCEPT_COUNT, RETRY_COUNT
      - cleared, and read so after the next status transfer
-     - kept in ``ck_mc``, and read again after the next status transfer
+     - kept in ``ck_mc``, and read 0 over AHB until the first status transfer (about 10 ``ck_mc`` cycles)
    * - configuration crossing
      - both sides restart, and the register values are loaded into ``ck_mc`` before ``mesh_req_ready`` rises
-     - both sides restart, and the reset values are loaded into ``ck_mc`` within 64 cycles of the release
+     - both sides restart, and the reset values are loaded into ``ck_mc``
+   * - BIST start written but not yet in ``ck_mc``
+     - cancelled
+     - not specified
+   * - STATUS.CFG_BUSY
+     - 1 until the reload has landed
+     - 1 until the reset values have landed
    * - mesh port
      - ready and every valid low, no transfer taken until the reset ends and the configuration is loaded
      - unchanged, under the old configuration until the reset values land
@@ -566,9 +660,7 @@ A reset of each domain alone has these effects.
      - takes transfers, and a write made during the reset is part of the reload
      - ``ahb_hreadyout`` high, no transfer taken during the reset
 
-The header slices and retry-list macros are not cleared. Their contents are dead once the valid bits, pointers and counts are reset. A channel reset closes every bank in the open-row tables while the sequencer may still hold rows open, so the first row-hit bits after it can be wrong, which costs efficiency only. The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` reset, as *Interface of POTHOLE-MCS* requires.
-
-After the release of ``mc_rst_n`` the ``ck_mc`` side leaves reset within 3 cycles, and the hclk side of the crossing within 3 ``hclk`` cycles more through its synchronizer. The hclk side then starts a transfer of the register values, which lands in ``ck_mc`` about 6 ``ck_mc`` cycles later. ``mesh_req_ready`` rises in the next cycle, about 17 ``ck_mc`` cycles after the release and within the interface's 64.
+Status events in a snapshot that is in flight when ``hresetn`` asserts are lost. The header slices and retry-list macros are not cleared. Their contents are dead once the valid bits, pointers and counts are reset. A channel reset closes every bank in the open-row tables while the sequencer may still hold rows open, so the first row-hit bits after it can be wrong, which costs efficiency only. The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` reset and withdraw a request it holds at the port during one, as *Interface of POTHOLE-MCS* requires.
 
 The minimum length of each reset follows from what it must clear. All control flops of a domain reset at one edge, so the T and P pipelines, the MBIST broadcast registers and the port registers need one edge once the reset has reached them. The handshakes need more, because a reset of one domain alone must also reach the other domain's side of the crossing through a synchronizer.
 
@@ -594,12 +686,12 @@ The minimum length of each reset follows from what it must clear. All control fl
      - 16 (18.8 ns)
      - 8 (20.0 ns)
 
-A reset alone must cover the longer of the two columns, 15 ns. The specified 8 ``hclk`` cycles (20 ns) add two ``hclk`` cycles for the skew of the reset distribution and the slew at the pin. The 16 ``ck_mc`` cycles keep the rule safe when ``hclk`` runs faster than ``ck_mc``, as a tester may run it. In func and mbist the 8 ``hclk`` cycles are the longer, so each reset must be held low for at least 20 ns with both clocks running. The same minimum holds for both resets together.
+A reset alone must cover the longer of the two columns, 15 ns. The specified 8 ``hclk`` cycles (20 ns) add two ``hclk`` cycles for the skew of the reset distribution and the slew at the pin. The 16 ``ck_mc`` cycles keep the rule safe when ``hclk`` runs faster than ``ck_mc``, as a tester may run it. In func and mbist the 8 ``hclk`` cycles are the longer, so each reset must be held low for at least 20 ns with both clocks running. The same minimum holds for both resets together. The resets and reset_sweep runs apply the resets at this length, alone and together, and in each cycle of a configuration transfer.
 
 Memory BIST
 -----------
 
-The entry rule is in *Interface of POTHOLE-MCS*, section "Memory BIST". Traffic is drained until STATUS.IDLE reads 1, ``bist_mode`` is set, and BIST_START is written. The start is accepted in ``ck_mc`` only with ``bist_mode`` = 1 and both idle signals of the front and back ends high. The collars own the macros from the accepted start until done, so traffic queued before that drains normally.
+The entry rule is in *Interface of POTHOLE-MCS*, section "Memory BIST". Traffic is drained until STATUS.IDLE reads 1, ``bist_mode`` is set, and BIST_START is written. The start is accepted in ``ck_mc`` only with ``bist_mode`` = 1 and both idle signals of the front and back ends high. The collars own the macros from the accepted start until done, so traffic queued before that drains normally (item 7). A start that reaches ``ck_mc`` while a run is in progress is ignored without an error.
 
 The controller runs March C- on all 16 macros at once. Every operation takes one cycle, because each macro has one port.
 
@@ -616,55 +708,59 @@ The controller runs March C- on all 16 macros at once. Every operation takes one
      - 2 (solid and checkerboard)
    * - operations
      - 10 x 256 x 2 = 5,120 cycles
-   * - pipeline: controller register, register where the broadcast leaves the centre, unit input register, read, compare, fail flag returned
-     - about 8 cycles
+   * - BIST_CYCLES, the cycles with the controller busy, which add the drain of the last compares
+     - 5,125
    * - start to done
-     - about 5,130 cycles, limit 12,000
+     - limit 12,000
 
-The broadcast is registered at the controller, again where it leaves the centre for the east half, and once more at the input of each unit with macros. The collar compares the read data one cycle after a compare read and keeps a sticky fail flag. The mbist run measures the count.
+The broadcast is registered at the controller and again at the input of each unit with macros. The drain waits for the last compare (bus register, unit input register, read, compare) and two cycles more, which leave room for one more register where the broadcast leaves the centre. The collar compares the read data one cycle after a compare read and keeps a sticky fail flag. PASS is rebuilt in ``hclk`` as done and not fail. The mbist run measures ``mbist_cycles`` 5,132 from the accepted start, which includes the crossing of the start and of done, and ``mbist_passed`` 16.
 
 Scan and flop budget
 --------------------
 
-The 16 chains hold at most 600 flops each. They are stitched by location after the first global placement, a chain that crosses between the clocks gets a lockup latch, and no chain ends on a synchronizer's first stage. The SRAM wrappers bypass the read data to the write data under ``test_mode``, so the logic after each macro is testable without extra flops.
+The 16 chains hold at most 600 flops each, so the chain room is 9,600 flops. They are stitched by location after the first global placement, a chain that crosses between the clocks gets a lockup latch, and no chain ends on a synchronizer's first stage. The SRAM wrappers bypass the read data to the write data under ``test_mode``, so the logic after each macro is testable without extra flops.
 
-The budget below is at QUEUE_DEPTH = 64 with the 7-bit age and four-header write buffers. It is an estimate until the first synthesis counts the flops.
+The flop count grows by 72 flops per entry step of QUEUE_DEPTH (per subchannel, 35 entry flops and one ready bit). The five syntheses s01 to s05 fit 5,020 + 72 x QUEUE_DEPTH exactly, which gives 9,628 at 64 (28 over the chain room) and 8,908 at 54. By the flops alone the depth could reach 63.
+
+The budget below is counted by unit in the netlist of run p01 (QUEUE_DEPTH = 54). That netlist has 64 flops fewer than s04 at the same depth, all in the retry lists (155 flops each against 163). It predates the owed vector and the head-time counters, which are added at the foot of the table.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - flops
-   * - entry arrays, 2 x 64 x 35 (valid, in flight, bank 5, row 18, class 2, age 7, row hit)
-     - 4,480
-   * - open-row tables, 2 x 32 x 19
-     - 1,216
-   * - header write buffers, 2 x 4 x 79 (73 header bits and the index)
-     - 632
-   * - picker stages, class rank, starve counts, bank-group holds, 2 x 165
-     - 330
-   * - sequencer input registers (bank ready, events), 2 x 58
-     - 116
-   * - command port registers, 2 x 73
-     - 146
-   * - retry lists, heads, pairing and pointers, 8 x 112
-     - 896
-   * - granted-tag vector
+   * - entry arrays, 2 x 54 x 35 (waiting, bank 5, row 18, class 2, age 7, urgent, row hit)
+     - 3,780
+   * - open-row tables and event registers, 2 x (32 x 19 + 26)
+     - 1,268
+   * - retry lists, 8 x 155 (head entries, pair and word registers, pointers, wait counter, BIST input and collar)
+     - 1,240
+   * - pickers, 2 x 271 (ready bits, bank-ready register, group winners, starve counts, rank, holds)
+     - 542
+   * - admission (granted-tag vector 256, counts 206, accept and retry counters 64, stamp, response, errors)
+     - 554
+   * - configuration and status crossing
+     - 385
+   * - header stores, 2 x 185 (write buffer 2 x 53, hold register 46, BIST input and collars)
+     - 370
+   * - ingress (port register, T2 and T3 stages)
+     - 221
+   * - command ports, 2 x 82
+     - 164
+   * - free lists, 2 x 79
+     - 158
+   * - AHB registers 90, MBIST controller 48, grant ports 22, reset synchronizer 2
+     - 162
+   * - total in the netlist of run p01
+     - 8,844
+   * - owed vector
      - 256
-   * - free lists and counts
-     - 334
-   * - ingress, T2 and T3 registers
-     - 240
-   * - responses, grants, aged priorities, stamp
-     - 85
-   * - accept and retry counters
+   * - head-time counters, 8 x 8
      - 64
-   * - AHB registers, crossing, configuration copies, MBIST controller
-     - 450
    * - total
-     - 9,245 of 9,600
+     - 9,164 of 9,600
 
-The margin is about 350 flops (3.6%), which is thin for stitching by location. If the first synthesis counts more than 9,400, we first narrow the write buffer to the 46 header bits that the command takes from the store (opcode, column, source, tag, sideband), which saves 216 flops, and then lower QUEUE_DEPTH, which saves 72 flops per entry step.
+The margin is 436 flops (4.5%). Every flop added later comes out of it. Lowering QUEUE_DEPTH gives back 72 flops per step.
 
 Timing budget
 -------------
@@ -689,7 +785,7 @@ At the slow corner (SS, 0.63 V, 100 C) a ``ck_mc`` stage has this budget.
 
 We design each stage to 950 ps of logic and wire. An ``hclk`` stage has 2,230 ps on the same terms.
 
-The port budgets leave the block part of each cycle after the neighbour's delay. Every port is registered inside the block except ``mesh_req_valid`` into the ready register and ``seqN_cmd_ready`` into the port register's hold and the pick cancel.
+The port budgets leave the block part of each cycle after the neighbour's delay. Every port is registered inside the block except ``mesh_req_valid`` into the ready register and ``seqN_cmd_ready`` into the port register's hold and the P2 wait.
 
 .. list-table::
    :header-rows: 1
@@ -707,71 +803,101 @@ The port budgets leave the block part of each cycle after the neighbour's delay.
      - 1,250
      - 1,215
 
-These are the estimated critical stages. The estimates were made before the RTL was written, and the first synthesis replaces them with its own figures.
+These were the estimated critical stages. Run p01 gives the measured column, at SS after detailed placement and repair, with ideal clocks and placement parasitics. The P3 figure rests on the typical-only macro view, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - estimate (ps, logic and wire)
-     - note
-   * - P0: 64 keys of 12 bits and three tree levels
+     - run p01
+   * - P0: keys of 12 bits and three tree levels
      - 870 to 910
-     - thinnest stage, the ready bits registered a cycle ahead
+     - worst endpoint ``u_picker_s0.group_key[38]``, slack +115 ps
    * - T1 admission loop with the grant choice
      - 450
-     - stays inside ``mcs_admit``
+     - worst endpoint of the block, ``u_admit.free[13]``, slack +111 ps
    * - P3: slice read to the command port register
-     - about 450
-     - 218 ps SRAM access before the 10% derate of the typical-only macro view
+     - about 450, with 218 ps of SRAM access before the 10% derate
+     - not among the 300 worst ``ck_mc`` paths, so slack above +150 ps
    * - T3: header data across half the strip into the slices
      - 100 to 130 of wire
-     - registered where it leaves the centre
+     - not among the 300 worst ``ck_mc`` paths, so slack above +150 ps
 
-The cell count target is about 50,000 at QUEUE_DEPTH = 64. SLVT cells may make at most 35% of the cells, and LVT is not limited. We keep SLVT to the P0 tree, the admission loop and the port paths, and check the share after synthesis and after repair.
+The cell count target is about 50,000. SLVT cells may make at most 35% of the cells, and LVT is not limited. The synthesis of run p01 has 5.5% SLVT cells. The share after the placement repair, which swapped 4,300 cells between thresholds, has not been counted yet.
 
 Floorplan
 ---------
 
-The block is a 5:1 strip of about 320 x 64 um. Subchannel 0 is in the west half as the mirror image of subchannel 1 in the east half, the front end is at the centre, and the control and test logic is at the west end.
+The block is a 5:1 strip. Subchannel 0 is in the west half as the mirror image of subchannel 1 in the east half, the front end is at the centre, and the control and test logic is at the west end. ``flow/floorplan.py`` derives the outline, the macro slots and the pin positions from the netlist and the pin order files. The placed layout is drawn in ``doc/images/pothole_mcs_place.png``.
 
 ::
 
    north: mesh pins, ck_mc and mc_rst_n at the centre
-   +------+------------------------------------+---------+------------------------------------+
-   | AHB  | RL RL      RL RL                   | ingress |                   RL RL      RL RL |
-   | CDC  |                  entry array,      | admit   |      entry array,                  |
-   | MBIST|                  row-hit, picker   | lists   |      row-hit, picker               |
-   | scan |                  HS   command out  | grant   |  command out   HS                  |
-   +------+------------------------------------+---------+------------------------------------+
-   south: seq0 pins under subchannel 0, seq1 pins under subchannel 1
+   +------+---------------------+---------+-----------+---------+-----------+---------+---------------------+------+
+   | AHB  | RL   RL   RL   RL   |         |           | ingress |           |         |   RL   RL   RL   RL | east |
+   | CDC  |                     | entry   |           | admit   |           | entry   |                     | rows |
+   | MBIST| rows under the      | array,  | HS column | lists   | HS column | array,  |      rows under the |      |
+   | scan | retry lists         | picker  | cmd out   | grant   | cmd out   | picker  |         retry lists |      |
+   +------+---------------------+---------+-----------+---------+-----------+---------+---------------------+------+
+   south: seq0 events and bank ready west of its header column, seq0 commands east of it, seq1 mirrored
+
+The macros and pins are fixed by the generator, and the logic is placed by the timing-driven placer without regions, so the drawing shows where the data flow draws it. The slots along each half, from the centre outward, are fixed in the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - width (um)
+     - holds
+   * - centre
+     - 2 x 20
+     - ingress, admission, list heads, grant
+   * - header slot
+     - 25
+     - header column (14.63 um) and its pin channel
+   * - middle region
+     - 33.6 (measured)
+     - entry array, row-hit tracker, picker
+   * - retry slots
+     - 4 x 18
+     - one 8.36 um macro and its pin channel each
+   * - end region
+     - 16
+     - AHB, crossing, MBIST and scan at the west end, spare rows at the east end
 
 Area
 ~~~~
 
-The core is sized from the scan-swapped cell area plus the macros at 52% utilization, and kept at 5:1.
+The core is sized from the scan-swapped cell area plus the macros at 52% utilization. The die is 5:1 with a margin of 2.16 um to the core, and the core height is taken on the row-pair grid nearest that utilization. These are the figures of the first placement, run p01 at commit 7085580.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - um2
-   * - core, 320 x 64
-     - 20,480
-   * - 8 retry-list macros, 8.36 x 42.0 each
-     - 2,809
-   * - 8 header slices, 14.63 x 6.0 each
-     - 702
-   * - standard cells at 52% utilization, 0.52 x 20,480 - 3,511
-     - 7,138
-   * - pin channels (8 x 8 x 42 and 2 x 8 x 24) and 1 um halos
-     - about 4,200
-   * - free area for cells, 20,480 - 3,511 - 4,200
-     - 12,769
+   * - standard cells after the scan swap
+     - 7,507
+   * - 8 retry-list macros (8.36 x 42.0) and 8 header slices (14.63 x 6.0)
+     - 3,511
+   * - needed core, (7,507 + 3,511) / 0.52
+     - 21,188
+   * - core, 333.18 x 63.18 um
+     - 21,050 (52.3%, 52.9% with the tap cells)
+   * - die, 337.5 x 67.5 um
+     - 22,781
+   * - pin channels, 8 x 9.64 x 42 and 2 x 10.37 x 24
+     - 3,737
+   * - halos of 1.08 um outside the channels
+     - about 530
+   * - free area for cells
+     - 13,272
    * - starting cell density in the free area
-     - 56%
+     - 56.6%
+   * - utilization after placement and repair
+     - 54.3%
 
-If the first synthesis gives a different cell area A, the core is resized to (A + 3,511) / 0.52 at 5:1. The free area must also take the clock tree, repair buffers and about five hold buffers on each macro data and control input. The 16 macros have 624 such inputs, so about 3,100 hold buffers, which is about 230 um2 of BUFx2 cells, under 2% of the free area.
+The free area must also take the clock tree, repair buffers and hold buffers on the macro inputs. The 16 macros have 616 data and control inputs. The placement repair of run p01 inserted 70 hold buffers with ideal clocks, and the count with the clock tree is still to come.
 
 Macros
 ~~~~~~
@@ -782,16 +908,16 @@ All macro pins are on the left edge on M4. For the 256x32 that is the 42 um long
    :header-rows: 1
 
    * - macros
-     - placement
+     - placement (run p01)
      - orientation
    * - retry lists (``u_retry_list_s<S>c<C>/u_sram/u_macro``)
-     - four per half, flush with the north edge, in slots of about 18 um (8.36 um macro and an 8 um pin channel), as two pairs in the outer part of each half
-     - pins toward the centre, mirrored in the west half
+     - four per half, flush with the north edge in the outer part of each half, at x = 18.1 to 80.5 um in the west half, pin channels of 9.64 um
+     - pins toward the centre, MY in the west half and R0 in the east half
    * - header slices (``u_header_store_s<S>/u_slice<K>/u_sram/u_macro``)
-     - four per half stacked into one 24 um column flush with the south edge, in an x slot of about 25 um with no retry list above it, next to that half's command logic and ``seqN`` pins
-     - pins toward the centre, mirrored in the west half
+     - four per half stacked into one 24 um column flush with the south edge, at x = 123.8 um in the west half and 199.1 um in the east half, pin channel of 10.37 um, no retry list above
+     - pins toward the centre, MY in the west half and R0 in the east half
 
-A header column cannot sit under a retry list, because 42 um and 24 um do not fit one above the other in 64 um. The FIFO control and head flops of the retry lists are at the centre, not beside the macros.
+A header column cannot sit under a retry list, because 42 um and 24 um do not fit one above the other in 63 um (item 9). Rows are cut 1.08 um around every macro. The FIFO control and head flops of the retry lists are at the centre, not beside the macros.
 
 Pins
 ~~~~
@@ -802,73 +928,151 @@ Pins
    * - edge
      - pins
      - count
-     - layer
-   * - north, about 44 um at the centre
+     - layer and pitch
+   * - north, x = 151.1 to 186.4 um at the centre
      - ``mesh_*``, ``ck_mc``, ``mc_rst_n``
      - 148
-     - M5
-   * - south, under each half
+     - M5, 0.24 um
+   * - south, beside each header column
      - ``seqN_*``
-     - 133 per subchannel
-     - M5
+     - 132 per subchannel
+     - M5, 0.336 um
    * - west
      - ``hclk``, ``hresetn``, ``ahb_*``, ``test_mode``, ``scan_en``, ``bist_mode``, ``scan_*``, ``bist_*``
      - 129
-     - M4
+     - M4, 0.432 um
 
-The mesh pins sit over the centre, where the ingress and admission logic is. Each subchannel's command pins sit beside its header column, because the command is built from the slice read data. The order of the pins on the north and south edges is written for the neighbours before RTL freeze.
+The mesh pins sit over the centre, where the ingress and admission logic is, with ``ck_mc`` and ``mc_rst_n`` in the middle of them. Each subchannel's command pins sit on the centre side of its header column, because the command is built from the slice read data, and its event and bank-ready pins on the outer side. The orders are written in ``flow/pins`` for the neighbours, and the floorplan check holds the placed pins to them.
 
 Pin channels are soft blockages on the pin side of each macro, at least 8 um wide, which take buffers only. Signals that cross half the strip get a register stage where they leave the centre (header write data, slot-free events, retry pushes, grant data, configuration and the BIST broadcast).
 
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. The grid uses these layers.
+Signals route on M2 to M7. The grid of ``flow/pdn.tcl`` uses these layers.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
+     - direction
+     - width (um)
+     - pitch (um)
      - use
    * - M1, M2
+     - 
+     - 0.018
+     - 0.54
      - standard-cell rails
-   * - M5, M6
-     - straps over the core, with M5 straps over the macros to reach their M4 supply pins
-   * - M8, M9
-     - top grid, carrying the block's supply pins
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over the core
+   * - M5 over each macro
+     - vertical
+     - 0.12
+     - 2.16
+     - picks up the macro's M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps over the core
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - joins M6 to M8, which both run horizontally
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - top grid
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - top grid and the block's supply pins
 
-The static IR drop must stay within 3% of 0.63 V on each rail, which is 18.9 mV for VDD and 18.9 mV for VSS, measured from the supply pins on M8 and M9. The block is flat, so the whole 3% belongs to it. We share it out between the grid levels.
+The via arrays between M6 and M7 are given a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the kit's cut spacing.
+
+The grid above is the one built in run p01 at commit 7085580. The static IR drop must stay within 3% of 0.63 V on each rail, which is 18.9 mV for VDD and 18.9 mV for VSS, measured from the supply pins on M9. The block is flat, so the whole 3% belongs to it. We share it out between the grid levels.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share of the drop (mV)
-   * - M8 and M9 top grid
+   * - M7 to M9 top grid
      - 4.0
    * - M5 and M6 straps and their vias
      - 7.0
    * - M1 and M2 rails and the via stacks to M5
      - 7.9
 
-The macros take 1.5 mW per 256x32 and 0.8 mW per 64x28, which is 18.4 mW for the 16, or 29.2 mA at 0.63 V. A retry list draws 2.4 mA and a header column of four slices 5.1 mA in 24 um, which is the densest load on the straps. The strap pitch is set from these currents and from the logic power of the workload run's activity.
+The macros take 1.5 mW per 256x32 and 0.8 mW per 64x28, which is 18.4 mW for the 16, or 29.2 mA at 0.63 V. A retry list draws 2.4 mA and a header column of four slices 5.1 mA in 24 um, which is the densest load on the straps. A hand estimate of the grid at 5 uW/um2 of logic power plus these macro loads gives a worst drop of 6.5 mV (1.0%) against the 18.9 mV budget. It is an estimate only. The static IR analysis of the placed design has not been run.
 
 Sizing
 ------
 
-QUEUE_DEPTH is between 48 and 64 entries per subchannel and defaults to 64. The first synthesis at QUEUE_DEPTH = 64 gave (pending first synthesis) cells. QUEUE_DEPTH is then set within 48 to 64 to come nearest the 50,000-cell target, and lowered further only if the flop budget above requires it. The macros stay 64 deep at every depth. The peak rate holds at any depth in that range, while the share of row hits falls with the depth, because fewer entries wait for the picker to find hits among.
+QUEUE_DEPTH is between 48 and 64 entries per subchannel. The first synthesis at QUEUE_DEPTH = 64 gave 54,579 cells and 9,628 flops (run s01 at commit 6c5ebe5), which is 9% over the cell target and 28 flops over the chain room. Trial syntheses at 56, 55, 54 and 52 (runs s02 to s05) gave 50,629, 50,330, 49,739 and 48,771 cells. QUEUE_DEPTH = 54 comes nearest 50,000 and is the default. The macros stay 64 deep at every depth. The peak rate holds at any depth in that range, while the share of row hits falls with the depth, because fewer entries wait for the picker to find hits among.
 
 Reference model
 ---------------
 
-A cycle-level Python model of the port behaviour follows this specification, including the picker timing and the ready rule above. Its self-test runs three hand-derived cases: a refusal into an empty list in the cycle in which a slot frees, a stale token and a duplicate resend, and a reservation moved between classes at a full queue.
+A cycle-level Python model of the port behaviour follows this specification, including the picker timing and the ready rule above. Its self-test runs three hand-derived cases: a refusal into an empty list in the cycle in which a slot frees, a stale token and a duplicate resend, and a reservation moved between classes at a full queue. The model still caps the aged terms at 15 and has neither the capped round-robin order nor the one-copy rule of the owed vector, so it does not yet predict grants and ranks once a class has waited past the cap.
 
 Model checking
 --------------
 
-The retry-token protocol is model-checked in Murphi before the RTL of ``mcs_admit``, ``mcs_retry_list`` and ``mcs_grant`` is written, at the smallest size at which requests collide. Two models are used.
+The retry-token protocol was model-checked in Murphi before the RTL of ``mcs_admit``, ``mcs_retry_list`` and ``mcs_grant`` was written, at the smallest size at which requests collide. ``make model`` runs both models in about 73 s, and ``make model-faults`` applies 27 patches that each break one rule and checks that the model catches each of them.
 
-- mesh_messages models the messages between the requesters and the block (request, accept, retry, grant and resend with token), with unique tags, a ``ck_mc`` reset of the block alone, a stale token that arrives after it, a duplicate resend and a reservation change. A message that a state does not expect is an error.
-- admit_pipeline models the admission pipeline of one subchannel cycle by cycle, with its counts, the retry list with its head flops and the push latency of the macro part, the grant decided first from registered state, issue, the granted-tag vector and reservation changes in any cycle.
+.. list-table::
+   :header-rows: 1
 
-Both check that a held slot is used only by its resend, that no count underflows or overflows, that tokens are granted in the order of the refusals within a class, and that no request waits forever while slots free.
+   * - model
+     - size
+     - states
+     - time
+   * - mesh_messages
+     - 3 tags, 2 classes, one subchannel, depth 2, lists 3 deep, one optional ``ck_mc`` reset (which drops or keeps a request held at the port), one duplicate resend, up to two reservation writes
+     - 972,494
+     - 26 to 33 s
+   * - admit_pipeline
+     - one rule per cycle, 4 tags, 2 classes, depth 3, a list with two head entries, pair register, word write register, one macro word, read register, grant first, picks two cycles apart, slot-free register
+     - 97,008
+     - 14 to 17 s
+
+Depth 3 is the smallest depth at which an accept, a grant and a freed slot hit the free count in one cycle.
+
+- mesh_messages models the messages between the requesters and the block (request, accept, retry, grant and resend with token). A message that a state does not expect is an error. It checks that a held slot is used only by a token of its tag and class, that the counts stay in range and agree, that tokens are granted in the order of the refusals within a class, freedom from deadlock, and per-requester liveness (from every state a state in which the requester is served can be reached, with no fairness assumed).
+- admit_pipeline models the admission pipeline cycle by cycle, with its counts, the retry list with its head flops and the push latency of the macro part, the grant decided first from registered state, issue, the granted-tag record and reservation writes in any cycle. It checks the same count invariants and liveness, and a bounded wait: a list with room goes at most 2 cycles without a grant (a bound of 1 fails).
+
+The models leave out the second subchannel, classes 2 and 3, aging (the arbiter's choice is left free), the picker order, AHB, the crossing and ``hresetn``. The message model has no pipeline timing and caps its channels at 3 messages. The pipeline model has no resets, stale tokens or duplicates, keeps ready high, folds T3 and T4, and does not reach a read-write conflict on the list macro, which needs six tags in one list.
+
+The models fixed these points of the design.
+
+- A grant reaches ``mesh_gntN`` at least a cycle after its retry response.
+- The first token of a tag after its grant takes the held slot.
+- A refusal goes straight to the head only when the head has room after this cycle's grant and the pair, word write, macro and read registers are empty.
+- A lone entry in the pair register moves to the head when nothing older is behind it.
+- A refill read starts when the head falls below one word and a word waits in the macro, and a word write has the port first.
+- The head holds at least one word. With one head entry the grant path needed 6 cycles.
+- free = QUEUE_DEPTH minus the sum of occ.
+- The ERROR register is in ``hclk`` and survives a ``ck_mc`` reset.
+
+The message model found a double grant of one tag (M1). A stale token held at the port across a ``ck_mc`` reset and then refused, together with a reused tag, left two copies of one tag in the lists, and the arbiter granted the tag twice while its record was set. The first fix, a per-head flag, was replaced by the owed vector and its one-copy rule described above.
+
+Each counterexample became a test in the same_cycle and tokens runs:
+
+- grants in the order B, C, D, E
+- the third of three refusals granted within 5 cycles of two freed slots
+- the grant winning the last entry over a new request of another class
+- a refusal into an empty list in the cycle its slot frees
+- a head word popped while the next word is written
+- a reset with a resend held at the port, followed by reuse of its tag
+- a duplicate copy of a waiting tag
+- a tag reused after a reset with tags owed
+
+Both models are being moved to the one-copy rule of the owed vector, and the figures above are from the models before that change.
