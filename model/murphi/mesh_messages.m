@@ -2,9 +2,13 @@
 
 const
   TAG_COUNT: 3;
-  CLASS_COUNT: 2;
-  QUEUE_DEPTH: 2;
-  LIST_DEPTH: 3;                       -- one waiting instance per tag
+  CLASS_COUNT: 3;
+  SUBCHANNEL_COUNT: 2;
+  OTHER_CLASS: 2;                      -- the one class of subchannel 1, classes below are in 0
+  DEPTH_0: 2;                          -- queue depth of subchannel 0
+  DEPTH_1: 1;
+  QUEUE_DEPTH: 3;                      -- both subchannels
+  LIST_DEPTH: 3;                       -- room for every tag, as 512 entries for 256 tags
   REQUEST_SLOTS: 3;
   OUTPUT_SLOTS: 3;
   RESERVATION_WRITES: 2;
@@ -14,15 +18,18 @@ const
 type
   Tag: scalarset(TAG_COUNT);
   Class: 0..CLASS_COUNT-1;
-  EntryCount: 0..QUEUE_DEPTH;
+  Subchannel: 0..SUBCHANNEL_COUNT-1;
+  EntryCount: 0..DEPTH_0;
+  QueueCount: 0..QUEUE_DEPTH;
   ListCount: 0..LIST_DEPTH;
   ListIndex: 0..LIST_DEPTH-1;
 
-  -- The duplicate flag is a ghost that tells the original instance of a
-  -- tag from its duplicate. The block never reads it.
+  -- The copy flag is a ghost that tells the first live instance of a tag
+  -- from a second one (a duplicate resend or a reused tag). The block never
+  -- reads it.
   Owner: record
     tag: Tag;
-    duplicate: boolean;
+    copy: boolean;
   end;
 
   Phase: enum { Idle, WaitResponse, WaitGrant, Granted, WaitResendResponse, Queued };
@@ -33,9 +40,9 @@ type
     stale: boolean;                    -- message in flight carries a token without its grant
     robbed: boolean;                   -- a copy of the tag used its grant
     issued: boolean;                   -- command issued before the accept arrived
+    kept: boolean;                     -- its request stayed at the port across a reset
     listed: boolean;                   -- ghost, in a retry list
     ahead: ListCount;                  -- ghost, listed instances of its class refused earlier
-    dropped: boolean;                  -- ghost, refused without a list entry
   end;
 
   Request: record
@@ -67,7 +74,7 @@ type
 
 var
   requester: array [Tag] of Instance;
-  duplicate: array [Tag] of Instance;
+  copy: array [Tag] of Instance;
 
   request_count: 0..REQUEST_SLOTS;
   request_channel: array [0..REQUEST_SLOTS-1] of Request;
@@ -77,34 +84,47 @@ var
   reserved: array [Class] of EntryCount;
   occ: array [Class] of EntryCount;
   held: array [Class] of EntryCount;
-  free_count: EntryCount;
+  free_count: array [Subchannel] of EntryCount;
   retry_list: array [Class] of RetryList;
-  queue_count: EntryCount;
+  owed_tag: array [Tag] of boolean;    -- owed vector, one bit per tag
+  queue_count: QueueCount;
   queue: array [0..QUEUE_DEPTH-1] of QueueEntry;
   granted: array [Tag] of boolean;
-  granted_duplicate: array [Tag] of boolean;   -- ghost
+  granted_copy: array [Tag] of boolean;        -- ghost
   granted_class: array [Tag] of Class;         -- ghost
-  sticky_error: boolean;
 
   resets_left: 0..1;
   reservation_writes_left: 0..RESERVATION_WRITES;
-  duplicates_left: 0..1;
+  copies_left: 0..1;
+  other_entries: 0..DEPTH_1;           -- entries of subchannel 1 without a tracked tag
+
+-- SIZES
+
+function SubchannelOf(class: Class): Subchannel;
+begin
+  return (class < OTHER_CLASS) ? 0 : 1;
+end;
+
+function Depth(subchannel: Subchannel): EntryCount;
+begin
+  return (subchannel = 0) ? DEPTH_0 : DEPTH_1;
+end;
 
 -- INSTANCES
 
-function MakeOwner(tag: Tag; duplicate: boolean): Owner;
+function MakeOwner(tag: Tag; copy: boolean): Owner;
 var
   owner: Owner;
 begin
   owner.tag := tag;
-  owner.duplicate := duplicate;
+  owner.copy := copy;
   return owner;
 end;
 
 procedure SetInstance(owner: Owner; value: Instance);
 begin
-  if owner.duplicate then
-    duplicate[owner.tag] := value;
+  if owner.copy then
+    copy[owner.tag] := value;
   else
     requester[owner.tag] := value;
   end;
@@ -112,8 +132,8 @@ end;
 
 function GetInstance(owner: Owner): Instance;
 begin
-  if owner.duplicate then
-    return duplicate[owner.tag];
+  if owner.copy then
+    return copy[owner.tag];
   else
     return requester[owner.tag];
   end;
@@ -126,9 +146,9 @@ begin
   undefine instance.stale;
   undefine instance.robbed;
   undefine instance.issued;
+  undefine instance.kept;
   undefine instance.listed;
   undefine instance.ahead;
-  undefine instance.dropped;
 end;
 
 procedure StartInstance(var instance: Instance; phase: Phase; class: Class; stale: boolean);
@@ -138,14 +158,22 @@ begin
   instance.stale := stale;
   instance.robbed := false;
   instance.issued := false;
+  instance.kept := false;
   instance.listed := false;
   undefine instance.ahead;
-  instance.dropped := false;
 end;
 
 function SameOwner(a: Owner; b: Owner): boolean;
 begin
-  return a.tag = b.tag & a.duplicate = b.duplicate;
+  return a.tag = b.tag & a.copy = b.copy;
+end;
+
+function Kept(instance: Instance): boolean;
+begin
+  if instance.phase = Idle then
+    return false;
+  end;
+  return instance.kept;
 end;
 
 -- CHANNELS
@@ -221,15 +249,18 @@ begin
     retry_list[c].count := 0;
     undefine retry_list[c].slot;
   end;
-  free_count := QUEUE_DEPTH;
+  for s: Subchannel do
+    free_count[s] := Depth(s);
+  end;
   queue_count := 0;
   undefine queue;
+  other_entries := 0;
   for t: Tag do
+    owed_tag[t] := false;
     granted[t] := false;
-    undefine granted_duplicate[t];
+    undefine granted_copy[t];
     undefine granted_class[t];
   end;
-  sticky_error := false;
   output_count := 0;
   undefine output_channel;
 end;
@@ -248,6 +279,7 @@ begin
   assert retry_list[class].count < LIST_DEPTH "retry list overflow";
   retry_list[class].slot[retry_list[class].count] := owner;
   retry_list[class].count := retry_list[class].count + 1;
+  owed_tag[owner.tag] := true;
 
   instance := GetInstance(owner);
   instance.listed := true;
@@ -258,8 +290,8 @@ begin
         instance.ahead := instance.ahead + 1;
       end;
     end;
-    if duplicate[t].phase != Idle then
-      if duplicate[t].listed & duplicate[t].class = class & !SameOwner(owner, MakeOwner(t, true)) then
+    if copy[t].phase != Idle then
+      if copy[t].listed & copy[t].class = class & !SameOwner(owner, MakeOwner(t, true)) then
         instance.ahead := instance.ahead + 1;
       end;
     end;
@@ -288,6 +320,7 @@ begin
   end;
   retry_list[class].count := retry_list[class].count - 1;
   undefine retry_list[class].slot[retry_list[class].count];
+  owed_tag[owner.tag] := false;
 
   instance := GetInstance(owner);
   assert instance.listed & instance.class = class "granted instance is not listed";
@@ -297,8 +330,38 @@ begin
   SetInstance(owner, instance);
   for t: Tag do
     MoveUp(requester[t], class);
-    MoveUp(duplicate[t], class);
+    MoveUp(copy[t], class);
   end;
+end;
+
+function ListedAnywhere(tag: Tag): boolean;
+begin
+  for c: Class do
+    for i: ListIndex do
+      if i < retry_list[c].count then
+        if retry_list[c].slot[i].tag = tag then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function ListedIn(subchannel: Subchannel; tag: Tag): boolean;
+begin
+  for c: Class do
+    if SubchannelOf(c) = subchannel then
+      for i: ListIndex do
+        if i < retry_list[c].count then
+          if retry_list[c].slot[i].tag = tag then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- START
@@ -308,7 +371,7 @@ startstate "reset released"
 begin
   for t: Tag do
     ClearInstance(requester[t]);
-    ClearInstance(duplicate[t]);
+    ClearInstance(copy[t]);
   end;
   request_count := 0;
   undefine request_channel;
@@ -318,15 +381,16 @@ begin
   end;
   resets_left := resets;
   reservation_writes_left := writes;
-  duplicates_left := 1;
+  copies_left := 1;
 end;
 end;
 
 -- CROSSPOINT
 
-ruleset t: Tag; c: Class do
+-- Requesters use subchannel 0. Subchannel 1 takes only the reused tag below.
+ruleset t: Tag; c: 0..OTHER_CLASS-1 do
 rule "new request"
-  requester[t].phase = Idle & duplicate[t].phase = Idle & request_count < REQUEST_SLOTS
+  requester[t].phase = Idle & copy[t].phase = Idle & request_count < REQUEST_SLOTS
 ==>
 begin
   StartInstance(requester[t], WaitResponse, c, false);
@@ -336,7 +400,7 @@ end;
 
 ruleset t: Tag; d: boolean do
 rule "resend after grant"
-  (d ? duplicate[t].phase : requester[t].phase) = Granted & request_count < REQUEST_SLOTS
+  (d ? copy[t].phase : requester[t].phase) = Granted & request_count < REQUEST_SLOTS
 ==>
 var
   instance: Instance;
@@ -353,13 +417,34 @@ end;
 -- The crosspoint sends one resend twice. The copy has no grant behind it.
 ruleset t: Tag do
 rule "duplicate resend"
-  duplicates_left > 0 & duplicate[t].phase = Idle & HasRequest(MakeOwner(t, false))
+  copies_left > 0 & copy[t].phase = Idle & HasRequest(MakeOwner(t, false))
   & requester[t].phase = WaitResendResponse & request_count < REQUEST_SLOTS
 ==>
 begin
-  duplicates_left := duplicates_left - 1;
-  StartInstance(duplicate[t], WaitResendResponse, requester[t].class, true);
+  copies_left := copies_left - 1;
+  StartInstance(copy[t], WaitResendResponse, requester[t].class, true);
   SendRequest(MakeOwner(t, true), requester[t].class, true);
+end;
+end;
+
+-- A crosspoint that kept a request at the port across a reset can also have
+-- dropped its tag and give the tag to a new request. That request goes to
+-- subchannel 1, and with busy set other traffic fills that subchannel first,
+-- so that the request is refused there.
+ruleset t: Tag; busy: boolean do
+rule "reused tag"
+  copies_left > 0 & copy[t].phase = Idle & Kept(requester[t]) & request_count < REQUEST_SLOTS
+  & (busy -> free_count[1] > 0)
+==>
+begin
+  copies_left := copies_left - 1;
+  if busy then
+    other_entries := other_entries + 1;
+    occ[OTHER_CLASS] := occ[OTHER_CLASS] + 1;
+    free_count[1] := free_count[1] - 1;
+  end;
+  StartInstance(copy[t], WaitResponse, OTHER_CLASS, false);
+  SendRequest(MakeOwner(t, true), OTHER_CLASS, false);
 end;
 end;
 
@@ -386,10 +471,14 @@ begin
       error "accept not expected";
     end;
 
+  -- A copy refused without a list entry would wait for a grant that never
+  -- comes. No later output names it, so it is dropped here.
   case Retry:
-    if instance.phase = WaitResponse | (instance.phase = WaitResendResponse & instance.stale) then
+    if (instance.phase = WaitResponse | (instance.phase = WaitResendResponse & instance.stale))
+       & message.dropped then
+      ClearInstance(instance);
+    elsif instance.phase = WaitResponse | (instance.phase = WaitResendResponse & instance.stale) then
       instance.phase := WaitGrant;
-      instance.dropped := message.dropped;
     elsif instance.phase = WaitResendResponse then
       error "resend with a valid token refused";
     else
@@ -418,37 +507,45 @@ rule "take request"
 var
   message: Request;
   class: Class;
+  subchannel: Subchannel;
   tag: Tag;
   instance: Instance;
 begin
   message := request_channel[0];
   DropRequest();
   class := message.class;
+  subchannel := SubchannelOf(class);
   tag := message.owner.tag;
+
+  instance := GetInstance(message.owner);
+  if instance.phase != Idle then
+    instance.kept := false;
+    SetInstance(message.owner, instance);
+  end;
 
   if message.token & granted[tag] then
     assert granted[tag] & granted_class[tag] = class
-      & (granted_duplicate[tag] = message.owner.duplicate
-         | (requester[tag].phase != Idle & duplicate[tag].phase != Idle))
+      & (granted_copy[tag] = message.owner.copy
+         | (requester[tag].phase != Idle & copy[tag].phase != Idle))
       "held slot taken by another request";
 
     -- Copies of one tag cannot be told apart, so the first token of the tag
     -- after its grant takes the held slot. The other copy then arrives as a
     -- stale token.
-    cover granted_duplicate[tag] != message.owner.duplicate "copy of a tag uses its grant";
-    if granted_duplicate[tag] != message.owner.duplicate then
-      instance := GetInstance(MakeOwner(tag, granted_duplicate[tag]));
-      if HasRequest(MakeOwner(tag, granted_duplicate[tag])) then
+    cover granted_copy[tag] != message.owner.copy "copy of a tag uses its grant";
+    if granted_copy[tag] != message.owner.copy then
+      instance := GetInstance(MakeOwner(tag, granted_copy[tag]));
+      if HasRequest(MakeOwner(tag, granted_copy[tag])) then
         instance.stale := true;
       else
         instance.robbed := true;
       end;
-      SetInstance(MakeOwner(tag, granted_duplicate[tag]), instance);
+      SetInstance(MakeOwner(tag, granted_copy[tag]), instance);
     end;
 
     held[class] := held[class] - 1;
     granted[tag] := false;
-    undefine granted_duplicate[tag];
+    undefine granted_copy[tag];
     undefine granted_class[tag];
     Enqueue(message.owner, class);
     SendOutput(Accept, message.owner, class, false);
@@ -456,38 +553,37 @@ begin
     if message.token then
       instance := GetInstance(message.owner);
       assert instance.stale "resend lost its grant";
-      cover !message.owner.duplicate "stale token after a reset";
-      cover message.owner.duplicate "duplicate resend";
-      sticky_error := true;
+      cover !message.owner.copy "stale token after a reset";
+      cover message.owner.copy "duplicate resend";
     end;
-    if occ[class] < reserved[class] & retry_list[class].count = 0 & free_count > 0 then
+    if occ[class] < reserved[class] & retry_list[class].count = 0 & free_count[subchannel] > 0 then
       occ[class] := occ[class] + 1;
-      free_count := free_count - 1;
+      free_count[subchannel] := free_count[subchannel] - 1;
       Enqueue(message.owner, class);
       SendOutput(Accept, message.owner, class, false);
+
+    -- A tag that is owed or has a grant on record is not logged again, so
+    -- that no tag can be granted twice and no list head waits on another copy.
+    elsif owed_tag[tag] | granted[tag] then
+      cover owed_tag[tag] "refused copy of a listed tag";
+      cover granted[tag] "refused copy of a granted tag";
+      cover ListedIn(1 - subchannel, tag) "refused copy of a tag listed in the other subchannel";
+      cover granted[tag] & SubchannelOf(granted_class[tag]) != subchannel
+        "refused copy of a tag granted in the other subchannel";
+      SendOutput(Retry, message.owner, class, true);
     else
-      if retry_list[class].count < LIST_DEPTH then
-        Push(message.owner, class);
-        SendOutput(Retry, message.owner, class, false);
-      else
-        cover true "push onto a full list";
-        cover !message.token & !message.owner.duplicate "full list refuses a new request";
-        sticky_error := true;
-        SendOutput(Retry, message.owner, class, true);
-      end;
+      Push(message.owner, class);
+      SendOutput(Retry, message.owner, class, false);
     end;
   end;
 end;
 
 -- GRANT
 
--- Two copies of one tag can wait in a list after a duplicate of a stale
--- token. A head whose tag still holds a grant waits for that resend, because
--- a second grant to the tag would leave a held slot that no resend clears.
 ruleset c: Class do
 rule "grant token"
-  retry_list[c].count > 0 & occ[c] < reserved[c] & free_count > 0 & output_count < OUTPUT_SLOTS
-  & !granted[retry_list[c].slot[0].tag]
+  retry_list[c].count > 0 & occ[c] < reserved[c] & free_count[SubchannelOf(c)] > 0
+  & output_count < OUTPUT_SLOTS
 ==>
 var
   owner: Owner;
@@ -495,10 +591,10 @@ begin
   Pop(c, owner);
   occ[c] := occ[c] + 1;
   held[c] := held[c] + 1;
-  free_count := free_count - 1;
+  free_count[SubchannelOf(c)] := free_count[SubchannelOf(c)] - 1;
   assert !granted[owner.tag] "tag granted twice";
   granted[owner.tag] := true;
-  granted_duplicate[owner.tag] := owner.duplicate;
+  granted_copy[owner.tag] := owner.copy;
   granted_class[owner.tag] := c;
   SendOutput(Grant, owner, c, false);
 end;
@@ -523,7 +619,7 @@ begin
   queue_count := queue_count - 1;
   undefine queue[queue_count];
   occ[entry.class] := occ[entry.class] - 1;
-  free_count := free_count + 1;
+  free_count[SubchannelOf(entry.class)] := free_count[SubchannelOf(entry.class)] + 1;
 
   instance := GetInstance(entry.owner);
   if instance.phase = Queued then
@@ -535,20 +631,37 @@ begin
 end;
 end;
 
+-- OTHER TRAFFIC
+
+rule "other command issued"
+  other_entries > 0
+==>
+begin
+  other_entries := other_entries - 1;
+  occ[OTHER_CLASS] := occ[OTHER_CLASS] - 1;
+  free_count[1] := free_count[1] + 1;
+end;
+
 -- CONFIGURATION
 
--- A reservation of zero closes the class, and its requesters then wait by
--- design, so writes here keep at least one slot.
-ruleset c: Class; value: 1..QUEUE_DEPTH do
+-- A write of zero is stored as one, so that no class is ever closed.
+function StoredReservation(value: EntryCount): EntryCount;
+begin
+  return (value = 0) ? 1 : value;
+end;
+
+ruleset c: 0..OTHER_CLASS-1; value: EntryCount do
 rule "reservation write"
-  reservation_writes_left > 0 & reserved[c] != value
+  reservation_writes_left > 0 & reserved[c] != StoredReservation(value)
 ==>
 begin
   reservation_writes_left := reservation_writes_left - 1;
-  cover value < occ[c] "reservation lowered below occ";
-  cover value > reserved[c] & retry_list[c].count > 0 & free_count > 0
+  cover value = 0 "reservation write of zero";
+  cover StoredReservation(value) < occ[c] "reservation lowered below occ";
+  cover StoredReservation(value) > reserved[c] & retry_list[c].count > 0
+        & free_count[SubchannelOf(c)] > 0
     "reservation raised with tokens owed";
-  reserved[c] := value;
+  reserved[c] := StoredReservation(value);
 end;
 end;
 
@@ -562,28 +675,28 @@ rule "ck_mc reset"
 ==>
 begin
   resets_left := resets_left - 1;
-  cover held[0] + held[1] > 0 "reset with grants outstanding";
+  cover exists c: Class do held[c] > 0 end "reset with grants outstanding";
   FlushBlock();
   for t: Tag do
     if keep & (HasRequest(MakeOwner(t, false)) | requester[t].phase = Granted) then
       requester[t].stale := HasRequest(MakeOwner(t, false));
       requester[t].robbed := requester[t].phase = Granted;
       requester[t].issued := false;
+      requester[t].kept := HasRequest(MakeOwner(t, false));
       requester[t].listed := false;
       undefine requester[t].ahead;
-      requester[t].dropped := false;
     else
       ClearInstance(requester[t]);
     end;
-    if keep & (HasRequest(MakeOwner(t, true)) | duplicate[t].phase = Granted) then
-      duplicate[t].stale := HasRequest(MakeOwner(t, true));
-      duplicate[t].robbed := duplicate[t].phase = Granted;
-      duplicate[t].issued := false;
-      duplicate[t].listed := false;
-      undefine duplicate[t].ahead;
-      duplicate[t].dropped := false;
+    if keep & (HasRequest(MakeOwner(t, true)) | copy[t].phase = Granted) then
+      copy[t].stale := HasRequest(MakeOwner(t, true));
+      copy[t].robbed := copy[t].phase = Granted;
+      copy[t].issued := false;
+      copy[t].kept := HasRequest(MakeOwner(t, true));
+      copy[t].listed := false;
+      undefine copy[t].ahead;
     else
-      ClearInstance(duplicate[t]);
+      ClearInstance(copy[t]);
     end;
   end;
   if !keep then
@@ -594,12 +707,6 @@ end;
 end;
 
 -- CHECKS
-
-cover "head waits for the resend of its tag"
-  exists c: Class do
-    retry_list[c].count > 0 & occ[c] < reserved[c] & free_count > 0
-    & granted[retry_list[c].slot[0].tag]
-  end;
 
 function QueuedOf(class: Class): EntryCount;
 var
@@ -631,24 +738,69 @@ begin
   return count;
 end;
 
+function UsedIn(subchannel: Subchannel): QueueCount;
+var
+  count: QueueCount;
+begin
+  count := 0;
+  for c: Class do
+    if SubchannelOf(c) = subchannel then
+      count := count + QueuedOf(c) + held[c] + ((c = OTHER_CLASS) ? other_entries : 0);
+    end;
+  end;
+  return count;
+end;
+
+function ListEntries(): 0..CLASS_COUNT * LIST_DEPTH;
+var
+  count: 0..CLASS_COUNT * LIST_DEPTH;
+begin
+  count := 0;
+  for c: Class do
+    count := count + retry_list[c].count;
+  end;
+  return count;
+end;
+
+function OwedBits(): 0..TAG_COUNT;
+var
+  count: 0..TAG_COUNT;
+begin
+  count := 0;
+  for t: Tag do
+    if owed_tag[t] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 invariant "held counts granted tags"
   forall c: Class do held[c] = GrantedOf(c) end;
 
 invariant "occ counts entries and held slots"
-  forall c: Class do occ[c] = QueuedOf(c) + held[c] end;
+  forall c: Class do occ[c] = QueuedOf(c) + held[c] + ((c = OTHER_CLASS) ? other_entries : 0) end;
 
 invariant "free count matches the queue"
-  free_count + queue_count + held[0] + held[1] = QUEUE_DEPTH;
+  forall s: Subchannel do free_count[s] + UsedIn(s) = Depth(s) end;
 
--- A list is full only when two copies of one tag wait in it, which needs a
--- duplicate of a stale token. The request refused then can belong to
--- another tag, and it is exempt from the liveness checks.
+invariant "owed vector matches the lists"
+  forall t: Tag do owed_tag[t] = ListedAnywhere(t) end;
+
+-- With the owed vector matching the lists, as many owed bits as list entries
+-- means that no tag is listed twice.
+invariant "no tag in the lists twice"
+  ListEntries() = OwedBits();
+
+invariant "no grant on record for a listed tag"
+  forall t: Tag do owed_tag[t] -> !granted[t] end;
+
 ruleset t: Tag do
 liveness "requester is served"
-  requester[t].phase = Idle | (requester[t].phase = WaitGrant & requester[t].dropped);
+  requester[t].phase = Idle;
 end;
 
 ruleset t: Tag do
-liveness "duplicate is served"
-  duplicate[t].phase = Idle | (duplicate[t].phase = WaitGrant & duplicate[t].dropped);
+liveness "copy is served"
+  copy[t].phase = Idle;
 end;
