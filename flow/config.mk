@@ -41,5 +41,31 @@ export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/pre_place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/post_place_repair.tcl
 
+# CLOCK TREE
+# The tree is built without inverters and with the skew bounded, since the
+# SRAM clock pins go on its leaves after it is built. Timing is repaired in
+# POST_CTS_TCL, once the constraints see the built tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 25 -max_slew 50 \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export FLOW_SDC
+export FLOW_REPORTS = $(FLOW_BUILD)
+
+# ROUTING
+# Global routing stops on overflow, so detailed routing runs only on a
+# congestion-free result.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/final_timing.tcl
+
+# GDS
+# The kit's fakeram macros ship a LEF and no layout, so they stay empty
+# cells in the merged GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*

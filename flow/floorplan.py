@@ -26,6 +26,10 @@ MIN_MIDDLE = 10.0      # entry array, row-hit tracker and picker
 MIN_ROWS_UNDER = 14.0  # rows below the retry lists, tall enough for taps
 HALO = 1.08
 MIN_CHANNEL = 8.0
+# The header slices have M4 pins 0.048 um from their lower edge, which the
+# router cannot reach against the obstruction of an abutting slice below.
+# Two M4 tracks between slices keep the pins on track.
+SLICE_GAP = 0.096
 
 RETRY_MASTER = "fakeram7_256x32"
 HEADER_MASTER = "fakeram7_64x28"
@@ -219,7 +223,7 @@ def main():
                       "width": retry_width, "height": retry_height, "channel": retry_channel})
     for slice_index in range(4):
         slots.append({"kind": "header", "sub": 0, "index": slice_index, "master": HEADER_MASTER,
-                      "x": snap(header_left, SITE), "y": round(slice_index * header_height, 4), "orient": "MY",
+                      "x": snap(header_left, SITE), "y": round(slice_index * (header_height + SLICE_GAP), 4), "orient": "MY",
                       "width": header_width, "height": header_height, "channel": header_channel})
 
     # East half is the mirror image about the centre line.

@@ -19,8 +19,9 @@ FLOW_SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/as
   $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 # DFFHQx4 has no scan twin; the platform sets DONT_USE_CELLS itself, so it is given on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl final_timing.tcl)
 FLOW_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pdn.tcl \
-  $(wildcard $(FLOW_DIR)/hooks/*.tcl) $(wildcard $(FLOW_DIR)/pins/*.txt)
+  $(filter-out $(FLOW_STAGE_HOOKS),$(wildcard $(FLOW_DIR)/hooks/*.tcl)) $(wildcard $(FLOW_DIR)/pins/*.txt)
 
 # The netlist is copied in as the flow's own synthesis result, and -o keeps
 # make from redoing that stage or any stage that a target restarts from.
@@ -31,11 +32,15 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_WRITE_DEF = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl
 
-.PHONY: floorplan place place-full picture check-floorplan check-floorplan-fault check-flow-faults
+.PHONY: floorplan place place-full cts route final picture check-floorplan check-floorplan-fault check-flow-faults \
+  check-clocks check-clocks-fault
 
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place_gp.def
 place-full: $(FLOW_BUILD)/3_place.def
+cts: $(FLOW_BUILD)/4_cts.def
+route: $(FLOW_BUILD)/5_route.def
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/2_floorplan.def: $(FLOW_INPUTS)
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/floorplan
@@ -62,6 +67,52 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place_gp.def
 	FLOW_ODB=$(FLOW_BUILD)/3_place.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
 	$(FLOW_PYTHON) $(FLOW_DIR)/timing_triage.py $(FLOW_BUILD)/place_paths.rpt > $(FLOW_BUILD)/place_triage.txt
 
+# LAYOUT FROM PLACEMENT
+FLOW_PLACED := -o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc -o $(FLOW_RESULTS)/3_3_place_gp.odb \
+  -o $(FLOW_RESULTS)/3_6_place_repair_timing.odb -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc
+FLOW_CTS_DONE := $(FLOW_PLACED) -o $(FLOW_RESULTS)/4_1_cts.odb -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc
+FLOW_ROUTED := $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb -o $(FLOW_RESULTS)/5_2_route.odb \
+  -o $(FLOW_RESULTS)/5_3_fillcell.odb -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RESULTS)/5_route.sdc
+
+# Each stage starts from the database that the stage before saved in the
+# build folder, so a stage can be run again alone.
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	cp $(FLOW_BUILD)/3_place.odb $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) $(FLOW_PLACED) $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/4_cts.sdc
+	FLOW_ODB=$(FLOW_BUILD)/4_cts.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
+
+# The router accepts edges over their adjusted capacity where it sees free
+# tracks, so the last congestion table of global routing is read here and
+# detailed routing starts only if its total overflow is 0.
+FLOW_LOGS := $(CURDIR)/$(FLOW_BUILD)/orfs/logs/asap7/pothole_mcs/base
+FLOW_OVERFLOW = awk '/^Total / {overflow = $$NF} END {print "global route overflow", overflow; exit overflow != 0}'
+
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(FLOW_DIR)/hooks/pre_global_route.tcl
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	cp $(FLOW_BUILD)/4_cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_ORFS) $(FLOW_CTS_DONE) $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/5_1_grt.odb
+	$(FLOW_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log
+	$(FLOW_ORFS) $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/5_route.sdc
+	FLOW_ODB=$(FLOW_BUILD)/5_route.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
+
+# The GDS is streamed and merged by KLayout from the final DEF.
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/5_route.def $(FLOW_DIR)/hooks/final_timing.tcl
+	rm -f $(FLOW_RESULTS)/6_*
+	cp $(FLOW_BUILD)/5_route.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_ORFS) $(FLOW_ROUTED) $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+
 # CHECKS
 FLOW_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --lef-dir $(FLOW_PLATFORM)/lef --config $(FLOW_DIR)/config.mk \
   --pins $(FLOW_DIR)/pins --limits signoff/pothole_mcs.limits.toml
@@ -81,6 +132,23 @@ check-floorplan-fault: $(FLOW_BUILD)/2_floorplan.def
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.def
 	FLOW_ODB=$(FLOW_BUILD)/2_floorplan.odb FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
 	  $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit tests/cases/flow_checks_fault.tcl
+
+# CLOCK TREES ON THE FINAL LAYOUT
+# Every corner and mode, from the final DEF and the extracted parasitics.
+CLOCK_REPORT = $(FLOW_PYTHON) scripts/clock_report.py --platform $(FLOW_PLATFORM) --constraints constraints \
+  --jobs $(FLOW_THREADS) --spef $(FLOW_BUILD)/final.spef
+
+check-clocks: $(FLOW_BUILD)/final.def
+	$(CLOCK_REPORT) --def $< --out $(FLOW_BUILD)/clocks
+
+# The faulty layout has one leaf buffer of the ck_mc tree shrunk, which the
+# slew limit at the typical corner must catch.
+check-clocks-fault: $(FLOW_BUILD)/final.def
+	$(FLOW_PYTHON) tests/cases/clock_fault.py $< $(FLOW_BUILD)/clock_fault.def
+	! $(CLOCK_REPORT) --def $(FLOW_BUILD)/clock_fault.def --corners typical --modes func --out $(FLOW_BUILD)/clocks_fault \
+	  > $(FLOW_BUILD)/clocks_fault.log
+	grep "^FAIL" $(FLOW_BUILD)/clocks_fault.log
+	grep -q "^FAIL .* clock slew" $(FLOW_BUILD)/clocks_fault.log
 
 # PICTURE
 # Drawn by the open tool from the DEF, since the flow's database is not readable there.

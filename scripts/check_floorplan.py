@@ -22,6 +22,7 @@ MESH_SPAN = 1 / 8          # mesh pins within this share of the die width either
 CLOCK_SPAN = 2.0           # ck_mc and mc_rst_n within this many um of the centre
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOLERANCE = 0.01
+SLICE_GAP_MAX = 0.2    # header slices stand this far apart at most, for pin access
 FLUSH = 0.05              # a macro set down to its pin track still counts as flush
 
 PASSES = []
@@ -249,7 +250,7 @@ def check_macros(design, lef, macros):
         if abs(slices[0]["box"][1] - core[1]) > TOLERANCE:
             faults.append(f"header store {sub} starts {slices[0]['box'][1] - core[1]:.3f} um above the south edge")
         for lower, upper in zip(slices, slices[1:]):
-            if abs(lower["box"][0] - upper["box"][0]) > TOLERANCE or abs(upper["box"][1] - lower["box"][3]) > TOLERANCE:
+            if abs(lower["box"][0] - upper["box"][0]) > TOLERANCE or not -TOLERANCE <= upper["box"][1] - lower["box"][3] <= SLICE_GAP_MAX:
                 faults.append(f"header store {sub} is not one stacked column")
                 break
         column = [min(s["box"][0] for s in slices), max(s["box"][2] for s in slices)]
