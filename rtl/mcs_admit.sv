@@ -1,4 +1,4 @@
-// Admission of requests against the class counts, with the granted-tag record and the response.
+// Admission of requests against the class counts, with the granted-tag and owed-tag records and the response.
 module mcs_admit #(
   parameter int QUEUE_DEPTH = 64
 ) (
@@ -27,7 +27,6 @@ module mcs_admit #(
 
   // RETRY LISTS
   input  logic [1:0][3:0]      head_valid,
-  input  logic [1:0][3:0][7:0] head_tag,
   output logic [1:0][3:0]      push_valid,
   output logic [15:0]          push_entry,    // {tag, stamp}
 
@@ -58,12 +57,10 @@ module mcs_admit #(
   logic [1:0][3:0][9:0] owed;      // refused requests in the retry list
   logic [1:0][6:0]      free;      // entries neither in use nor held
   logic [255:0]         granted;   // tags with a grant on record
+  logic [255:0]         owed_tag;  // tags waiting in a retry list
 
   logic [1:0][3:0][6:0] resv;
   logic [1:0][3:0]      within_resv;
-  logic [1:0][3:0]      head_recorded;
-  logic [1:0][3:0]      base_eligible;
-  logic [1:0][3:0]      twin_block;
   logic [1:0]           any_grant;
   logic [1:0]           entry_left;
 
@@ -72,7 +69,10 @@ module mcs_admit #(
   logic                 room;
   logic                 accept_new;
   logic                 refuse;
+  logic                 tag_busy;
+  logic                 stale_copy;
   logic                 overflow;
+  logic                 logged;
   logic                 clear_record;
 
   logic                 stamp_run;
@@ -87,31 +87,15 @@ module mcs_admit #(
   end
 
   // GRANT ELIGIBILITY
-  // A head whose tag still has a grant on record waits until the resend clears it.
-  // A head of subchannel 1 that carries the tag of an eligible head of subchannel 0
-  // also waits, because both could otherwise be granted in the same cycle.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int c = 0; c < 4; c++) begin
-        within_resv[s][c]   = (occ[s][c] < resv[s][c]);
-        head_recorded[s][c] = granted[head_tag[s][c]];
-        base_eligible[s][c] = head_valid[s][c] & ~head_recorded[s][c] & within_resv[s][c] & (free[s] != 7'd0);
+        within_resv[s][c] = (occ[s][c] < resv[s][c]);
+        eligible[s][c]    = head_valid[s][c] & within_resv[s][c] & (free[s] != 7'd0);
       end
     end
   end
 
-  always_comb begin
-    twin_block = '0;
-    for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (base_eligible[0][k] && head_tag[0][k] == head_tag[1][c]) begin
-          twin_block[1][c] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign eligible     = base_eligible & ~twin_block;
   assign any_grant[0] = |eligible[0];
   assign any_grant[1] = |eligible[1];
 
@@ -126,12 +110,20 @@ module mcs_admit #(
   assign accept_new   = req_valid & ~resend & room;
   assign req_accept   = (req_valid & resend) | accept_new;
   assign refuse       = req_valid & ~req_accept;
-  assign overflow     = refuse & (owed[req_subch][req_class] == LIST_CAPACITY);
   assign clear_record = req_valid & req_token & recorded;
+
+  // A refusal joins its list only if its tag is neither waiting nor on record, so one tag
+  // is never in the lists twice. The lookup reads the registered records only, because a
+  // partial bypass of this cycle's changes would let a second copy in. With one copy of a
+  // tag no list passes 256 entries, so the overflow case is kept only for the ERROR register.
+  assign tag_busy   = owed_tag[req_tag] | granted[req_tag];
+  assign stale_copy = refuse & tag_busy;
+  assign overflow   = refuse & ~tag_busy & (owed[req_subch][req_class] == LIST_CAPACITY);
+  assign logged     = refuse & ~tag_busy & ~overflow;
 
   always_comb begin
     push_valid = '0;
-    push_valid[req_subch][req_class] = refuse & ~overflow;
+    push_valid[req_subch][req_class] = logged;
   end
 
   assign push_entry = {req_tag, stamp};
@@ -186,16 +178,27 @@ module mcs_admit #(
     end
   end
 
-  // GRANTED-TAG RECORD
+  // GRANTED-TAG AND OWED-TAG RECORDS
+  // A grant moves its tag from owed to granted. A tag in the lists is never on record, so
+  // a grant and a push or a record clear never meet on one tag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= '0;
+      granted  <= '0;
+      owed_tag <= '0;
     end else begin
       for (int t = 0; t < 256; t++) begin
-        if ((any_grant[0] && grant_tag[0] == 8'(t)) || (any_grant[1] && grant_tag[1] == 8'(t))) begin
-          granted[t] <= 1'b1;
-        end else if (clear_record && req_tag == 8'(t)) begin
-          granted[t] <= 1'b0;
+        logic popped;
+        popped = (any_grant[0] && grant_tag[0] == 8'(t)) || (any_grant[1] && grant_tag[1] == 8'(t));
+        if (popped) begin
+          granted[t]  <= 1'b1;
+          owed_tag[t] <= 1'b0;
+        end else begin
+          if (clear_record && req_tag == 8'(t)) begin
+            granted[t] <= 1'b0;
+          end
+          if (logged && req_tag == 8'(t)) begin
+            owed_tag[t] <= 1'b1;
+          end
         end
       end
     end
@@ -222,12 +225,16 @@ module mcs_admit #(
       accept_count <= '0;
       retry_count  <= '0;
     end else begin
-      err_stale[0]    <= req_valid & req_token & ~resend & ~req_subch;
-      err_stale[1]    <= req_valid & req_token & ~resend & req_subch;
+      err_stale[0]    <= ((req_valid & req_token & ~resend) | stale_copy) & ~req_subch;
+      err_stale[1]    <= ((req_valid & req_token & ~resend) | stale_copy) & req_subch;
       err_overflow[0] <= overflow & ~req_subch;
       err_overflow[1] <= overflow & req_subch;
-      accept_count    <= accept_count + {31'd0, req_accept};
-      retry_count     <= retry_count + {31'd0, refuse};
+      if (req_accept) begin
+        accept_count <= accept_count + 32'd1;
+      end
+      if (refuse) begin
+        retry_count <= retry_count + 32'd1;
+      end
     end
   end
 
@@ -264,6 +271,8 @@ module mcs_admit #(
           else $error("free count and occupied counts disagree");
         assert (!(any_grant[s] && free[s] == 7'd0))
           else $error("grant without a free entry");
+        assert (!any_grant[s] || (owed_tag[grant_tag[s]] && !granted[grant_tag[s]]))
+          else $error("grant of a tag that is not owed or already on record");
         for (int c = 0; c < 4; c++) begin
           assert (!(grant[s][c] && !eligible[s][c]))
             else $error("grant of a list that is not eligible");

@@ -7,7 +7,11 @@ module mcs_grant (
   input  logic [15:0]     cfg_prio,
   input  logic [7:0]      cfg_shift,
 
+  // STAMP
+  input  logic            stamp_tick,   // stamp advances at the end of this cycle
+
   // LIST HEADS
+  input  logic [3:0]      head_valid,
   input  logic [3:0]      eligible,
   input  logic [3:0][7:0] head_tag,
   input  logic [3:0][7:0] head_wait,
@@ -22,31 +26,69 @@ module mcs_grant (
   output logic [1:0]      mesh_gnt_class
 );
 
-  logic [3:0][7:0]  shifted;
-  logic [3:0][4:0]  aged;
-  logic [3:0][12:0] key;
+  logic [3:0][7:0]  head_time;   // stamp ticks since the head took over, saturating
+  logic [1:0]       pointer;     // round-robin start among capped lists
+
+  logic [3:0]       capped;
+  logic [3:0][1:0]  turn;
+  logic [3:0][8:0]  aged;
+  logic [3:0][16:0] key;
+  logic [3:0][3:0]  ahead;       // ahead[c][j]: list c goes ahead of list j
   logic [1:0]       grant_class;
 
-  // AGED PRIORITY
-  // The wait term stops at 16, so a list that keeps losing overtakes any base priority.
+  // HEAD TIME
+  // The count restarts at a pop and stays at zero while the list is empty, so it runs from
+  // the cycle in which the current head took over.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_time <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (grant[c] || !head_valid[c]) begin
+          head_time[c] <= 8'd0;
+        end else if (stamp_tick && head_time[c] != 8'hFF) begin
+          head_time[c] <= head_time[c] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ORDER OF THE LISTS
+  // Capped lists go first, in round-robin order from the pointer. The others follow by
+  // aged priority without a cap, then the longer wait, then the lower class. The order
+  // comes from registered state only, and eligibility enters last.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      shifted[c] = head_wait[c] >> cfg_shift[2*c +: 2];
-      aged[c]    = {1'b0, cfg_prio[4*c +: 4]} + ((shifted[c] > 8'd16) ? 5'd16 : shifted[c][4:0]);
-      key[c]     = {aged[c], head_wait[c]};
+      capped[c] = ((head_time[c] >> cfg_shift[2*c +: 2]) >= 8'd16);
+      turn[c]   = 2'(c) - pointer;
+      aged[c]   = {5'd0, cfg_prio[4*c +: 4]} + {1'b0, head_wait[c] >> cfg_shift[2*c +: 2]};
+      key[c]    = {aged[c], head_wait[c]};
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (capped[c] != capped[j]) begin
+          ahead[c][j] = capped[c];
+        end else if (capped[c]) begin
+          ahead[c][j] = (turn[c] < turn[j]);
+        end else if (c < j) begin
+          ahead[c][j] = (key[c] >= key[j]);
+        end else begin
+          ahead[c][j] = (key[c] > key[j]);
+        end
+      end
     end
   end
 
   // CHOICE
-  // Highest aged priority, then the longer wait, then the lower class.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       grant[c] = eligible[c];
       for (int j = 0; j < 4; j++) begin
-        if (j < c) begin
-          grant[c] = grant[c] & ~(eligible[j] & (key[j] >= key[c]));
-        end else if (j > c) begin
-          grant[c] = grant[c] & ~(eligible[j] & (key[j] > key[c]));
+        if (j != c) begin
+          grant[c] = grant[c] & (~eligible[j] | ahead[c][j]);
         end
       end
     end
@@ -60,6 +102,15 @@ module mcs_grant (
         grant_tag   = grant_tag | head_tag[c];
         grant_class = grant_class | 2'(c);
       end
+    end
+  end
+
+  // ROUND-ROBIN POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (|grant) begin
+      pointer <= grant_class + 2'd1;
     end
   end
 
@@ -83,6 +134,8 @@ module mcs_grant (
         else $error("more than one grant in a cycle");
       assert ((|grant) == (|eligible))
         else $error("an eligible list was not granted");
+      assert ((eligible & ~head_valid) == 4'd0)
+        else $error("list eligible without a head");
     end
   end
 
