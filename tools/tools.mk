@@ -50,25 +50,55 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/pothole_mcs.sdc $(wildcard design.
 # EQUIVALENCE
 # The last netlist of the flow, scan-inserted and globally placed, against
 # the RTL. scan_out is removed from both sides and scan_en held at 0, so the
-# functional logic is compared and the chains are not.
+# functional logic is compared and the chains are not. The synthesis stages
+# must come from the run that made the flow's netlist, because they pair the
+# registers of both sides.
 EQUIV_ODB ?= build/flow/3_place_gp.odb
-EQUIV_NETLIST ?= $(SYNTH_DIR)/flow_place_gp.v
-EQUIV_DIR := $(SYNTH_DIR)/equiv
-EQUIV_WALL_S ?= 1800
+EQUIV_WORK ?= build/equiv_work
+EQUIV_NETLIST ?= $(EQUIV_WORK)/place_gp.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_WALL_S ?= 600
+EQUIV_THREADS := 4
+EQUIV_REF := $(EQUIV_WORK)/ref/ref.v
 
-$(SYNTH_DIR)/flow_place_gp.v: $(EQUIV_ODB) tools/write_netlist.tcl
-	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads 4 -exit tools/write_netlist.tcl > $@.log 2>&1 \
+$(EQUIV_WORK)/place_gp.v: $(EQUIV_ODB) tools/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads $(EQUIV_THREADS) -exit tools/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
-.PHONY: equiv
-equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+$(EQUIV_REF): $(wildcard design.json) $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(@D)
 	$(SYNTH) ref --top pothole_mcs $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(MACRO_NAMES)) \
 	    $(addprefix -I ,$(RTL_INCLUDES)) --all-boxes --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/equiv_prepare.py --job $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
-	    --top pothole_mcs --remove-port scan_out --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' \
-	    --clock ck_mc --clock hclk --constant scan_en=0 $(addprefix --lib ,$(SYNTH_LIBS)) --wall $(EQUIV_WALL_S)
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+	    --findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/ref.log; exit 1; }
+
+# Lockup latches sit between chain segments. The job script fails if one
+# loads anything but a scan input, and they stay in the netlist copy.
+# $(call equiv_job,NETLIST,FOLDER) lays out a job and runs the check, and
+# leaves the exit code of the check in FOLDER/status.
+equiv_job = $(PYTHON) tools/equiv_prepare.py --job $(2) --reference $(EQUIV_REF) --netlist $(1) \
+	    --stages $(EQUIV_STAGES) --top pothole_mcs --remove-port scan_out \
+	    --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --scan-only 'DLL*/Q' --scan-input SI \
+	    --clock ck_mc --clock hclk --reset mc_rst_n=0 --reset hresetn=0 --constant scan_en=0 \
+	    $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	&& cd "$$(realpath $(2))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; } \
+	&& grep -v 'search is at work' run.log | tail -3
+
+.PHONY: equiv equiv-fault
+equiv: $(EQUIV_REF) $(EQUIV_NETLIST)
+	@test -d $(EQUIV_STAGES) || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	$(call equiv_job,$(EQUIV_NETLIST),$(EQUIV_WORK)/job)
+	@status=$$(cat $(EQUIV_WORK)/job/status); test "$$status" -eq 0 || { echo "equivalence check exit $$status"; exit 1; }
+
+# A copy of the netlist with one gate changed must be found different:
+# exit 1 with a difference, never 2 (no answer).
+equiv-fault: $(EQUIV_REF) $(EQUIV_NETLIST)
+	@test -d $(EQUIV_STAGES) || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	mkdir -p $(EQUIV_WORK)
+	sed -f tests/cases/equiv_fault.sed $(EQUIV_NETLIST) > $(EQUIV_WORK)/place_gp_fault.v
+	! cmp -s $(EQUIV_NETLIST) $(EQUIV_WORK)/place_gp_fault.v
+	$(call equiv_job,$(EQUIV_WORK)/place_gp_fault.v,$(EQUIV_WORK)/fault)
+	@status=$$(cat $(EQUIV_WORK)/fault/status); test "$$status" -eq 1 || { echo "equivalence check exit $$status, not 1"; exit 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_WORK)/fault/run.log
