@@ -24,7 +24,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
-CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv check-early
+CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early
 
 ci:
 	@pass=0; fail=0; \
