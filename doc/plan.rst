@@ -1075,4 +1075,4 @@ Each counterexample became a test in the same_cycle and tokens runs:
 - a duplicate copy of a waiting tag
 - a tag reused after a reset with tags owed
 
-Both models are being moved to the one-copy rule of the owed vector, and the figures above are from the models before that change.
+Both models now follow the one-copy rule of the owed vector, which replaced the head flag. With it, mesh_messages explores 1,526,754 states in 76 s and admit_pipeline 267,768 states in 76 s, and all 31 fault patches are caught (make model-faults, about 18 minutes). The message model gained a cut-down second subchannel (one class, depth 1) for the reused-tag case. Full traffic in both subchannels reached about 46 million states and was cut, so same-cycle grants in both subchannels are checked as two grants in a row. The figures above are from the models before that change.
