@@ -14,9 +14,10 @@ CONFIG := signoff/pothole_mcs.toml
 .PHONY: ci check-function check-early
 
 # FUNCTION
-# The bench runs on the RTL in the sign-off command's own simulator set-up.
+# The bench runs on the RTL in the sign-off command's own simulator set-up,
+# and again on each mutant that the command draws.
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_ci/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_ci/function
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def
