@@ -11,3 +11,4 @@ f01,2026-12-24,51b743b,final report and GDS,54,62531,8844,0,0,9.1,0,0,11894,"as 
 c02,2026-12-24,51b743b,clock tree and repair,54,61492,8844,0,0,10.0,,,11816,as c01,c01 with a dont_touch buffer on each of 15 ports that had lost theirs; clock figures as c01; 2347 hold buffers
 r02,2026-12-24,51b743b,global and detailed route,54,62551,8844,0,0,10.0,0,0,11908,"as r01 (worst setup slack +54.1)",0 antenna violations; 1058 hold buffers at global route
 f02,2026-12-24,51b743b,final report and GDS,54,62551,8844,0,0,9.2,0,0,11908,"as f01 (worst setup slack +71.0)",signoff slack 54 of 54 and electrical 19 of 19 passed; clocks unfinished; func SS ck_mc latency 215.2 to 290.8 ps and skew 45.3 ps with derates; port registers within 13.0 ps of the mean; clock slew 46.1 ps at TT; check-clocks fails in shift on a pin without arrival; SLVT 1.1% of cells
+m01,2026-12-24,4511540,bench and mutants,54,,,,,,,,,"sign-off bench and mutants checks","all 12 bench runs pass; mutants 24 of 30 (bar 26) and 10 of 20 in control (bar 14) caught; 7 min at -j 8"
