@@ -40,7 +40,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which the
-# helper finds once the tree is built. Before that it names the clock alone.
+# sign-off procedure finds once the tree is built. Before that it names the clock alone.
 source /opt/signoff/sdc.tcl
 set ck_mc_edge [at_mean_arrival ck_mc]
 set hclk_edge [at_mean_arrival hclk]
