@@ -66,7 +66,7 @@ $(EQUIV_WORK)/place_gp.v: $(EQUIV_ODB) tools/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads $(EQUIV_THREADS) -exit tools/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
-$(EQUIV_REF): $(wildcard design.json) $(RTL_FILES)
+$(EQUIV_REF): tools/tools.mk $(wildcard design.json) $(RTL_FILES)
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(@D)
 	$(SYNTH) ref --top pothole_mcs $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(MACRO_NAMES)) \
