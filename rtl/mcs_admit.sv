@@ -229,12 +229,8 @@ module mcs_admit #(
       err_stale[1]    <= ((req_valid & req_token & ~resend) | stale_copy) & req_subch;
       err_overflow[0] <= overflow & ~req_subch;
       err_overflow[1] <= overflow & req_subch;
-      if (req_accept) begin
-        accept_count <= accept_count + 32'd1;
-      end
-      if (refuse) begin
-        retry_count <= retry_count + 32'd1;
-      end
+      accept_count    <= accept_count + {31'd0, req_accept};
+      retry_count     <= retry_count + {31'd0, refuse};
     end
   end
 
