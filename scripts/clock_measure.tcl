@@ -14,6 +14,21 @@ set clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES UNDER A HELD TEST ENABLE
+# The timer passes no clock edge through a gate whose test enable is held at
+# 1, so in shift mode the gates' registers would have no arrival. scan_en is
+# held at the scan flops' own enables instead, and the gates are left free,
+# which changes no clock path.
+if {$timing_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set flop_enables [get_pins -quiet -hierarchical -filter "direction == input" */SE]
+  set flop_enables [lsearch -all -inline -not -glob [lmap pin $flop_enables {
+    expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? "" : $pin}
+  }] ""]
+  set_case_analysis 1 $flop_enables
+  puts "HELD_AT_FLOPS scan_en [llength $flop_enables]"
+}
+
 # PARASITICS
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
@@ -117,7 +132,7 @@ foreach clock [all_clocks] {
   foreach pin $sinks {
     set max_arrival [get_property $pin arrival_max_rise]
     set min_arrival [get_property $pin arrival_min_rise]
-    if {$max_arrival eq "" || $min_arrival eq ""} {
+    if {$max_arrival eq "" || $min_arrival eq "" || [string match -nocase *inf* "$max_arrival $min_arrival"]} {
       puts "UNTIMED $name [get_full_name $pin]"
       continue
     }
