@@ -315,7 +315,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
     set leaf [scan_new_cell $block $leaf_buffer "scan_en_leaf_$leaves" $x $y]
-    set net [scan_new_net $block "scan_en_leaf_$leaves"]
+    set net [scan_new_net $block "scan_en_leaf_${leaves}_y"]
     [$leaf findITerm Y] connect $net
     foreach inst $group {
       [$inst findITerm SE] connect $net
@@ -328,7 +328,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set trunk [scan_new_cell $block $trunk_buffer "scan_en_trunk_$chain" \
     [expr {$trunk_x / [llength $groups]}] [expr {$trunk_y / [llength $groups]}]]
   [$trunk findITerm A] connect $root
-  set net [scan_new_net $block "scan_en_trunk_$chain"]
+  set net [scan_new_net $block "scan_en_trunk_${chain}_y"]
   [$trunk findITerm Y] connect $net
   foreach leaf $leaf_cells {
     [$leaf findITerm A] connect $net
