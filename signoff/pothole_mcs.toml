@@ -40,7 +40,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
