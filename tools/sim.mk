@@ -1,0 +1,120 @@
+# SIMULATION CHECKS
+# One simulation thread, so that runs repeat
+SIM_BUILD ?= build/sim_checks
+SIM_OPTIONS := --seed 1 --threads 1 --build-threads 3
+SIM_NETLIST_OPTIONS := -nospecify
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
+
+# Cell models from the Liberty views, except the clock gate and the macros,
+# whose models are in tb/models
+SIM_CELLS = $(PYTHON) scripts/liberty_models.py $(addprefix --lib ,$(CELL_LIBS)) \
+	    --external ICGx1_ASAP7_75t_L $(addprefix --external ,$(MACRO_NAMES)) \
+	    --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*'
+
+# $(call sim_status,FOLDER) fails on any exit of the simulator but 0
+sim_status = status=$$(cat $(1)/status); test "$$status" -eq 0 \
+	    || { tail -20 $(1)/sim.log; echo "simulator exit $$status"; exit 1; }
+
+.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault
+
+# SCAN SHIFT
+# The netlist is written from SCAN_ODB (build/flow/6_final.odb for the final
+# layout) or given as SCAN_NETLIST. SCAN_CHAINS must come from the same flow run.
+SCAN_ODB ?= build/flow/3_place_gp.odb
+SCAN_ODB_NETLIST := $(SIM_BUILD)/scan/$(basename $(notdir $(SCAN_ODB))).v
+SCAN_NETLIST ?= $(SCAN_ODB_NETLIST)
+SCAN_CHAINS ?= $(or $(FLOW_BUILD),build/flow)/scan_chains.txt
+SCAN_CHAIN_LIMIT := 600
+SCAN_CYCLES := 800
+
+$(SCAN_ODB_NETLIST): $(SCAN_ODB) tools/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads 1 -exit tools/write_netlist.tcl > $@.log 2>&1 \
+	    || { rm -f $@; tail -20 $@.log; exit 1; }
+
+# $(call scan_shift_run,NETLIST,FOLDER) leaves the simulator's exit code in FOLDER/status
+scan_shift_run = mkdir -p $(2) \
+	&& $(SIM_CELLS) --netlist $(1) -o $(2)/cells.v \
+	&& $(PYTHON) scripts/scan_shift.py stimulus --cycles $(SCAN_CYCLES) -o $(2)/stimulus.txt \
+	&& rm -f $(2)/observed.txt \
+	&& { $(SIM) sim $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS) --timescale 1ns/1ps --top scan_shift_tb \
+	    $(2)/cells.v $(SIM_MODELS) $(1) tests/sim/scan_shift_tb.sv \
+	    +stimulus=$(2)/stimulus.txt +observed=$(2)/observed.txt +cycles=$(SCAN_CYCLES) > $(2)/sim.log 2>&1; \
+	    echo $$? > $(2)/status; }
+scan_shift_check = $(PYTHON) scripts/scan_shift.py check --netlist $(1) --report $(SCAN_CHAINS) \
+	    --observed $(2)/observed.txt --cycles $(SCAN_CYCLES) --limit $(SCAN_CHAIN_LIMIT)
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift)
+	@$(call sim_status,$(SIM_BUILD)/scan/shift)
+	$(call scan_shift_check,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift) | tee $(SIM_BUILD)/scan/shift/check.log; \
+	    exit $${PIPESTATUS[0]}
+
+# Chain 7 is cut from scan_in and two flops of chain 9 trade scan inputs.
+# Both must be caught while the other 14 chains pass. The same run is then
+# judged against a limit one flop below the longest chain.
+scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/cases/scan_shift_fault.py
+	mkdir -p $(SIM_BUILD)/scan/fault
+	$(PYTHON) tests/cases/scan_shift_fault.py $(SCAN_NETLIST) $(SIM_BUILD)/scan/fault/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(SIM_BUILD)/scan/fault/netlist.v
+	@$(call scan_shift_run,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault)
+	@$(call sim_status,$(SIM_BUILD)/scan/fault)
+	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault) > $(SIM_BUILD)/scan/fault/check.log
+	grep "FAIL" $(SIM_BUILD)/scan/fault/check.log
+	grep -q "^FAIL chain 7: no pattern at scan_out\[7\]" $(SIM_BUILD)/scan/fault/check.log
+	grep -q "^FAIL chain 9: measured [0-9]* shift cycles, the stitch reports [0-9]* flops" $(SIM_BUILD)/scan/fault/check.log
+	test "$$(grep -c ' pass$$' $(SIM_BUILD)/scan/fault/check.log)" -eq 14
+	limit=$$(awk 'NR > 1 && $$2 > longest {longest = $$2} END {print longest - 1}' $(SCAN_CHAINS)); \
+	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault) --limit $$limit \
+	    > $(SIM_BUILD)/scan/fault/limit.log \
+	&& grep "more than the limit" $(SIM_BUILD)/scan/fault/limit.log | head -2 \
+	&& grep -q "^FAIL chain [0-9]*: measured [0-9]* shift cycles, more than the limit of $$limit flops" \
+	    $(SIM_BUILD)/scan/fault/limit.log
+
+# FOUR-STATE CHECK AFTER RESET
+# The RTL and the synthesized netlist run the same testbench
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_CYCLES := 300
+XCHECK_MEMORIES := 16
+XCHECK_TOP := rtl/pothole_mcs.sv
+
+# $(call xcheck_run,SOURCES,FOLDER,OPTIONS) leaves the simulator's exit code in FOLDER/status
+xcheck_run = mkdir -p $(2) && rm -f $(2)/results.txt \
+	&& { $(SIM) sim $(SIM_OPTIONS) $(3) --timescale 1ns/10fs --top xcheck_tb $(addprefix -I ,$(RTL_INCLUDES)) \
+	    $(1) $(SIM_MODELS) tests/sim/xcheck_tb.sv +results=$(2)/results.txt +cycles=$(XCHECK_CYCLES) \
+	    > $(2)/sim.log 2>&1; echo $$? > $(2)/status; }
+xcheck_check = $(PYTHON) scripts/xcheck_check.py --results $(1)/results.txt --top $(XCHECK_TOP) \
+	    --cycles $(XCHECK_CYCLES) --memories $(XCHECK_MEMORIES)
+
+xcheck: $(RTL_FILES) $(XCHECK_NETLIST)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@$(call xcheck_run,$(RTL_FILES),$(SIM_BUILD)/xcheck/rtl,)
+	@$(call sim_status,$(SIM_BUILD)/xcheck/rtl)
+	$(call xcheck_check,$(SIM_BUILD)/xcheck/rtl) | tee $(SIM_BUILD)/xcheck/rtl/check.log; exit $${PIPESTATUS[0]}
+	@mkdir -p $(SIM_BUILD)/xcheck/netlist
+	@$(SIM_CELLS) --netlist $(XCHECK_NETLIST) -o $(SIM_BUILD)/xcheck/netlist/cells.v
+	@$(call xcheck_run,$(SIM_BUILD)/xcheck/netlist/cells.v $(XCHECK_NETLIST),$(SIM_BUILD)/xcheck/netlist,$(SIM_NETLIST_OPTIONS))
+	@$(call sim_status,$(SIM_BUILD)/xcheck/netlist)
+	$(call xcheck_check,$(SIM_BUILD)/xcheck/netlist) | tee $(SIM_BUILD)/xcheck/netlist/check.log; exit $${PIPESTATUS[0]}
+
+# The RTL copy has lost the reset of the command valid register, and its own
+# assertions may then end the run with exit 1, so a complete results file
+# is what counts. The clean RTL started from zeros must fail the memory rule.
+xcheck-fault: $(RTL_FILES) tests/cases/xcheck_fault.sed
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(SIM_BUILD)/xcheck/fault
+	sed -f tests/cases/xcheck_fault.sed rtl/mcs_cmd_out.sv > $(SIM_BUILD)/xcheck/fault/mcs_cmd_out.sv
+	! cmp -s rtl/mcs_cmd_out.sv $(SIM_BUILD)/xcheck/fault/mcs_cmd_out.sv
+	@$(call xcheck_run,$(patsubst rtl/mcs_cmd_out.sv,$(SIM_BUILD)/xcheck/fault/mcs_cmd_out.sv,$(RTL_FILES)),$(SIM_BUILD)/xcheck/fault,)
+	@status=$$(cat $(SIM_BUILD)/xcheck/fault/status); test "$$status" -le 1 \
+	    || { tail -20 $(SIM_BUILD)/xcheck/fault/sim.log; echo "simulator exit $$status"; exit 1; }
+	! $(call xcheck_check,$(SIM_BUILD)/xcheck/fault) > $(SIM_BUILD)/xcheck/fault/check.log
+	grep "^FAIL" $(SIM_BUILD)/xcheck/fault/check.log
+	grep -q "^FAIL seq0_cmd_valid is x at ck_mc cycle 0 after the release" $(SIM_BUILD)/xcheck/fault/check.log
+	grep -q "^FAIL seq1_cmd_valid is x at ck_mc cycle 0 after the release" $(SIM_BUILD)/xcheck/fault/check.log
+	@$(call xcheck_run,$(RTL_FILES),$(SIM_BUILD)/xcheck/zero_start,--x-initial 0)
+	@$(call sim_status,$(SIM_BUILD)/xcheck/zero_start)
+	! $(call xcheck_check,$(SIM_BUILD)/xcheck/zero_start) > $(SIM_BUILD)/xcheck/zero_start/check.log
+	grep -c "known bits in words that were never written" $(SIM_BUILD)/xcheck/zero_start/check.log
+	test "$$(grep -c '^FAIL .*: [0-9]* known bits in words that were never written' \
+	    $(SIM_BUILD)/xcheck/zero_start/check.log)" -eq $(XCHECK_MEMORIES)
