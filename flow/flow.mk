@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_WRITE_DEF = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl
 
 .PHONY: floorplan place place-full cts route final picture check-floorplan check-floorplan-fault check-flow-faults \
-  check-clocks check-clocks-fault
+  check-clocks check-clocks-fault check-layout check-own-faults
 
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place_gp.def
@@ -114,8 +114,10 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/5_route.def $(F
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
 # CHECKS
-FLOW_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --lef-dir $(FLOW_PLATFORM)/lef --config $(FLOW_DIR)/config.mk \
-  --pins $(FLOW_DIR)/pins --limits signoff/pothole_mcs.limits.toml
+FLOW_CHECK_INPUTS = --lef-dir $(FLOW_PLATFORM)/lef --config $(FLOW_DIR)/config.mk --pins $(FLOW_DIR)/pins \
+  --limits signoff/pothole_mcs.limits.toml
+FLOW_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_CHECK_INPUTS)
+OWN_CHECKS ?= build/own_checks
 
 check-floorplan: $(FLOW_BUILD)/3_place_gp.def
 	$(FLOW_CHECK) --def $< --start-def $(FLOW_BUILD)/2_floorplan.def
@@ -127,6 +129,27 @@ check-floorplan-fault: $(FLOW_BUILD)/2_floorplan.def
 	! $(FLOW_CHECK) --stage floorplan --def $(FLOW_BUILD)/floorplan_fault.def > $(FLOW_BUILD)/check_floorplan_fault.log
 	grep "^FAIL" $(FLOW_BUILD)/check_floorplan_fault.log
 	grep -q "^FAIL macro orientation" $(FLOW_BUILD)/check_floorplan_fault.log
+
+# The routed layout gets every check of the floorplan script, scan chains and
+# SLVT share included. The floorplan is read for the starting utilization but
+# is no prerequisite, so a missing one fails the check instead of rerunning
+# the flow.
+check-layout: $(FLOW_BUILD)/final.def
+	mkdir -p $(OWN_CHECKS)
+	set -o pipefail; $(FLOW_CHECK) --stage final --def $< --start-def $(FLOW_BUILD)/2_floorplan.def | tee $(OWN_CHECKS)/check_layout.log
+
+# Each case spoils one input of the floorplan script and passes only when the
+# script fails with that item's FAIL line. One case runs alone as
+# check-own-fault-NAME.
+OWN_FAULTS = $(FLOW_PYTHON) scripts/check_own_faults.py $(FLOW_CHECK_INPUTS) --floorplan $(FLOW_BUILD)/2_floorplan.def \
+  --placed $(FLOW_BUILD)/3_place_gp.def --legal $(FLOW_BUILD)/3_place.def --out $(OWN_CHECKS)/faults
+OWN_FAULT_LAYOUTS = $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/3_place_gp.def $(FLOW_BUILD)/3_place.def
+
+check-own-faults: $(OWN_FAULT_LAYOUTS)
+	$(OWN_FAULTS)
+
+check-own-fault-%: $(OWN_FAULT_LAYOUTS)
+	$(OWN_FAULTS) $*
 
 # Each CI check of the hooks must reject a spoiled copy of the floorplan.
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.def

@@ -18,6 +18,7 @@ RETRY_MASTER = "fakeram7_256x32"
 HEADER_MASTER = "fakeram7_64x28"
 CHAIN_COUNT = 16
 CHAIN_LIMIT = 600
+SLVT_LIMIT = 0.35
 MESH_SPAN = 1 / 8          # mesh pins within this share of the die width either side of the centre
 CLOCK_SPAN = 2.0           # ck_mc and mc_rst_n within this many um of the centre
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -115,7 +116,7 @@ def read_def(path):
         if not statement.startswith("-"):
             continue
         name = statement.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, maxsplit=1)[0])
     core = None
     boxes = []
     if rows:
@@ -179,25 +180,54 @@ def utilization_of(design, lef):
     return area / core_area, core_area
 
 
-def check_utilization(design, lef, start):
+def check_utilization(design, lef, start, stage):
     value, core_area = utilization_of(start, lef)
     result(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at the start",
            f"{100 * value:.1f}% of {core_area:.0f} um2 (cells, taps and macros), target {100 * UTILIZATION:.0f}%"
            f" +- {100 * UTILIZATION_TOLERANCE:.0f}")
-    if start is not design:
-        value, _ = utilization_of(design, lef)
+    if start is design:
+        return
+    value, core_area = utilization_of(design, lef)
+    # The plan sets no bar once the clock tree and hold buffers are in, so
+    # the routed figure is printed without a verdict.
+    if stage == "final":
+        print(f"NOTE utilization final: {100 * value:.1f}% of {core_area:.0f} um2 (cells, taps and macros, no fill or decap)")
+    else:
         result(value <= PLACED_CEILING, "utilization after placement",
                f"{100 * value:.1f}%, ceiling {100 * PLACED_CEILING:.0f}%")
 
 
+def check_slvt(design, lef):
+    count = slvt = 0
+    area = slvt_area = 0.0
+    for component in design["components"].values():
+        view = lef[component["master"]]
+        if not view["class"].startswith("CORE") or view["class"] in ("CORE SPACER", "CORE WELLTAP"):
+            continue
+        size = view["size"][0] * view["size"][1]
+        count += 1
+        area += size
+        if component["master"].endswith("_ASAP7_75t_SL"):
+            slvt += 1
+            slvt_area += size
+    if not count:
+        result(False, "SLVT share", "the layout has no standard cells")
+        return
+    result(slvt <= SLVT_LIMIT * count, "SLVT share",
+           f"{slvt} of {count} standard cells ({100 * slvt / count:.1f}%, {100 * slvt_area / area:.1f}% of their area),"
+           f" limit {100 * SLVT_LIMIT:.0f}%")
+
+
 def macro_instances(design, lef):
     macros = {}
+    unplaced = []
     for name, component in design["components"].items():
         if component["master"] in (RETRY_MASTER, HEADER_MASTER):
             if component["x"] is None:
-                result(False, "macro placement", f"{name} is unplaced")
+                unplaced.append(name)
                 continue
             macros[name] = dict(component, box=box_of(component, lef))
+    result(not unplaced, "macro placement", "; ".join(f"{n} is unplaced" for n in unplaced[:6]) or f"{len(macros)} macros placed")
     return macros
 
 
@@ -273,7 +303,7 @@ def check_macros(design, lef, macros):
 
 
 def check_keepouts(design, lef, macros, stage):
-    legal = stage == "legal"
+    legal = stage in ("legal", "final")
     core = design["core"]
     soft = design["soft"]
     faults = []
@@ -325,6 +355,8 @@ def check_keepouts(design, lef, macros, stage):
     channel_cells = []
     for name, component in design["components"].items():
         if component["x"] is None or re.match(r"(BUF|INV|HB|TAP|fakeram)", component["master"]):
+            continue
+        if lef[component["master"]]["class"] == "CORE SPACER":
             continue
         box = box_of(component, lef)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -407,7 +439,7 @@ def check_chains(design, lef, stitched_required):
     flops = [n for n, c in components.items() if re.match(r"SDF[HL]x", c["master"])]
     if not any((flop, "SI") in net_of for flop in flops):
         if stitched_required:
-            result(False, "scan chains", "no scan flop has its scan input connected")
+            result(False, "chain count", "no scan flop has its scan input connected")
         else:
             print("SKIP scan chains: not stitched at this stage")
         return
@@ -566,6 +598,23 @@ def check_chains(design, lef, stitched_required):
     result(not faults, "chain ends", "; ".join(faults) or "no chain ends on a synchronizer's first stage")
 
 
+def load(item, reader, path):
+    try:
+        return reader(path)
+    except (OSError, ValueError, AttributeError, KeyError) as error:
+        result(False, item, f"cannot read {path}: {error}")
+        return None
+
+
+def read_orders(folder):
+    orders = {}
+    for edge, name in (("north", "mesh_north.txt"), ("south", "sequencer_south.txt"), ("west", "ahb_test_west.txt")):
+        orders[edge] = [line.strip() for line in Path(folder, name).read_text().splitlines() if line.strip()]
+        if not orders[edge]:
+            raise ValueError(f"{name} is empty")
+    return orders
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -573,39 +622,56 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
     parser.add_argument("--pins", required=True, help="folder of the pin order files")
     parser.add_argument("--limits", required=True)
-    parser.add_argument("--stage", choices=["floorplan", "placed", "legal"], default="placed",
-                        help="floorplan, global placement or legalized placement")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "legal", "final"], default="placed",
+                        help="floorplan, global placement, legalized placement or the routed layout")
     parser.add_argument("--start-def", help="the floorplan, for the utilization at the start")
     args = parser.parse_args()
 
-    limits = tomllib.loads(Path(args.limits).read_text())
-    top_layer = limits["routing"]["top_layer"]
-    design = read_def(args.layout)
+    limits = load("limits", lambda path: tomllib.loads(Path(path).read_text()), args.limits)
+    top_layer = limits.get("routing", {}).get("top_layer") if limits else None
+    if limits and top_layer not in LAYERS:
+        result(False, "limits", f"no routing top layer of M1 to M9 in {args.limits}")
+    design = load("layout", read_def, args.layout)
+    if design is None:
+        print(f"check_floorplan: {len(PASSES)} passed, {len(FAILS)} failed")
+        sys.exit(1)
+
+    # Any input that is missing fails its checks here, never skips them.
+    start = None
+    if args.stage == "floorplan":
+        start = design
+    elif args.start_def:
+        start = load("utilization at the start", read_def, args.start_def)
+    else:
+        result(False, "utilization at the start", "no floorplan given (--start-def)")
+    orders = load("pin order", read_orders, args.pins)
+    settings = load("routing layers", read_make_settings, args.config)
+
     masters = {c["master"] for c in design["components"].values()}
+    if start is not None:
+        masters |= {c["master"] for c in start["components"].values()}
     lef = read_lefs(args.lef_dir, masters)
     unknown = sorted(m for m in masters if m not in lef or lef[m]["size"] is None)
-    if unknown:
-        result(False, "views", "no LEF for " + ", ".join(unknown[:6]))
-    else:
-        orders = {}
-        for edge, name in (("north", "mesh_north.txt"), ("south", "sequencer_south.txt"), ("west", "ahb_test_west.txt")):
-            orders[edge] = [line.strip() for line in Path(args.pins, name).read_text().splitlines() if line.strip()]
+    result(not unknown, "views", "no LEF for " + ", ".join(unknown[:6]) if unknown else f"a LEF view for each of {len(masters)} masters")
+    if not unknown:
         if check_outline(design):
-            if args.stage == "floorplan":
-                start = design
-            elif args.start_def:
-                start = read_def(args.start_def)
-            else:
-                start = None
-                result(False, "utilization at the start", "no floorplan given (--start-def)")
             if start is not None:
-                check_utilization(design, lef, start)
+                check_utilization(design, lef, start, args.stage)
             macros = macro_instances(design, lef)
             check_macros(design, lef, macros)
             check_keepouts(design, lef, macros, args.stage)
-        check_pins(design, orders, top_layer)
+        else:
+            result(False, "macros and keep-outs", "not judged without rows")
+        check_slvt(design, lef)
+        if orders is None or top_layer not in LAYERS:
+            result(False, "pin sides", "not judged without the pin orders and the top layer")
+        else:
+            check_pins(design, orders, top_layer)
         check_chains(design, lef, args.stage != "floorplan")
-    check_layers(read_make_settings(args.config), top_layer)
+    if settings is not None and top_layer in LAYERS:
+        check_layers(settings, top_layer)
+    elif settings is not None:
+        result(False, "routing layers", "not judged without the top layer")
 
     print(f"check_floorplan: {len(PASSES)} passed, {len(FAILS)} failed")
     sys.exit(1 if FAILS else 0)
