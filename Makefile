@@ -5,6 +5,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 include model/model.mk
 include model/model_py.mk
