@@ -12,7 +12,7 @@ include model/model_py.mk
 
 CONFIG := signoff/pothole_mcs.toml
 
-.PHONY: ci check-function check-early
+.PHONY: ci check-function check-early signoff signoff-run
 
 # FUNCTION
 # The bench runs on the RTL in the sign-off command's own simulator set-up,
@@ -33,6 +33,26 @@ ci:
 	for check in $(CI_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# SIGN-OFF
+# From a clean checkout: synthesis, the layout to GDS, the whole sign-off
+# run, then the project's own checks of the final layout. It runs outside
+# CI, and each check runs even when an earlier one fails.
+SIGNOFF_CHECKS := signoff-run check-layout check-own-faults check-clocks check-clocks-fault scan-shift scan-shift-fault \
+  xcheck xcheck-fault model-py
+
+signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	signoff run $(CONFIG) -j $(THREADS)
+
+signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	@pass=0; fail=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_BUILD)/6_final.odb; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "FAILED $$check"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
