@@ -7,6 +7,8 @@ module mcs_reset_sync (
 );
 
   logic synced_n;
+  logic test_term;  // raw reset, in test mode only
+  logic func_term;  // synchronized reset, in functional mode only
 
   // Scan flops have no asynchronous reset, so assertion is synchronized too.
   mcs_sync u_sync (
@@ -16,6 +18,10 @@ module mcs_reset_sync (
     .q     (synced_n)
   );
 
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // The bypass is an AND-OR on two named terms, so that with test_mode held
+  // at 0 the raw reset reaches only the synchronizer in the netlist too.
+  assign test_term = test_mode & rst_in_n;
+  assign func_term = ~test_mode & synced_n;
+  assign rst_out_n = test_term | func_term;
 
 endmodule
