@@ -67,6 +67,15 @@ if {[llength $clock_gates]} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
+# Both terms of the ck_mc reset bypass stay nets, each from one gate, so that
+# test_mode = 0 cuts the raw reset off at the first gate. Otherwise the
+# reset chooses last and passes the bypass in functional mode too.
+set reset_terms [get_nets -quiet {u_reset_sync.test_term u_reset_sync.func_term}]
+if {[llength $reset_terms] != 2} {
+    error "the two terms of the reset bypass are not both found"
+}
+set_dont_touch $reset_terms
+
 read_sdc -read_dir /opt/signoff constraints/pothole_mcs.sdc
 
 # SYNTHESIS
