@@ -126,12 +126,16 @@ foreach inst $flops {
 
 # SYNCHRONIZER FIRST STAGES
 # A first stage takes a foreign flop or the asynchronous reset, and feeds
-# one flop of its own clock and nothing else.
+# one flop of its own clock and nothing else. Stages whose input comes
+# through a gate (a synchronizer with a reset of its own) are found by the
+# name of the synchronizer's first register.
 set first_stage {}
 foreach inst $flops {
   lassign [scan_source [[$inst findITerm D] getNet]] kind source
   set foreign 0
-  if {$kind eq "port" && $source eq "mc_rst_n"} {
+  if {[string match {*sync_stage1$*} [$inst getName]]} {
+    set foreign 1
+  } elseif {$kind eq "port" && $source eq "mc_rst_n"} {
     set foreign 1
   } elseif {$kind eq "inst" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
     set foreign 1
