@@ -593,7 +593,10 @@ def check_chains(design, lef, stitched_required):
         origin = source(net_of.get((last, "D")))
         foreign = origin == ("PIN", "mc_rst_n") or (isinstance(origin, str) and origin in roots and roots[origin] != roots[last])
         loads = sinks(net_of.get((last, "QN")))
-        if foreign and len(loads) == 1 and loads[0] in roots and roots[loads[0]] == roots[last]:
+        # A synchronizer with a reset of its own has gates at both ends of
+        # its first stage, which is then known by the register's name.
+        named = "sync_stage1$" in last
+        if named or (foreign and len(loads) == 1 and loads[0] in roots and roots[loads[0]] == roots[last]):
             faults.append(f"chain {index} ends on synchronizer first stage {last}")
     result(not faults, "chain ends", "; ".join(faults) or "no chain ends on a synchronizer's first stage")
 
