@@ -58,6 +58,7 @@ export FLOW_REPORTS = $(FLOW_BUILD)
 # Global routing stops on overflow, so detailed routing runs only on a
 # congestion-free result.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

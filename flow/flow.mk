@@ -19,7 +19,8 @@ FLOW_SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/as
   $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 # DFFHQx4 has no scan twin; the platform sets DONT_USE_CELLS itself, so it is given on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl final_timing.tcl)
+FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
+  final_timing.tcl)
 FLOW_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pdn.tcl \
   $(filter-out $(FLOW_STAGE_HOOKS),$(wildcard $(FLOW_DIR)/hooks/*.tcl)) $(wildcard $(FLOW_DIR)/pins/*.txt)
 
@@ -90,7 +91,7 @@ $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks
 FLOW_LOGS := $(CURDIR)/$(FLOW_BUILD)/orfs/logs/asap7/pothole_mcs/base
 FLOW_OVERFLOW = awk '/^Total / {overflow = $$NF} END {print "global route overflow", overflow; exit overflow != 0}'
 
-$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(FLOW_DIR)/hooks/pre_global_route.tcl
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(addprefix $(FLOW_DIR)/hooks/,pre_global_route.tcl post_global_route.tcl)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/4_cts.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc

@@ -94,6 +94,7 @@ global_connect
 
 # The buffers are legalized while the pin channels are still soft, and then
 # fixed, so that later legalizing with hard channels cannot push them away.
+source [file join [file dirname [info script]] channels_release.tcl]
 detailed_placement
 foreach buffer $::flow_sram_buffers {
   $buffer setPlacementStatus FIRM
@@ -141,7 +142,9 @@ foreach bterm [$block getBTerms] {
   puts "Port $name gets buffer [$buffer getName]"
 }
 global_connect
+source [file join [file dirname [info script]] channels_hold.tcl]
 detailed_placement
+source [file join [file dirname [info script]] channels_release.tcl]
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival once the tree is built,

@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
+
+# PIN CHANNELS
+# Repair at global route legalizes again, so the pin channels stay hard until
+# global routing ends.
+source [file join [file dirname [info script]] channels_hold.tcl]
