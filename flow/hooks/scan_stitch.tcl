@@ -126,16 +126,18 @@ foreach inst $flops {
 
 # SYNCHRONIZER FIRST STAGES
 # A first stage takes a foreign flop or the asynchronous reset, and feeds
-# one flop of its own clock and nothing else. Stages whose input comes
-# through a gate (a synchronizer with a reset of its own) are found by the
-# name of the synchronizer's first register.
+# one flop of its own clock and nothing else. A synchronizer with a reset of
+# its own has gates at both ends of its first stage, which is then known by
+# the register's name.
 set first_stage {}
 foreach inst $flops {
+  if {[string match {*sync_stage1$*} [$inst getName]]} {
+    dict set first_stage $inst 1
+    continue
+  }
   lassign [scan_source [[$inst findITerm D] getNet]] kind source
   set foreign 0
-  if {[string match {*sync_stage1$*} [$inst getName]]} {
-    set foreign 1
-  } elseif {$kind eq "port" && $source eq "mc_rst_n"} {
+  if {$kind eq "port" && $source eq "mc_rst_n"} {
     set foreign 1
   } elseif {$kind eq "inst" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
     set foreign 1
@@ -176,15 +178,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set keyed [lsort -integer -index 3 $keyed]
   set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -index 1 $keyed]
+  # No chain ends on a first stage: it trades places with the nearest flop
+  # of the same clock that is not one. Where the last clock has only first
+  # stages in this strip, the clocks take the other order.
   set order {}
-  foreach entry $keyed {
-    lappend order [lindex $entry 0]
-  }
-  # No chain ends on a first stage: trade places with the nearest flop of
-  # the same clock that is not one.
-  set last [expr {[llength $order] - 1}]
-  if {[dict exists $first_stage [lindex $order $last]]} {
+  foreach direction {-increasing -decreasing} {
+    set order {}
+    foreach entry [lsort $direction -index 1 $keyed] {
+      lappend order [lindex $entry 0]
+    }
+    set last [expr {[llength $order] - 1}]
+    if {![dict exists $first_stage [lindex $order $last]]} {
+      break
+    }
     set clock [dict get $domain [lindex $order $last]]
     set position [expr {$last - 1}]
     while {$position >= 0} {
@@ -197,11 +203,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position -1
       }
     }
-    if {$position < 0} {
-      error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
+    if {$position >= 0} {
+      set order [lreplace $order $position $position [lindex $order $last]]
+      set order [lreplace $order $last $last $candidate]
+      break
     }
-    set order [lreplace $order $position $position [lindex $order $last]]
-    set order [lreplace $order $last $last $candidate]
+    set order {}
+  }
+  if {$order eq {}} {
+    error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
   }
   lappend chains $order
 }
