@@ -94,8 +94,19 @@ global_connect
 
 # The buffers are legalized while the pin channels are still soft, and then
 # fixed, so that later legalizing with hard channels cannot push them away.
+# Every other cell is locked meanwhile, so that no logic moves into a channel.
 source [file join [file dirname [info script]] channels_release.tcl]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::flow_sram_buffers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach buffer $::flow_sram_buffers {
   $buffer setPlacementStatus FIRM
 }
