@@ -129,10 +129,24 @@ foreach inst $flops {
 # one flop of its own clock and nothing else. A synchronizer with a reset of
 # its own has gates at both ends of its first stage, which is then known by
 # the register's name.
+set second_by_prefix {}
+foreach inst $flops {
+  set name [$inst getName]
+  set at [string first {sync_stage2$} $name]
+  if {$at >= 0} {
+    dict set second_by_prefix [string range $name 0 [expr {$at - 1}]] $inst
+  }
+}
 set first_stage {}
 foreach inst $flops {
-  if {[string match {*sync_stage1$*} [$inst getName]]} {
-    dict set first_stage $inst 1
+  set name [$inst getName]
+  set at [string first {sync_stage1$} $name]
+  if {$at >= 0} {
+    set prefix [string range $name 0 [expr {$at - 1}]]
+    if {![dict exists $second_by_prefix $prefix]} {
+      error "scan_stitch: no second stage for $name"
+    }
+    dict set first_stage $inst [dict get $second_by_prefix $prefix]
     continue
   }
   lassign [scan_source [[$inst findITerm D] getNet]] kind source
@@ -148,7 +162,7 @@ foreach inst $flops {
   set loads [scan_sinks [[$inst findITerm QN] getNet]]
   if {[llength $loads] == 1 && [dict exists $domain [lindex $loads 0]]
       && [dict get $domain [lindex $loads 0]] eq [dict get $domain $inst]} {
-    dict set first_stage $inst 1
+    dict set first_stage $inst [lindex $loads 0]
   }
 }
 
@@ -214,6 +228,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
   }
   lappend chains $order
+}
+
+# A first stage also must not feed a lockup latch or another flop on the
+# chain, so each one is moved to stand straight before its second stage.
+dict for {first second} $first_stage {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set at [lsearch -exact $order $first]
+    if {$at >= 0} {
+      lset chains $chain [lreplace $order $at $at]
+      break
+    }
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set at [lsearch -exact $order $second]
+    if {$at >= 0} {
+      lset chains $chain [linsert $order $at $first]
+      break
+    }
+  }
+  if {$at < 0} {
+    error "scan_stitch: second stage of [$first getName] is on no chain"
+  }
 }
 
 # STITCH
@@ -359,4 +397,4 @@ foreach entry $report {
 }
 close $file
 puts "scan_stitch: $total flops in $chain_count chains, $latches lockup latches, $leaves enable leaves,\
-  [dict size $first_stage] synchronizer first stages kept off chain ends"
+  [dict size $first_stage] synchronizer first stages placed before their second stages"
