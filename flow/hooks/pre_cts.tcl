@@ -21,8 +21,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "Took [llength $::flow_sram_clocks] SRAM clock pins off their clock nets"
-
-# PIN CHANNELS
-# The tree's legalization pushes logic aside, so the pin channels stay hard
-# until the tree's own hook has placed the SRAM clock buffers.
-source [file join [file dirname [info script]] channels_hold.tcl]
