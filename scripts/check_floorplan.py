@@ -598,7 +598,19 @@ def check_chains(design, lef, stitched_required):
         named = "sync_stage1$" in last
         if named or (foreign and len(loads) == 1 and loads[0] in roots and roots[loads[0]] == roots[last]):
             faults.append(f"chain {index} ends on synchronizer first stage {last}")
-    result(not faults, "chain ends", "; ".join(faults) or "no chain ends on a synchronizer's first stage")
+    # On the chain, a named first stage must feed its own second stage and
+    # nothing else, so neither a lockup latch nor another flop follows it.
+    for index, order, latches in chains:
+        at = {position for position, _ in latches}
+        for position, flop in enumerate(order[:-1]):
+            if "sync_stage1$" not in flop:
+                continue
+            second = flop.split("sync_stage1$")[0] + "sync_stage2$"
+            if position + 1 in at or not order[position + 1].startswith(second):
+                faults.append(f"chain {index} follows first stage {flop} with {order[position + 1]}"
+                              + (" through a lockup latch" if position + 1 in at else ""))
+    result(not faults, "chain ends", "; ".join(faults)
+           or "no chain ends on a synchronizer's first stage, and each named first stage feeds its second stage")
 
 
 def load(item, reader, path):
