@@ -16,9 +16,9 @@ CONFIG := signoff/pothole_mcs.toml
 
 # FUNCTION
 # The bench runs on the RTL in the sign-off command's own simulator set-up,
-# and again on each mutant that the command draws.
+# for coverage, and again on each mutant that the command draws.
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_ci/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/function
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def
@@ -26,7 +26,8 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
-CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early
+CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
+  xcheck xcheck-fault scan-shift scan-shift-fault
 
 ci:
 	@pass=0; fail=0; \
