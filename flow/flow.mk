@@ -34,7 +34,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_WRITE_DEF = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl
 
 .PHONY: floorplan place place-full cts route final picture check-floorplan check-floorplan-fault check-flow-faults \
-  check-clocks check-clocks-fault check-layout check-own-faults
+  check-clocks check-clocks-fault check-layout check-own-faults picture-final
 
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 place: $(FLOW_BUILD)/3_place_gp.def
@@ -174,9 +174,15 @@ check-clocks-fault: $(FLOW_BUILD)/final.def
 	grep "^FAIL" $(FLOW_BUILD)/clocks_fault.log
 	grep -q "^FAIL .* clock slew" $(FLOW_BUILD)/clocks_fault.log
 
-# PICTURE
+# PICTURES
 # Drawn by the open tool from the DEF, since the flow's database is not readable there.
-picture: $(FLOW_BUILD)/3_place.def
-	mkdir -p $(dir $(FLOW_PICTURE))
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_PICTURE) FLOW_LEFS='$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)' \
+FLOW_PICTURE_FINAL ?= doc/images/pothole_mcs_final.png
+flow_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_IMAGE=$(2) \
+	  FLOW_LEFS='$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)' \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/picture.tcl
+
+picture: $(FLOW_BUILD)/3_place.def
+	$(call flow_picture,$<,$(FLOW_PICTURE))
+
+picture-final: $(FLOW_BUILD)/final.def
+	$(call flow_picture,$<,$(FLOW_PICTURE_FINAL))
