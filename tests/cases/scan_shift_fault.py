@@ -34,11 +34,18 @@ def main():
     netlist = Netlist(source)
     text = pathlib.Path(source).read_text()
 
-    cut = f".SI(scan_in[{CUT_CHAIN}])"
-    if text.count(cut) != 1:
-        print(f"scan_shift_fault: {cut} is not in the netlist exactly once", file=sys.stderr)
+    # The first flop's scan input is cut, whether the port reaches it
+    # straight or through a port buffer.
+    cut_trace = netlist.trace(CUT_CHAIN)
+    if cut_trace["problem"] or not cut_trace["flops"]:
+        print(f"scan_shift_fault: chain {CUT_CHAIN} cannot be traced: {cut_trace['problem']}", file=sys.stderr)
         return 1
-    text = text.replace(cut, ".SI()")
+    head = cut_trace["flops"][0]
+    try:
+        text = set_scan_input(text, head, netlist.cells[head][1]["SI"], "")
+    except ValueError as error:
+        print(f"scan_shift_fault: {error}", file=sys.stderr)
+        return 1
 
     trace = netlist.trace(SWAP_CHAIN)
     if trace["problem"] or len(trace["flops"]) < max(SWAP_PLACES):
