@@ -243,7 +243,7 @@ Retry-list heads
 
 A refused request is written straight into the head flops of its list in the same T1 edge that raises owed, when the head has room after this cycle's grant and the pair register, word write register, macro and read register of the list are all empty. Otherwise it joins the tail. Its head is then valid for the arbiter from the next cycle, which is the interface's rule that a list is non-empty for grants from D + 1. Head-valid and owed therefore agree in every cycle, and the arbiter cannot pop an empty head (item 3).
 
-The head holds four entries, at least one macro word. A lone entry in the pair register moves to the head when nothing older is behind it. A refill read starts when the head falls below one word and a word waits in the macro.
+The head holds five entries, two macro words and one more. A lone entry in the pair register moves to the head when nothing older is behind it. A refill read starts when a word waits in the macro, no word write holds the port, and the head holds at most three entries, counting a refill word that lands in this cycle. The five places cover the read latency and a word write on the port at one pop a cycle.
 
 Free list
 ~~~~~~~~~
