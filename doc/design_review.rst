@@ -129,12 +129,12 @@ Round 2
      - The four-header buffers, the 7-bit age, the rank counters, the registered ready bits and the head wait counters bring the flop budget to 9,648, over the chain room of 9,600.
      - high
      - Each write-buffer place keeps only the 46 header bits that the slices store plus index and valid (53 bits).
-     - floorplan check (16 chains of 552 to 553 flops in run p01, limit 600)
+     - layout check and scan shift simulation (16 chains of 571 to 573 flops in run f16 at the RTL freeze, limit 600)
    * - R2-F3
      - Once the class's aged value and the 7-bit age enter the key it is wider than stated, and with ready formed inside P0 the stage does not close in the 950 ps budget.
      - high
      - A 12-bit key with the class rank as a registered 2-bit ordinal, the ready bits registered a cycle ahead, and the pick in P2 and its bank group masked after that register.
-     - not covered by a test, since it closes only in sign-off timing, which has not run. In run p01 (placement, ideal clocks) the worst P0 endpoint has +115 ps.
+     - sign-off timing of the routed layout, whole run w03 on run f16 (commit e4b4c77): setup is met in every mode at SS with extracted parasitics and OCV, worst +73 ps
    * - R2-F4
      - With ready registered a cycle ahead, the pick just made is not yet in the ready bits, so the next P0 can take the same bank group, and an entry written in T3 is not a candidate until T5.
      - medium

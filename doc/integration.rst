@@ -1,7 +1,7 @@
 Integration notes for POTHOLE-MCS
 =================================
 
-POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 337.5 x 67.5 um in run p01. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
+POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 340.2 x 68.04 um (23,147 um2), the outline frozen with the RTL. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
 
 These notes give what the chip must provide around the block and what it receives. The ports, header and command formats, registers and timing rules are specified in *Interface of POTHOLE-MCS*. These notes repeat only what the neighbours and software must do.
 

@@ -897,7 +897,9 @@ The core is sized from the scan-swapped cell area plus the macros at 52% utiliza
    * - utilization after placement and repair
      - 54.3%
 
-The free area must also take the clock tree, repair buffers and hold buffers on the macro inputs. The 16 macros have 616 data and control inputs. The placement repair of run p01 inserted 70 hold buffers with ideal clocks, and the count with the clock tree is still to come.
+The free area must also take the clock tree, repair buffers and hold buffers on the macro inputs. The 16 macros have 616 data and control inputs. The placement repair of run p01 inserted 70 hold buffers with ideal clocks.
+
+The RTL of the freeze has 9,152 flops and 7,542 um2 of cells after the scan swap. Its floorplan (run f16) has a core of 335.88 x 63.72 um (21,402 um2) and a die of 340.2 x 68.04 um (23,147 um2), at 51.6% utilization of cells and macros and 52.2% with the taps. The tree step inserted 2,537 hold buffers and the repair at global route 1,177 more, and the routed layout stands at 55.7%, 58,738 cells without fill.
 
 Macros
 ~~~~~~
@@ -1017,6 +1019,11 @@ Sizing
 ------
 
 QUEUE_DEPTH is between 48 and 64 entries per subchannel. The first synthesis at QUEUE_DEPTH = 64 gave 54,579 cells and 9,628 flops (run s01 at commit 6c5ebe5), which is 9% over the cell target and 28 flops over the chain room. Trial syntheses at 56, 55, 54 and 52 (runs s02 to s05) gave 50,629, 50,330, 49,739 and 48,771 cells. QUEUE_DEPTH = 54 comes nearest 50,000 and is the default. The macros stay 64 deep at every depth. The peak rate holds at any depth in that range, while the share of row hits falls with the depth, because fewer entries wait for the picker to find hits among.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8eeaeae, after the first whole sign-off pass (runs w01 to w04, recorded in ``runs/``). That pass made two changes to the RTL: the admission counters add their one-bit events (065b09a), which keeps ``hresetn`` at three loads, and the reset synchronizer's test bypass became two named AND terms (8eeaeae), so that the raw reset reaches only the synchronizer in functional mode. The outline frozen with it is 340.2 x 68.04 um, a die area of 23,147 um2. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
 
 Reference model
 ---------------
