@@ -12,3 +12,23 @@ c02,2026-12-24,51b743b,clock tree and repair,54,61492,8844,0,0,10.0,,,11816,as c
 r02,2026-12-24,51b743b,global and detailed route,54,62551,8844,0,0,10.0,0,0,11908,"as r01 (worst setup slack +54.1)",0 antenna violations; 1058 hold buffers at global route
 f02,2026-12-24,51b743b,final report and GDS,54,62551,8844,0,0,9.2,0,0,11908,"as f01 (worst setup slack +71.0)",signoff slack 54 of 54 and electrical 19 of 19 passed; clocks unfinished; func SS ck_mc latency 215.2 to 290.8 ps and skew 45.3 ps with derates; port registers within 13.0 ps of the mean; clock slew 46.1 ps at TT; check-clocks fails in shift on a pin without arrival; SLVT 1.1% of cells
 m01,2026-12-24,4511540,bench and mutants,54,,,,,,,,,"sign-off bench and mutants checks","all 12 bench runs pass; mutants 24 of 30 (bar 26) and 10 of 20 in control (bar 14) caught; 7 min at -j 8"
+s06,2026-12-24,065b09a,synthesis,54,50628,9152,-24,,,,,10220,as s01,the current RTL; hresetn into the configuration crossing is the latest path
+f03,2026-12-24,065b09a,global route,54,,9152,,,,1,,,overflow in tracks of the last congestion table,stopped before detailed routing: one M2 edge at (61.6 22.8) where the entry array's gated clock leaves meet the AHB read data
+f04,2026-12-24,16cc17c,final report and GDS,54,58257,9152,0,0,4.7,0,0,11729,"cells from sign-off without fill; wns tns and hold from the flow's final report (worst setup slack +42.4); area is cells and macros",M2 reserve 0.20; whole run w01 on it
+w01,2026-12-24,16cc17c,whole sign-off,54,58257,9152,0,0,6.5,0,0,11729,"sign-off figures: worst setup +62.9 ps, hold +6.5 ps; drc is the deck's violations","19 checks passed; the final netlist could not be read (a buffer and its net had one name), power and IR did not find the workload run, crossings not run"
+s07,2026-12-24,b5da0d2,synthesis,54,50673,9152,-24,,,,,10229,as s01,reset bypass written as two named terms that synthesis keeps
+f05,2026-12-24,b5da0d2,final report and GDS,54,,9152,0,0,6.6,0,0,,as f04 (worst setup slack +74.4),crossings (--only) failed a chain ending on a synchronizer's first stage; 10 logic cells in pin channels
+f06,2026-12-24,74d7176,global route,54,,9152,,,,1,,,as f03,channels hard in the tree and at global route; one M2 edge at the south-east corner of u_retry_list_s1c3
+f07,2026-12-24,74d7176 with the stitch's name rule,global placement,54,,9152,,,,,,,,the stitch stopped: chain 1 could end only on a first stage
+f08,2026-12-24,74d7176 with channel copies cut by row,global route,54,,9152,,,,2,,,as f03,M4 and M6 over by one track each at the same corner; no logic in channels after the tree
+f09,2026-12-24,f08 with M4 and M6 reserve 0.05,global route,54,,9152,,,,1,,,as f03,M6 over by one track at the same corner
+f10,2026-12-24,f09 with M6 reserve 0,global route,54,,9152,,,,1,,,as f03,M2 over by one track at the same corner
+f11,2026-12-24,f10 with half-density bands at the channel mouths,detailed placement,54,,9152,,,,,,,,stopped in detailed placement (DPL-0033): taps and row-end cells lay under the bands
+f12,2026-12-24,c2af205,final report and GDS,54,58388,9152,0,0,7.0,0,0,11777,as f04 (worst setup slack +75.0),M2 reserve 0.10 M4 0.05 M6 0; no logic in channels; whole run w02 on it
+w02,2026-12-24,c2af205,whole sign-off,54,58388,9152,0,0,7.3,0,0,11777,"as w01: worst setup +89.3 ps, hold +7.3 ps; power 73.1 mW, IR drop 2.44%",28 checks passed; crossings failed a first stage that fed a lockup latch; mutants open; record had no row
+f13,2026-12-24,c2af205 with the stitch of f0c9189 and the channels soft in the tree step and -distance_between_buffers 60,global route,54,,9152,,,,1,,,as f03,914 tree buffers and ck_mc latency 280 to 290 ps at the tree; M2 over by one track at the same corner
+f14,2026-12-24,c2af205 with the stitch of f0c9189 and -distance_between_buffers 100,global route,54,,9152,,,,1,,,as f03,896 tree buffers; the same edge
+f15,2026-12-24,f0c9189,global route,54,,9152,,,,1,,,as f03,channels hard in the tree step; the same edge; also with M2 reserve 0.05
+f16,2026-12-24,e4b4c77,final report and GDS,54,58738,9152,0,0,8.7,0,0,11790,as f04 (worst setup slack +58.2),4 threads; first stages before their second stages; channels soft in the tree step; all 23 layout checks pass; clock report passes (worst slew 55.1 ps at TT)
+w03,2026-12-24,e4b4c77,whole sign-off,54,58738,9152,0,0,8.5,0,0,11790,"as w01: worst setup +72.9 ps, hold +8.5 ps; power 73.1 mW, IR drop 2.44%",27 checks passed; mutants open on the bench before f05b101; record had no row
+w04,2026-12-24,f05b101,whole sign-off,54,58738,9152,0,0,8.5,0,0,11790,"as w03; mutants 28 of 30 and 19 of 20, coverage 99.7% lines and 99.4% branches",SIGNOFF PASS with --record: 28 checks passed; frozen antenna rebuilt levels and faults had nothing to judge

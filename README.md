@@ -2,47 +2,58 @@
 
 POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes one 112-bit request header a cycle from the mesh crosspoint, admits or refuses it against its QoS class's reserved slots, owes refused requesters a token that it grants when a slot frees, and issues one column command per subchannel every two cycles to the DDR5 command sequencer. It is a flat ASAP7 block at 850 MHz with about 50,000 cells, 16 SRAM macros, memory BIST on every macro and 16 scan chains.
 
-![Placed layout, run p01](doc/images/pothole_mcs_place.png)
+![Routed layout, run f16](doc/images/pothole_mcs_final.png)
 
-The picture shows the placed block (run p01, commit 7085580): the eight retry-list macros along the north edge, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges.
+The picture shows the routed block of run f16 (layout of commit e4b4c77, drawn by `make picture-final`): the eight retry-list macros along the north edge, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The placed layout of run p01 is in `doc/images/pothole_mcs_place.png`.
 
-**The design is not signed off.** A first pass has reached GDS (run f02), but on a netlist synthesized before the last front-end changes, and no whole sign-off run has been made yet. The RTL is not frozen.
+**SIGNOFF PASS.** The whole sign-off run w04 (`signoff run signoff/pothole_mcs.toml --record`, every check, modes func, shift and mbist at SS, TT and FF) passed 28 checks with none failed or open, on the routed layout of run f16 at commit f05b101. Frozen, antenna, rebuilt, levels and faults have nothing to judge (no frozen start, no antenna rules in the kit, no committed views, no hardened blocks, no project faults listed), and record wrote `runs/signoff.csv` in that run. The release bars (`--release`) have not been run.
+
+The RTL is frozen at commit 8eeaeae (see *Specification of POTHOLE-MCS*, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures of the layout come from the whole sign-off run w04 on the layout of run f16 (commit e4b4c77, RTL 8eeaeae); the bench, coverage and mutant figures from the same run at commit f05b101. `runs/runs.csv` lists every run, and `runs/` holds a record of each run that decided something.
+
 | target | specification | result | run, commit | state |
 |---|---|---|---|---|
-| cells | about 50,000 | 49,739 at QUEUE_DEPTH = 54 | s04, 51b743b | met at synthesis |
-| first synthesis at QUEUE_DEPTH = 64 | counted, then depth set | 54,579 cells, 9,628 flops | s01, 6c5ebe5 | QUEUE_DEPTH = 54 chosen |
-| ck_mc at SS, 0.63 V, 100 C, after placement | within about 5% of 850 MHz | WNS 0 ps (worst +111 ps), scan flops, OCV, ideal clocks | p01, 7085580 | met |
-| ck_mc and hclk, routed, sign-off slack at SS and FF | no violation in any mode | 54 of 54 items pass, worst setup +163 ps, worst hold +7.0 ps | f02 (`--only slack,electrical`), 51b743b | met on the earlier netlist; to redo on 4511540 |
-| slew, capacitance, fanout, port buffers | sign-off electrical | 19 of 19 items pass | f02, 51b743b | met on the earlier netlist |
-| router markers, overflow | none | 0 markers, 0 overflow | f02, 51b743b | met on the earlier netlist; DRC and LVS decks not run |
-| clock skew at port registers, clock slew | 5% or 30 ps, 60 ps at typical | func and mbist met (skew 45.3 ps at SS, port registers 13.0 ps from the mean); shift mode fails in the project's clock report on a pin without arrival | f02, 51b743b | open |
-| scan chains | 16 of at most 600 flops | 16 of 544 to 553 | p01 and the CI placement | met |
-| starting utilization | 52% | 52.9% | p01, 7085580 | met |
-| outline | 5:1 | 337.5 x 67.5 um | p01, 7085580 | met |
-| SLVT share | at most 35% | 5.0% at synthesis, 1.1% after routing | s04, f02 | met |
-| ingress rate | at least 1,000 headers per 1,000 cycles | 1000 | bench workload, 4511540 | met |
-| issue rate | at least 1,000 commands per 1,000 cycles | 1000 | bench workload, 4511540 | met |
-| admission latency | at most 4 cycles | 3 | bench, 4511540 | met |
-| grant latency | at most 5 cycles | 4 | bench, 4511540 | met |
-| MBIST | all 16 macros in at most 12,000 cycles | 16 passed in 5,132 cycles; a planted fault in macro 10 is reported | bench mbist, 4511540 | met |
-| static IR drop | at most 3% per rail | hand estimate 1.0% | plan, Power grid | not measured on a layout |
-| DRC, LVS, IR, power, coverage, gate-level simulation | sign-off | not run | | open |
+| cells | about 50,000 | 50,657 at synthesis (50,576 logic cells), 9,152 registers, QUEUE_DEPTH = 54 | w04, 8eeaeae | met; the locked bar of 100,000 is looser, see `signoff/pending` |
+| ck_mc at 850 MHz, hclk at 400 MHz, every mode at SS and FF with extracted parasitics and OCV | no violation | worst setup +73 ps (func, SS), worst hold +8.5 ps (FF); 54 of 54 slack items | w04, e4b4c77 | met |
+| slew, capacitance, fanout, port buffers | sign-off electrical | 19 of 19 items | w04, e4b4c77 | met |
+| clock tree, port registers near the mean arrival | 5% of the period or 30 ps | ck_mc latency 246 ps at SS, port registers within 9.4 ps of the mean; clock-pin slew 34.9 ps at TT (limit 60) | w04, e4b4c77 | met |
+| clock slew at every pin of the tree, skew, insertion delay (project's clock report) | 60 ps at TT | worst 55.1 ps at TT; ck_mc 144 to 287 ps at SS (skew 125 ps over all sinks), port registers within 9.7 ps | f16, `make check-clocks` | met |
+| crossings, structure, equivalence to synthesis and RTL | sign-off logic checks | 11 of 11, 7 of 7, 6 of 6 and 6 of 6 items | w04, e4b4c77 | met |
+| gate-level simulation | every run on both netlists from four starts | 24 of 24 items | w04, e4b4c77 | met |
+| router markers, DRC, LVS, antennas | none | 0 markers, 0 DRC violations, LVS 7 of 7 (kit has no LVS deck: metal traced to pins), no antenna rules in the kit | w04, e4b4c77 | met |
+| power, static IR drop | at most 3% per rail | 73.1 mW on the workload (57.2 mW of it in the macros, an estimate from their typical views), 2.44% (17.1 mV) | w04, e4b4c77 | met |
+| global route overflow | none | 0 | f16, e4b4c77 | met, with a thin margin (see `runs/w01_first_whole_signoff.rst`) |
+| scan chains | 16 of at most 600 flops, by location, lockups between clocks, no chain ending on a synchronizer's first stage | 16 of 571 to 573, 1 lockup latch; every chain shifts its pattern in the four-state simulation | f16, `make check-layout`, `make scan-shift` | met |
+| no control output unknown after reset | four-state simulation | none unknown in 300 cycles, on RTL and netlist | `make xcheck`, 8eeaeae | met |
+| starting utilization | 52% | 52.2% at the floorplan, 55.7% placed and routed | f16 | met |
+| outline | 5:1 | 340.2 x 68.04 um, 23,147 um2 die, 21,402 um2 core | f16, e4b4c77 | met; frozen with the RTL |
+| SLVT share | at most 35% | 1.1% of the standard cells | f16, `make check-layout` | met |
+| ingress and issue rate | at least 1,000 per 1,000 cycles | 1,000 and 1,000 | w04 | met |
+| admission and grant latency | at most 4 and 5 cycles | 3 and 4 | w04 | met |
+| MBIST | all 16 macros in at most 12,000 cycles | 16 passed in 5,131 cycles; a planted fault in macro 10 is reported | w04 | met |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches, no exclusions | w04 | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | w04 | met |
+| record of the main figures | within 2% of `runs/signoff.csv` | 23 figures written by w04 | w04 | recorded; later runs are compared |
 
-The bench figures come from the sign-off command's bench check (`signoff run --only lock,design,bench`) at commit 4511540, where all twelve runs pass. `runs/runs.csv` lists every run, and `runs/` holds a record of each run that decided something. `signoff/pending` lists what is known to miss.
+What is open is listed in `signoff/pending`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the design and bench, the reference model's cases, synthesis and the flow through global placement with its checks, the floorplan check and its fault case, equivalence of the placed netlist, and the early sign-off run on the placed database |
+| `make ci` | the test command: sign-off checks of the design, bench, coverage and mutants, the reference model's cases, synthesis and the flow through global placement with its checks, the floorplan check and its fault case, equivalence of the placed netlist, the early sign-off run on the placed database, and the scan shift and reset checks with their fault cases |
 | `make synth` | synthesis to `build/synth/pothole_mcs.v` |
 | `make place`, `make place-full` | the layout through global placement, and through detailed placement with repair |
 | `make cts`, `make route`, `make final` | clock tree, routing, and the final report with `build/flow/final.def` and `final.gds` |
 | `make equiv`, `make equiv-fault` | equivalence of the placed netlist with the RTL, and its fault case |
-| `make picture` | the layout picture |
+| `make picture`, `make picture-final` | the placed and the routed layout pictures |
+| `make signoff` | from a clean checkout: synthesis, the layout to GDS, the whole sign-off run, and the project's own checks of the final layout |
+| `make check-layout`, `make check-own-faults` | the floorplan, scan, pin, layer and SLVT checks on the final layout, and a fault case for each |
+| `make check-clocks`, `make check-clocks-fault` | skew, insertion delay and clock-network slew at every corner and mode, and its fault case |
+| `make scan-shift`, `make xcheck` and their `-fault` targets | the shift through every chain and the four-state check after reset |
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which may be a link to a cache folder.
