@@ -50,7 +50,7 @@ What is open is listed in `signoff/pending`.
 | `make cts`, `make route`, `make final` | clock tree, routing, and the final report with `build/flow/final.def` and `final.gds` |
 | `make equiv`, `make equiv-fault` | equivalence of the placed netlist with the RTL, and its fault case |
 | `make picture`, `make picture-final` | the placed and the routed layout pictures |
-| `make signoff` | from a clean checkout: synthesis, the layout to GDS, the whole sign-off run, and the project's own checks of the final layout |
+| `make signoff` | from a clean checkout: synthesis, the layout to GDS, the whole sign-off run, and the project's own checks of the final layout; at the default of 4 threads it repeats the layout of run f16 |
 | `make check-layout`, `make check-own-faults` | the floorplan, scan, pin, layer and SLVT checks on the final layout, and a fault case for each |
 | `make check-clocks`, `make check-clocks-fault` | skew, insertion delay and clock-network slew at every corner and mode, and its fault case |
 | `make scan-shift`, `make xcheck` and their `-fault` targets | the shift through every chain and the four-state check after reset |
