@@ -32,3 +32,4 @@ f15,2026-12-24,f0c9189,global route,54,,9152,,,,1,,,as f03,channels hard in the 
 f16,2026-12-24,e4b4c77,final report and GDS,54,58738,9152,0,0,8.7,0,0,11790,as f04 (worst setup slack +58.2),4 threads; first stages before their second stages; channels soft in the tree step; all 23 layout checks pass; clock report passes (worst slew 55.1 ps at TT)
 w03,2026-12-24,e4b4c77,whole sign-off,54,58738,9152,0,0,8.5,0,0,11790,"as w01: worst setup +72.9 ps, hold +8.5 ps; power 73.1 mW, IR drop 2.44%",27 checks passed; mutants open on the bench before f05b101; record had no row
 w04,2026-12-24,f05b101,whole sign-off,54,58738,9152,0,0,8.5,0,0,11790,"as w03; mutants 28 of 30 and 19 of 20, coverage 99.7% lines and 99.4% branches",SIGNOFF PASS with --record: 28 checks passed; frozen antenna rebuilt levels and faults had nothing to judge
+w05,2026-12-24,701ead5,make signoff from a fresh clone,54,58738,9152,0,0,8.5,0,0,11790,"as w03; the flow at 4 threads repeated f16 (final report +58.16 ps setup, +8.68 ps hold, overflow 0)","SIGNOFF PASS, 29 checks passed with record compared against runs/signoff.csv (25 of 25 items); the project's 10 checks of the final layout passed (layout 23 items, 29 fault cases, clock report in 18 clock, corner and mode combinations, scan shift, reset check and their fault cases, reference model)"

@@ -6,7 +6,7 @@ POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes o
 
 The picture shows the routed block of run f16 (layout of commit e4b4c77, drawn by `make picture-final`): the eight retry-list macros along the north edge, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The placed layout of run p01 is in `doc/images/pothole_mcs_place.png`.
 
-**SIGNOFF PASS.** The whole sign-off run w04 (`signoff run signoff/pothole_mcs.toml --record`, every check, modes func, shift and mbist at SS, TT and FF) passed 28 checks with none failed or open, on the routed layout of run f16 at commit f05b101. Frozen, antenna, rebuilt, levels and faults have nothing to judge (no frozen start, no antenna rules in the kit, no committed views, no hardened blocks, no project faults listed), and record wrote `runs/signoff.csv` in that run. The release bars (`--release`) have not been run.
+**SIGNOFF PASS.** The whole sign-off run w04 (`signoff run signoff/pothole_mcs.toml --record`, every check, modes func, shift and mbist at SS, TT and FF) passed 28 checks with none failed or open, on the routed layout of run f16 at commit f05b101. Frozen, antenna, rebuilt, levels and faults have nothing to judge (no frozen start, no antenna rules in the kit, no committed views, no hardened blocks, no project faults listed), and record wrote `runs/signoff.csv` in that run. `make signoff` from a fresh clone of commit 701ead5 (run w05) rebuilt the same layout, passed the whole run again with record compared (29 checks) and passed the project's 10 checks of the final layout. The release bars (`--release`) have not been run.
 
 The RTL is frozen at commit 8eeaeae (see *Specification of POTHOLE-MCS*, RTL freeze). From there on an RTL change needs a reason from a report, a review or a failing test.
 
