@@ -15,15 +15,34 @@ SIM_CELLS = $(PYTHON) scripts/liberty_models.py $(addprefix --lib ,$(CELL_LIBS))
 sim_status = status=$$(cat $(1)/status); test "$$status" -eq 0 \
 	    || { tail -20 $(1)/sim.log; echo "simulator exit $$status"; exit 1; }
 
-.PHONY: scan-shift scan-shift-fault xcheck xcheck-fault
+.PHONY: scan-description scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault
+
+# SCAN DESCRIPTION
+# The chains of the final layout as test pattern generation reads them,
+# traced in final.def from scan_in to scan_out. The release views copy it.
+SCAN_FLOW := $(or $(FLOW_BUILD),build/flow)
+SCAN_LAYOUT_DESCRIPTION := $(SCAN_FLOW)/scan_description.txt
+
+$(SCAN_LAYOUT_DESCRIPTION): $(SCAN_FLOW)/final.def scripts/scan_description.py scripts/scan_shift.py
+	$(PYTHON) scripts/scan_description.py --def $< $(addprefix --lef ,$(FLOW_LEFS)) -o $@
+
+scan-description: $(SCAN_LAYOUT_DESCRIPTION)
 
 # SCAN SHIFT
 # The netlist is written from SCAN_ODB (build/flow/6_final.odb for the final
 # layout) or given as SCAN_NETLIST. SCAN_CHAINS must come from the same flow run.
+# The final layout is checked against its scan description, an earlier stage
+# against a description traced in the netlist that is simulated.
 SCAN_ODB ?= build/flow/3_place_gp.odb
 SCAN_ODB_NETLIST := $(SIM_BUILD)/scan/$(basename $(notdir $(SCAN_ODB))).v
 SCAN_NETLIST ?= $(SCAN_ODB_NETLIST)
-SCAN_CHAINS ?= $(or $(FLOW_BUILD),build/flow)/scan_chains.txt
+SCAN_NETLIST_DESCRIPTION := $(SIM_BUILD)/scan/$(basename $(notdir $(SCAN_NETLIST)))_description.txt
+ifeq ($(SCAN_ODB),$(SCAN_FLOW)/6_final.odb)
+SCAN_DESCRIPTION ?= $(SCAN_LAYOUT_DESCRIPTION)
+else
+SCAN_DESCRIPTION ?= $(SCAN_NETLIST_DESCRIPTION)
+endif
+SCAN_CHAINS ?= $(SCAN_FLOW)/scan_chains.txt
 SCAN_CHAIN_LIMIT := 600
 SCAN_CYCLES := 800
 
@@ -32,44 +51,67 @@ $(SCAN_ODB_NETLIST): $(SCAN_ODB) tools/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads 1 -exit tools/write_netlist.tcl > $@.log 2>&1 \
 	    || { rm -f $@; tail -20 $@.log; exit 1; }
 
-# $(call scan_shift_run,NETLIST,FOLDER) leaves the simulator's exit code in FOLDER/status
+$(SCAN_NETLIST_DESCRIPTION): $(SCAN_NETLIST) scripts/scan_description.py scripts/scan_shift.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/scan_description.py --netlist $< -o $@
+
+# $(call scan_shift_run,NETLIST,FOLDER,DESCRIPTION) leaves the simulator's exit code in FOLDER/status.
+# The stimulus step also writes the flop probes and the testbench settings.
 scan_shift_run = mkdir -p $(2) \
 	&& $(SIM_CELLS) --netlist $(1) -o $(2)/cells.v \
-	&& $(PYTHON) scripts/scan_shift.py stimulus --cycles $(SCAN_CYCLES) -o $(2)/stimulus.txt \
+	&& $(PYTHON) scripts/scan_shift.py stimulus --cycles $(SCAN_CYCLES) --description $(3) -o $(2)/stimulus.txt \
+	    --probes $(2)/scan_probes.svh --settings $(2)/settings.txt \
 	&& rm -f $(2)/observed.txt \
-	&& { $(SIM) sim $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS) --timescale 1ns/1ps --top scan_shift_tb \
+	&& { $(SIM) sim $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS) --timescale 1ns/1ps --top scan_shift_tb +incdir+$(2) \
 	    $(2)/cells.v $(SIM_MODELS) $(1) tests/sim/scan_shift_tb.sv \
-	    +stimulus=$(2)/stimulus.txt +observed=$(2)/observed.txt +cycles=$(SCAN_CYCLES) > $(2)/sim.log 2>&1; \
+	    +stimulus=$(2)/stimulus.txt +observed=$(2)/observed.txt $$(cat $(2)/settings.txt) > $(2)/sim.log 2>&1; \
 	    echo $$? > $(2)/status; }
 scan_shift_check = $(PYTHON) scripts/scan_shift.py check --netlist $(1) --report $(SCAN_CHAINS) \
-	    --observed $(2)/observed.txt --cycles $(SCAN_CYCLES) --limit $(SCAN_CHAIN_LIMIT)
+	    --description $(3) --observed $(2)/observed.txt --cycles $(SCAN_CYCLES) --limit $(SCAN_CHAIN_LIMIT)
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@$(call scan_shift_run,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DESCRIPTION)
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift,$(SCAN_DESCRIPTION))
 	@$(call sim_status,$(SIM_BUILD)/scan/shift)
-	$(call scan_shift_check,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift) | tee $(SIM_BUILD)/scan/shift/check.log; \
-	    exit $${PIPESTATUS[0]}
+	$(call scan_shift_check,$(SCAN_NETLIST),$(SIM_BUILD)/scan/shift,$(SCAN_DESCRIPTION)) \
+	    | tee $(SIM_BUILD)/scan/shift/check.log; exit $${PIPESTATUS[0]}
 
 # Chain 7 is cut from scan_in and two flops of chain 9 trade scan inputs.
 # Both must be caught while the other 14 chains pass. The same run is then
 # judged against a limit one flop below the longest chain.
-scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/cases/scan_shift_fault.py
+scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DESCRIPTION) tests/cases/scan_shift_fault.py
 	mkdir -p $(SIM_BUILD)/scan/fault
 	$(PYTHON) tests/cases/scan_shift_fault.py $(SCAN_NETLIST) $(SIM_BUILD)/scan/fault/netlist.v
 	! cmp -s $(SCAN_NETLIST) $(SIM_BUILD)/scan/fault/netlist.v
-	@$(call scan_shift_run,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault)
+	@$(call scan_shift_run,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault,$(SCAN_DESCRIPTION))
 	@$(call sim_status,$(SIM_BUILD)/scan/fault)
-	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault) > $(SIM_BUILD)/scan/fault/check.log
+	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault,$(SCAN_DESCRIPTION)) \
+	    > $(SIM_BUILD)/scan/fault/check.log
 	grep "FAIL" $(SIM_BUILD)/scan/fault/check.log
 	grep -q "^FAIL chain 7: no pattern at scan_out\[7\]" $(SIM_BUILD)/scan/fault/check.log
 	grep -q "^FAIL chain 9: measured [0-9]* shift cycles, the stitch reports [0-9]* flops" $(SIM_BUILD)/scan/fault/check.log
 	test "$$(grep -c ' pass$$' $(SIM_BUILD)/scan/fault/check.log)" -eq 14
 	limit=$$(awk 'NR > 1 && $$2 > longest {longest = $$2} END {print longest - 1}' $(SCAN_CHAINS)); \
-	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault) --limit $$limit \
-	    > $(SIM_BUILD)/scan/fault/limit.log \
+	! $(call scan_shift_check,$(SIM_BUILD)/scan/fault/netlist.v,$(SIM_BUILD)/scan/fault,$(SCAN_DESCRIPTION)) \
+	    --limit $$limit > $(SIM_BUILD)/scan/fault/limit.log \
 	&& grep "more than the limit" $(SIM_BUILD)/scan/fault/limit.log | head -2 \
 	&& grep -q "^FAIL chain [0-9]*: measured [0-9]* shift cycles, more than the limit of $$limit flops" \
 	    $(SIM_BUILD)/scan/fault/limit.log
+
+# The good netlist is simulated against a description in which two flops of
+# chain 9 have traded places. Exactly these two positions must fail.
+scan-order-fault: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DESCRIPTION) tests/cases/scan_order_fault.py
+	mkdir -p $(SIM_BUILD)/scan/order_fault
+	$(PYTHON) tests/cases/scan_order_fault.py $(SCAN_DESCRIPTION) $(SIM_BUILD)/scan/order_fault/description.txt
+	! cmp -s $(SCAN_DESCRIPTION) $(SIM_BUILD)/scan/order_fault/description.txt
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(SIM_BUILD)/scan/order_fault,$(SIM_BUILD)/scan/order_fault/description.txt)
+	@$(call sim_status,$(SIM_BUILD)/scan/order_fault)
+	! $(call scan_shift_check,$(SCAN_NETLIST),$(SIM_BUILD)/scan/order_fault,$(SIM_BUILD)/scan/order_fault/description.txt) \
+	    > $(SIM_BUILD)/scan/order_fault/check.log
+	grep "FAIL" $(SIM_BUILD)/scan/order_fault/check.log
+	grep -q "^FAIL chain 9 position 100: .* holds the code of chain 9 position 300$$" $(SIM_BUILD)/scan/order_fault/check.log
+	grep -q "^FAIL chain 9 position 300: .* holds the code of chain 9 position 100$$" $(SIM_BUILD)/scan/order_fault/check.log
+	test "$$(grep -c '^FAIL' $(SIM_BUILD)/scan/order_fault/check.log)" -eq 2
+	test "$$(grep -c ' pass$$' $(SIM_BUILD)/scan/order_fault/check.log)" -eq 15
 
 # FOUR-STATE CHECK AFTER RESET
 # The RTL and the synthesized netlist run the same testbench
