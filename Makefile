@@ -9,6 +9,8 @@ include tools/sim.mk
 include flow/flow.mk
 include model/model.mk
 include model/model_py.mk
+include tools/views.mk
+include formal/formal.mk
 
 CONFIG := signoff/pothole_mcs.toml
 
@@ -27,7 +29,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
-  xcheck xcheck-fault scan-shift scan-shift-fault
+  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault
 
 ci:
 	@pass=0; fail=0; \
@@ -43,7 +45,7 @@ ci:
 # run, then the project's own checks of the final layout. It runs outside
 # CI, and each check runs even when an earlier one fails.
 SIGNOFF_CHECKS := signoff-run check-layout check-own-faults check-clocks check-clocks-fault scan-shift scan-shift-fault \
-  xcheck xcheck-fault model-py
+  scan-order-fault xcheck xcheck-fault model-py mutant-proofs mutant-proofs-fault
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	signoff run $(CONFIG) -j $(THREADS)

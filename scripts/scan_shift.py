@@ -25,15 +25,106 @@ def chain_pattern(chain):
     return bits
 
 
-def write_stimulus(path, cycles):
+# POSITION LOADS
+# After the pattern, every flop is loaded with the bits of a code that names
+# its chain and position, one load per bit, and the loads are shifted out
+# again. Each load is as long as the longest chain, and a shorter chain takes
+# its first bits as filler that falls out at scan_out.
+def read_description(path):
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#") or fields[0] in ("design", "source", "shift", "clock"):
+                continue
+            where = f"{path}:{number}"
+            try:
+                if fields[0] == "chain" and len(fields) == 7 and current is None:
+                    current = int(fields[1])
+                    chains[current] = {"scan_in": fields[2], "scan_out": fields[3], "length": int(fields[4]),
+                                       "lockups": int(fields[5]), "output_inverted": int(fields[6]),
+                                       "flops": [], "inverted": [], "latches": 0}
+                elif fields[0] == "flop" and len(fields) == 8 and int(fields[1]) == current:
+                    chain = chains[current]
+                    if int(fields[2]) != len(chain["flops"]) + 1 or fields[7] not in ("0", "1"):
+                        raise ValueError
+                    chain["flops"].append(fields[3])
+                    chain["inverted"].append(int(fields[7]))
+                elif fields[0] == "lockup" and len(fields) == 5 and int(fields[1]) == current:
+                    chains[current]["latches"] += 1
+                elif fields[0] == "end" and len(fields) == 2 and int(fields[1]) == current:
+                    chain = chains[current]
+                    if len(chain["flops"]) != chain["length"] or chain["latches"] != chain["lockups"]:
+                        raise ValueError(f"{where}: chain {current} lists {len(chain['flops'])} flops and"
+                                         f" {chain['latches']} lockups, its header {chain['length']} and"
+                                         f" {chain['lockups']}")
+                    current = None
+                else:
+                    raise ValueError
+            except ValueError as error:
+                raise ValueError(str(error) if str(error) else f"{where}: cannot read {line.rstrip()!r}")
+    if current is not None:
+        raise ValueError(f"{path}: chain {current} has no end line")
+    if sorted(chains) != list(range(CHAINS)):
+        raise ValueError(f"{path}: chains {sorted(chains)} instead of 0 to {CHAINS - 1}")
+    return chains
+
+
+class Loads:
+    def __init__(self, description, pattern_cycles):
+        self.length = max(chain["length"] for chain in description.values())
+        self.position_bits = self.length.bit_length()
+        self.count = self.position_bits + (CHAINS - 1).bit_length()
+        self.start = pattern_cycles
+        self.total = pattern_cycles + (self.count + 1) * self.length
+
+    def code(self, chain, position):
+        return chain << self.position_bits | position
+
+    def name(self, code, description):
+        chain, position = code >> self.position_bits, code & ((1 << self.position_bits) - 1)
+        if chain in description and 1 <= position <= description[chain]["length"]:
+            return f"chain {chain} position {position}"
+        return f"code {code}, which names no position"
+
+    # Cycle whose strobe sees the state right after load number `load`
+    def sample(self, load):
+        return self.start + (load + 1) * self.length
+
+
+def write_stimulus(path, cycles, description):
     patterns = [chain_pattern(chain) for chain in range(CHAINS)]
+    loads = Loads(description, cycles)
+    columns = []
+    for chain in range(CHAINS):
+        entry = description[chain]
+        pattern = patterns[chain]
+        column = [pattern[cycle] if cycle < len(pattern) else 0 for cycle in range(cycles)]
+        for load in range(loads.count):
+            for cycle in range(loads.length):
+                position = loads.length - cycle
+                bit = 0
+                if position <= entry["length"]:
+                    bit = (loads.code(chain, position) >> load & 1) ^ entry["inverted"][position - 1]
+                column.append(bit)
+        column += [0] * loads.length
+        columns.append(column)
     with open(path, "w") as handle:
-        for cycle in range(cycles):
-            word = ""
-            for chain in reversed(range(CHAINS)):
-                pattern = patterns[chain]
-                word += str(pattern[cycle]) if cycle < len(pattern) else "0"
-            handle.write(word + "\n")
+        for cycle in range(loads.total):
+            handle.write("".join(str(columns[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
+    return loads
+
+
+# The testbench reads every flop of the description by its instance name
+def write_probes(path, description):
+    flops = [flop for chain in range(CHAINS) for flop in description[chain]["flops"]]
+    with open(path, "w") as handle:
+        handle.write("// Generated by scripts/scan_shift.py from the scan description\n")
+        handle.write(f"localparam int PROBE_FLOPS = {len(flops)};\n")
+        handle.write("wire [PROBE_FLOPS-1:0] probe_qn;\n")
+        for index, flop in enumerate(flops):
+            handle.write(f"assign probe_qn[{index}] = dut.\\{flop} .QN;\n")
 
 
 # NETLIST
@@ -169,9 +260,10 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
-# OBSERVED SCAN OUTPUTS
-def read_observed(path, cycles):
+# OBSERVED SCAN OUTPUTS AND FLOPS
+def read_observed(path, cycles, samples, flops):
     values = []
+    states = {}
     done = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -181,13 +273,58 @@ def read_observed(path, cycles):
             elif (len(fields) == 2 and done is None and fields[0] == str(len(values))
                   and re.fullmatch(r"[01xzXZ]{%d}" % CHAINS, fields[1])):
                 values.append(fields[1].lower())
+            elif (len(fields) == 3 and done is None and fields[0] == "flops" and fields[1].isdigit()
+                  and int(fields[1]) == len(values) - 1 and int(fields[1]) in samples
+                  and int(fields[1]) not in states and re.fullmatch(r"[01xzXZ]{%d}" % flops, fields[2])):
+                states[int(fields[1])] = fields[2].lower()[::-1]
             else:
-                raise ValueError(f"{path}:{number}: cannot read {line.rstrip()!r}")
+                raise ValueError(f"{path}:{number}: cannot read {line.rstrip()[:120]!r}")
     if done is None:
         raise ValueError(f"{path}: the simulation did not finish (no 'done' line)")
     if done != cycles or len(values) != cycles:
         raise ValueError(f"{path}: {len(values)} cycles recorded, {cycles} expected")
-    return ["".join(word[CHAINS - 1 - chain] for word in values) for chain in range(CHAINS)]
+    if sorted(states) != sorted(samples):
+        raise ValueError(f"{path}: flops read at cycles {sorted(states)}, expected at {sorted(samples)}")
+    streams = ["".join(word[CHAINS - 1 - chain] for word in values) for chain in range(CHAINS)]
+    return streams, [states[sample] for sample in samples]
+
+
+# A code read bit by bit over the loads, or None if a bit is unknown
+def gather(bits):
+    if any(bit not in "01" for bit in bits):
+        return None
+    return sum(int(bit) << load for load, bit in enumerate(bits))
+
+
+def order_problems(chain, entry, streams, states, offset, loads, description):
+    """The flop named at each position must hold that position's code, and scan_out must unload it."""
+    held = []
+    unloaded = []
+    flip = entry["output_inverted"]
+    for index, flop in enumerate(entry["flops"]):
+        position = index + 1
+        expected = loads.code(chain, position)
+        bits = "".join({"0": "1", "1": "0"}.get(state[offset + index], "x") for state in states)
+        found = gather(bits)
+        if found != expected:
+            what = "unknown bits" if found is None else f"the code of {loads.name(found, description)}"
+            held.append(f"position {position}: {plain(flop)} holds {what}")
+        bits = ""
+        for load in range(loads.count):
+            bit = streams[chain][loads.sample(load) + entry["length"] - position]
+            bits += str(int(bit) ^ entry["inverted"][index] ^ flip) if bit in "01" else "x"
+        found = gather(bits)
+        if found != expected:
+            what = "unknown bits" if found is None else f"the code of {loads.name(found, description)}"
+            unloaded.append(f"position {position}: scan_out[{chain}] unloads {what} from {plain(flop)}")
+    return held, unloaded
+
+
+def shorten(chain, problems, most=6):
+    lines = [f"chain {chain} {problem}" for problem in problems[:most]]
+    if len(problems) > most:
+        lines.append(f"chain {chain}: {len(problems) - most} more positions fail the same way")
+    return lines
 
 
 # Every lag at which one chain's pattern, true or inverted, is read back whole
@@ -209,17 +346,32 @@ def check(args):
     patterns = [chain_pattern(chain) for chain in range(CHAINS)]
     report = read_report(args.report)
     netlist = Netlist(args.netlist)
-    streams = read_observed(args.observed, args.cycles)
+    description = read_description(args.description)
+    loads = Loads(description, args.cycles)
+    flops = sum(entry["length"] for entry in description.values())
+    samples = [loads.sample(load) for load in range(loads.count)]
+    recorded, states = read_observed(args.observed, loads.total, samples, flops)
+    streams = [stream[:args.cycles] for stream in recorded]
     largest = args.cycles - len(patterns[0])
     if largest < args.limit:
         raise ValueError(f"{args.cycles} shift cycles cannot show a chain of {args.limit} flops")
 
     failures = []
     traced = set()
-    print("chain  shift cycles  stitch report  netlist trace  lockups  inverting stages  output    result")
+    print("chain  shift cycles  stitch report  netlist trace  description  lockups  inverting stages  output"
+          "    flops held  unloaded  result")
+    offset = 0
     for chain in range(CHAINS):
         problems = []
         expected = report[chain]
+        entry = description[chain]
+        if entry["length"] != expected["flops"] or entry["lockups"] != expected["lockups"]:
+            problems.append(f"the description has {entry['length']} flops and {entry['lockups']} lockups,"
+                            f" the stitch reports {expected['flops']} and {expected['lockups']}")
+        if (entry["scan_in"], entry["scan_out"]) != (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+            problems.append(f"the description runs from {entry['scan_in']} to {entry['scan_out']}")
+        held, unloaded = order_problems(chain, entry, recorded, states, offset, loads, description)
+        offset += entry["length"]
         trace = netlist.trace(chain)
         if trace["problem"]:
             problems.append(f"netlist trace: {trace['problem']}")
@@ -267,10 +419,13 @@ def check(args):
         stages = trace.get("inversions", "-") if not trace["problem"] else "-"
         lockups = trace.get("lockups", "-") if not trace["problem"] else "-"
         length = len(trace["flops"]) if not trace["problem"] else "-"
-        result = "FAIL" if problems else "pass"
-        print(f"{chain:5}  {measured:>12}  {expected['flops']:>13}  {length!s:>13}  {lockups!s:>7}"
-              f"  {stages!s:>16}  {polarity:8}  {result}")
+        result = "FAIL" if problems or held or unloaded else "pass"
+        right_held = f"{entry['length'] - len(held)}/{entry['length']}"
+        right_unloaded = f"{entry['length'] - len(unloaded)}/{entry['length']}"
+        print(f"{chain:5}  {measured:>12}  {expected['flops']:>13}  {length!s:>13}  {entry['length']:>11}"
+              f"  {lockups!s:>7}  {stages!s:>16}  {polarity:8}  {right_held:>10}  {right_unloaded:>8}  {result}")
         failures += [f"FAIL chain {chain}: {problem}" for problem in problems]
+        failures += [f"FAIL {line}" for line in shorten(chain, held) + shorten(chain, unloaded)]
 
     untraced = netlist.scan_flops() - traced
     if untraced:
@@ -278,12 +433,13 @@ def check(args):
                         f" such as {plain(sorted(untraced)[0])}")
     total = sum(row["flops"] for row in report.values())
     print(f"{len(netlist.scan_flops())} scan flops in the netlist, {total} in the stitch report,"
-          f" {args.cycles} shift cycles simulated")
+          f" {flops} in the description; {args.cycles} shift cycles of the pattern, then {loads.count} loads"
+          f" of {loads.length} cycles and an unload, {loads.total} cycles simulated")
     for failure in failures:
         print(failure)
     if failures:
         return 1
-    print(f"PASS {CHAINS} chains")
+    print(f"PASS {CHAINS} chains, every flop at its position of the description")
     return 0
 
 
@@ -292,10 +448,14 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     stimulus = commands.add_parser("stimulus")
     stimulus.add_argument("--cycles", type=int, required=True)
+    stimulus.add_argument("--description", required=True)
     stimulus.add_argument("-o", "--output", required=True)
+    stimulus.add_argument("--probes", required=True)
+    stimulus.add_argument("--settings", required=True)
     checker = commands.add_parser("check")
     checker.add_argument("--netlist", required=True)
     checker.add_argument("--report", required=True)
+    checker.add_argument("--description", required=True)
     checker.add_argument("--observed", required=True)
     checker.add_argument("--cycles", type=int, required=True)
     checker.add_argument("--limit", type=int, required=True)
@@ -303,7 +463,12 @@ def main():
 
     try:
         if args.command == "stimulus":
-            write_stimulus(args.output, args.cycles)
+            description = read_description(args.description)
+            loads = write_stimulus(args.output, args.cycles, description)
+            write_probes(args.probes, description)
+            with open(args.settings, "w") as handle:
+                handle.write(f"+cycles={loads.total} +probe_first={loads.sample(0)} +probe_every={loads.length}"
+                             f" +probe_count={loads.count}\n")
             return 0
         return check(args)
     except (OSError, ValueError) as error:

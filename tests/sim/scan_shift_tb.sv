@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam int MAX_CYCLES = 4096;
+  localparam int MAX_CYCLES = 16384;
   localparam real PERIOD_NS = 10.0;  // shift mode, both clocks
 
   // PORTS
@@ -98,20 +98,35 @@ module scan_shift_tb;
 
   always #(PERIOD_NS / 2.0) clock = ~clock;
 
+  // FLOP PROBES
+  // The list is written from the scan description for each run, and reads
+  // the QN pin of every chain flop by its instance name.
+  `include "scan_probes.svh"
+
   // SHIFT
   // The tester's strobe comes before each rising edge: scan_out is read and
   // then the next scan_in bit is applied, so a bit applied before edge k is
-  // read back before edge k + L on a chain of L flops.
+  // read back before edge k + L on a chain of L flops. At the probe cycles
+  // the flops are read at the same strobe, with scan_en still high and no
+  // capture edge.
   logic [CHAINS-1:0] stimulus [MAX_CYCLES];
   string stimulus_file;
   string observed_file;
   int cycles;
   int observed;
+  int probe_first;
+  int probe_every;
+  int probe_count;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("observed=%s", observed_file)
         || !$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "scan_shift_tb: +stimulus=FILE +observed=FILE +cycles=N are needed");
+    end
+    if (!$value$plusargs("probe_first=%d", probe_first) || !$value$plusargs("probe_every=%d", probe_every)
+        || !$value$plusargs("probe_count=%d", probe_count) || probe_every < 1 || probe_count < 1
+        || probe_first + probe_every * (probe_count - 1) >= cycles) begin
+      $fatal(1, "scan_shift_tb: +probe_first=N +probe_every=N +probe_count=N must fall within the cycles");
     end
     if (cycles < 1 || cycles > MAX_CYCLES) begin
       $fatal(1, "scan_shift_tb: +cycles=%0d is outside 1 to %0d", cycles, MAX_CYCLES);
@@ -132,6 +147,10 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(PERIOD_NS / 4.0);
       $fdisplay(observed, "%0d %b", cycle, scan_out);
+      if (cycle >= probe_first && (cycle - probe_first) % probe_every == 0
+          && (cycle - probe_first) / probe_every < probe_count) begin
+        $fdisplay(observed, "flops %0d %b", cycle, probe_qn);
+      end
       scan_in = stimulus[cycle];
       @(negedge clock);
     end
