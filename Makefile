@@ -47,10 +47,10 @@ ci:
 SIGNOFF_CHECKS := signoff-run check-layout check-own-faults check-clocks check-clocks-fault scan-shift scan-shift-fault \
   scan-order-fault xcheck xcheck-fault model-py mutant-proofs mutant-proofs-fault
 
-signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	signoff run $(CONFIG) -j $(THREADS)
 
-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	@pass=0; fail=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \

@@ -119,3 +119,14 @@ input_ns = [0.0, 0.2353]
 output_ns = [0.0, 0.2353]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make views
+# writes from the layout being signed off.
+[[rebuilt]]
+committed = "views/pothole_mcs.lef"
+built = "build/views/pothole_mcs.lef"
+
+[[rebuilt]]
+committed = "views/pothole_mcs_*.lib"
+built = "build/views/pothole_mcs_*.lib"
