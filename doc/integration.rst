@@ -3,7 +3,7 @@ Integration notes for POTHOLE-MCS
 
 POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 340.2 x 68.04 um (23,147 um2), the outline frozen with the RTL. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
 
-These notes give what the chip must provide around the block and what it receives. The ports, header and command formats, registers and timing rules are specified in *Interface of POTHOLE-MCS*. These notes repeat only what the neighbours and software must do.
+These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the routed layout of run f16 (commit e4b4c77), as the whole sign-off run w04 measured it, unless a row names another run.
 
 Requirements on the mesh crosspoint
 -----------------------------------
@@ -34,45 +34,174 @@ Requirements on software
 - A write to RESV0, RESV1 or PRIO takes effect in ``ck_mc`` within 64 cycles. STATUS.CFG_BUSY reads 1 until it has, and after a reset of either domain until the reload has landed.
 - The ERROR bits are sticky and write-1-to-clear, and they survive a ``ck_mc`` reset. STALE_TOKEN means that a token came without a grant on record or that a waiting tag arrived again, which the crosspoint's rules exclude. LIST_OVERFLOW cannot be reached while tags are unique. BIST_REFUSED means a start without ``bist_mode`` = 1 or with the block not idle.
 
-Memory BIST is run in this order.
-
-1. Stop the traffic at the crosspoint and wait until STATUS.IDLE reads 1.
-2. Set ``bist_mode`` to 1. The mesh port closes.
-3. Write 1 to CTRL.BIST_START.
-4. Wait for ``bist_done`` or STATUS.BIST_DONE (about 5,130 cycles, limit 12,000).
-5. Read BIST_RESULT, or select each macro on ``bist_sel`` and read ``bist_fail``.
-6. Clear ``bist_mode``. The queues are empty, and traffic may start again.
-
-``bist_mode`` must stay 1 until ``bist_done`` is 1. BIST overwrites every macro. The macro numbering and the register map are in *Interface of POTHOLE-MCS*, sections "Macro numbering" and "Register map".
-
 Pins
 ----
 
-The pin orders are written for the neighbours in three files. Each lists one pin a line, in order along its edge, and the floorplan places the pins in that order.
+The layout places the pins in the order of three pin-order lists, one pin a line, which the floorplan step (``make floorplan``) reads and the floorplan check holds the placed pins to. Buses run from bit 0 upward unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - edge and neighbour
+   * - edge and neighbour
+     - layer, pitch
      - pins
-     - order
-   * - ``flow/pins/mesh_north.txt``
-     - north, mesh crosspoint, x = 151.1 to 186.4 um on M5 at 0.24 um
+     - span
+   * - north, mesh crosspoint
+     - M5, 0.24 um
      - 148
-     - west to east: grant channel 0, request handshake and header, ``ck_mc`` and ``mc_rst_n`` in the middle of the header bits, response, grant channel 1
-   * - ``flow/pins/sequencer_south.txt``
-     - south, DDR5 command sequencer of both subchannels, on M5 at 0.336 um
+     - x = 151.1 to 186.4 um, over the centre
+   * - south, DDR5 command sequencer of both subchannels
+     - M5, 0.336 um
      - 264
-     - west to east: subchannel 0 events and bank ready west of its header column (x = 103 to 122 um), its command port east of it (x = 140 to 164 um), then subchannel 1 as the mirror image
-   * - ``flow/pins/ahb_test_west.txt``
-     - west, fabric AHB-Lite, clock and test, on M4 at 0.432 um
+     - beside each header column
+   * - west, fabric AHB-Lite, clock, reset, scan and BIST
+     - M4, 0.432 um
      - 129
-     - north to south: AHB-Lite inputs and outputs, ``hclk``, ``hresetn``, ``test_mode``, ``bist_mode``, ``bist_sel``, ``bist_done``, ``bist_fail``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
+     - west end
 
-The spans are those of run p01, as in *Specification of POTHOLE-MCS*, section "Pins". The LEF of the block will carry the exact positions.
+The spans are those of the floorplan of run p01 (*Specification of POTHOLE-MCS*, section "Pins"). The LEF of the hand-off carries the exact positions.
 
-The port budgets leave the neighbour 530 ps of each ``ck_mc`` cycle on the mesh ports, 470 ps on the sequencer ports and 1,250 ps of each ``hclk`` cycle on AHB-Lite, both ways. ``hresetn`` is timed as an AHB-Lite input. The constraints assume a BUFx4 driver on every input and 4 fF on every output. The scan pins, ``bist_sel`` and ``mc_rst_n`` are given a fifth of the ``ck_mc`` period, and ``bist_done`` and ``bist_fail`` half of it.
+North edge
+~~~~~~~~~~
+
+The north pin order of the layout runs west to east in these groups. Grant channel 1 is the mirror image of grant channel 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions
+     - pins
+   * - 1 to 11
+     - ``mesh_gnt0_valid``, ``mesh_gnt0_class[0:1]``, ``mesh_gnt0_tag[0:7]``
+   * - 12 to 13
+     - ``mesh_req_valid``, ``mesh_req_ready``
+   * - 14 to 69
+     - ``mesh_req_hdr[0:55]``
+   * - 70 to 71
+     - ``ck_mc``, ``mc_rst_n``
+   * - 72 to 127
+     - ``mesh_req_hdr[56:111]``
+   * - 128 to 137
+     - ``mesh_rsp_valid``, ``mesh_rsp_retry``, ``mesh_rsp_tag[0:7]``
+   * - 138 to 148
+     - ``mesh_gnt1_tag[7:0]``, ``mesh_gnt1_class[1:0]``, ``mesh_gnt1_valid``
+
+South edge
+~~~~~~~~~~
+
+The south pin order of the layout runs west to east. Subchannel 0 puts its events and bank ready on the outer side of its header column and its command port on the centre side, and subchannel 1 is the mirror image, so the order of subchannel 1 is that of subchannel 0 reversed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions
+     - pins
+   * - 1 to 26
+     - ``seq0_evt_valid``, ``seq0_evt_act``, ``seq0_evt_all``, ``seq0_evt_bank[0:4]``, ``seq0_evt_row[0:17]``
+   * - 27 to 58
+     - ``seq0_bank_ready[0:31]``
+   * - 59 to 60
+     - ``seq0_cmd_ready``, ``seq0_cmd_valid``
+   * - 61 to 132
+     - ``seq0_cmd[0:71]``
+   * - 133 to 204
+     - ``seq1_cmd[71:0]``
+   * - 205 to 206
+     - ``seq1_cmd_valid``, ``seq1_cmd_ready``
+   * - 207 to 238
+     - ``seq1_bank_ready[31:0]``
+   * - 239 to 264
+     - ``seq1_evt_row[17:0]``, ``seq1_evt_bank[4:0]``, ``seq1_evt_all``, ``seq1_evt_act``, ``seq1_evt_valid``
+
+West end
+~~~~~~~~
+
+The west pin order of the layout runs north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - positions
+     - pins
+   * - 1 to 8
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_htrans[0:1]``, ``ahb_hsize[0:2]``
+   * - 9 to 20
+     - ``ahb_haddr[0:11]``
+   * - 21 to 52
+     - ``ahb_hwdata[0:31]``
+   * - 53 to 54
+     - ``ahb_hreadyout``, ``ahb_hresp``
+   * - 55 to 86
+     - ``ahb_hrdata[0:31]``
+   * - 87 to 88
+     - ``hclk``, ``hresetn``
+   * - 89 to 90
+     - ``test_mode``, ``bist_mode``
+   * - 91 to 94
+     - ``bist_sel[0:3]``
+   * - 95 to 97
+     - ``bist_done``, ``bist_fail``, ``scan_en``
+   * - 98 to 129
+     - ``scan_in[i]``, ``scan_out[i]`` in pairs, i = 0 to 15
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean arrival of the block's clock at its own registers, not from the clock pin. The constraints take as reference the port register whose arrival is nearest that mean at every corner. The chip must therefore hand each port over, or take it, within the budget measured from its own clock edge as it arrives inside the block (see Clock latency below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - modes
+     - external delay, max (ps)
+     - min (ps)
+     - set by
+   * - ``mesh_*`` inputs and outputs
+     - ``ck_mc``
+     - func, mbist
+     - 530
+     - 0
+     - specification's locked limits and the constraints
+   * - ``seq*`` inputs and outputs
+     - ``ck_mc``
+     - func, mbist
+     - 470
+     - 0
+     - specification's locked limits and the constraints
+   * - ``ahb_*`` and ``hresetn``
+     - ``hclk``
+     - func, mbist
+     - 1,250
+     - 0
+     - specification's locked limits and the constraints
+   * - ``scan_in``, ``scan_out``
+     - ``ck_mc`` and ``hclk``
+     - every mode
+     - a fifth of the ``ck_mc`` period (235.3 ps in func, 2,000 ps in shift)
+     - 0
+     - constraints and the sign-off configuration's default port entry
+   * - ``mc_rst_n``, ``bist_sel``
+     - ``ck_mc``
+     - every mode
+     - a fifth of the ``ck_mc`` period, with the bound of the exceptions below
+     - 0, no hold check
+     - constraints
+   * - ``bist_done``, ``bist_fail``
+     - ``ck_mc``
+     - every mode
+     - half the ``ck_mc`` period (588 ps in func)
+     - 0
+     - constraints
+   * - every port in shift mode
+     - both
+     - shift
+     - a fifth of the period
+     - 0
+     - sign-off configuration's default port entry
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output sees 4 fF in all modes. ``test_mode``, ``scan_en`` and ``bist_mode`` are static in each mode and have no budget. Every port is registered inside the block except ``mesh_req_valid`` into the ready register and ``seqN_cmd_ready`` into the command port register.
 
 Clocks
 ------
@@ -85,24 +214,264 @@ Clocks
      - shift
      - pin
    * - ``ck_mc``
-     - 850 MHz (1176.5 ps), a quarter of the DRAM clock
+     - 850 MHz (1,176.5 ps), a quarter of the DRAM clock
      - 100 MHz
      - middle of the north edge
    * - ``hclk``
-     - 400 MHz (2500 ps), the fabric clock
+     - 400 MHz (2,500 ps), the fabric clock
      - 100 MHz
      - west edge
 
-The two clocks are asynchronous to each other and may start in any phase. The block has no generated or divided clocks. The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both.
+The two clocks are asynchronous to each other and may start in any phase. The block has no generated or divided clocks. The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both, and the chip's own jitter and skew to the block pin must fit inside them.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The block carries its own clock trees, with the ``ck_mc`` root at the centre of the strip. The chip's tree must treat each clock pin as one sink with the insertion delay below, so that its edge at the block's registers lines up with the edges of the neighbours' registers. The port budgets above count from the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - SS
+     - TT
+     - FF
+   * - ``ck_mc`` mean arrival at the registers, from the pin (ps)
+     - w04
+     - 245.9
+     - 180.7
+     - 143.6
+   * - ``hclk`` mean arrival at the registers (ps)
+     - w04
+     - 79.8
+     - 59.0
+     - 47.2
+   * - ``ck_mc`` port registers off the mean, worst (ps)
+     - w04
+     - 9.4 of 399
+     - 6.3
+     - 5.6
+   * - ``hclk`` port registers off the mean, worst (ps)
+     - w04
+     - 0.7 of 278
+     - 0.9
+     - 1.1
+   * - ``ck_mc`` insertion delay, min / mean / max over 8,907 sinks (ps)
+     - f16, ``make check-clocks``
+     - 144.1 / 262.8 / 287.0
+     - 105.1 / 192.4 / 210.4
+     - 82.5 / 152.4 / 166.5
+   * - ``hclk`` insertion delay, min / mean / max over 278 sinks (ps)
+     - f16, ``make check-clocks``
+     - 73.2 / 87.4 / 88.4
+     - 54.1 / 64.4 / 65.3
+     - 43.0 / 51.2 / 52.2
+   * - clock-pin slew, worst (ps)
+     - f16, ``make check-clocks``
+     - 65.0
+     - 55.1 (limit 60)
+     - 51.0
+
+The two means of ``ck_mc`` differ by 17 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (run w04) is the one that the port budgets count from. The spread of ``ck_mc`` over all sinks (125 ps at SS) is internal to the block and is timed by its sign-off.
 
 Resets
 ------
 
-``mc_rst_n`` resets the ``ck_mc`` domain. It is active low, may assert at any time, and is synchronized inside. ``hresetn`` resets the ``hclk`` domain. It is active low and must be released in step with ``hclk``, as AHB-Lite requires, because the block uses it directly.
+Both resets are active low and must be held low for at least 16 ``ck_mc`` cycles and 8 ``hclk`` cycles, whichever is longer, with both clocks running. In func and mbist that is 20 ns, and the same minimum holds for both resets together (*Specification of POTHOLE-MCS*, section "Resets").
 
-Each reset must be held low for at least 16 ``ck_mc`` cycles and 8 ``hclk`` cycles, whichever is longer, with both clocks running. At the func clocks that is 20 ns. The same minimum holds for both resets together.
+.. list-table::
+   :header-rows: 1
 
-A ``ck_mc`` reset alone is a channel reset. It flushes the queues, retry lists, counts and records, drops ``mesh_req_ready`` and every valid output no later than the fourth ``ck_mc`` edge after the pin falls, and keeps the AHB registers. ``mesh_req_ready`` rises again within 64 ``ck_mc`` cycles of the release, once the configuration has been reloaded. An ``hresetn`` alone returns the registers to their defaults while scheduling goes on, and the defaults reach ``ck_mc`` within 64 cycles. A transfer may start in the first ``hclk`` cycle after ``hresetn`` rises.
+   * - reset
+     - at the pin
+     - alone, it does
+   * - ``mc_rst_n``
+     - may assert at any time, synchronized inside by two ``ck_mc`` flops
+     - a channel reset: queues, retry lists, counts and BIST results are cleared, ``mesh_req_ready`` and every valid output drop by the fourth ``ck_mc`` edge, ``mesh_req_ready`` rises within 64 ``ck_mc`` cycles of the release once the configuration is reloaded, and the AHB registers and ERROR keep their values
+   * - ``hresetn``
+     - released in step with ``hclk``, as AHB-Lite requires, and used as it arrives
+     - the AHB registers and ERROR return to their reset values, scheduling goes on under the old configuration until the defaults land in ``ck_mc`` (within 64 cycles), and a transfer may start in the first ``hclk`` cycle after the release
+
+The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` reset and withdraw a request that it holds at the port during one. The full list of what each reset keeps is in *Specification of POTHOLE-MCS*, section "Resets", and *Interface of POTHOLE-MCS*, sections "Clocks and resets" and "BIST registers".
+
+Timing exceptions
+-----------------
+
+The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of run w04 (layout of run f16). The target counts each exception in every mode and checks the sum against the sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+     - func
+     - shift
+     - mbist
+   * - max delay of one ``ck_mc`` period from ``mc_rst_n``
+     - the pin is asynchronous. It reaches only the reset synchronizer and the test-mode bypass gate outside test mode, and stands for the synchronizer's output under ``test_mode``
+     - 2
+     - 2,057
+     - 2
+   * - no hold check from ``mc_rst_n``
+     - the synchronizer gives the pin its hold margin
+     - 2
+     - 2,057
+     - 2
+   * - max delay of one ``hclk`` period from ``hresetn`` to ``ck_mc``
+     - ``hresetn`` is also synchronized into ``ck_mc``, and its input delay counts inside the bound
+     - 1
+     - 1
+     - 1
+   * - max delay of one ``ck_mc`` period from ``bist_sel``
+     - ``bist_sel`` is static while ``bist_fail`` is read
+     - 1
+     - 1
+     - 1
+   * - no hold check from ``bist_sel``
+     - ``bist_sel`` does not move while ``bist_fail`` is read
+     - 1
+     - 1
+     - 1
+   * - max delay of one ``ck_mc`` period from ``hclk`` to ``ck_mc``
+     - the configuration handshake holds its data until the request has passed the synchronizer
+     - 101
+     - 101
+     - 101
+   * - no hold check from ``hclk`` to ``ck_mc``
+     - the synchronizers and the held data give the crossing its hold margin
+     - 101
+     - 101
+     - 101
+   * - max delay of one ``hclk`` period from ``ck_mc`` to ``hclk``
+     - status and BIST results cross over the same handshake
+     - 121
+     - 121
+     - 121
+   * - no hold check from ``ck_mc`` to ``hclk``
+     - the synchronizers and the held data give the crossing its hold margin
+     - 121
+     - 121
+     - 121
+   * - sum
+     - 
+     - 451
+     - 4,561
+     - 451
+
+The sum over the modes is 5,463, which equals the excepted-endpoint figure of run w04. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run w04
+   * - power on the workload (func, TT, 4,704 ns of bench activity)
+     - 73.1 mW
+   * - of it in the 16 macros, from their typical views and 1.5 mW and 0.8 mW each
+     - 57.2 mW
+   * - leakage
+     - 2.1 mW
+   * - clock network
+     - 3.1 mW
+   * - static IR drop, VDD
+     - 17.1 mV (2.44% of 0.63 V) at header slice 0 of subchannel 1
+   * - static IR drop, VSS
+     - 15.8 mV (2.26%) at header slice 2 of subchannel 1
+   * - budget per rail
+     - 18.9 mV (3%)
+
+The drop is measured inside the block from ideal supplies on its 16 VDD and 16 VSS pin shapes on M9. The chip's grid adds its own drop to the block's, so the chip must deliver each supply to those pins within its share of the chip budget less the block's 17.1 mV on VDD and 15.8 mV on VSS. The macro figures are estimates, because the kit gives the macros typical views only, and the activity comes from a run without cell delays, so glitch power is left out.
+
+Memory BIST
+-----------
+
+The BIST registers, their reset values and what they read during a run and after a reset of one domain are in *Interface of POTHOLE-MCS*, sections "Register map", "Macro numbering" and "BIST registers". A run takes about 5,130 ``ck_mc`` cycles (limit 12,000) and overwrites every macro.
+
+1. Stop the traffic at the crosspoint and read STATUS until IDLE (bit 0) is 1.
+2. Set ``bist_mode`` to 1. The mesh port closes. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
+3. Write 1 to CTRL.BIST_START.
+4. Read STATUS until BIST_BUSY (bit 1) is 1, or until ERROR.BIST_REFUSED (bit 4) is 1, which means that the start was refused. The first reads after the write can still show the results of the previous run.
+5. Read STATUS until BIST_DONE (bit 2) is 1, or wait for the ``bist_done`` pin.
+6. Read BIST_RESULT, or set ``bist_sel`` to each macro index in turn and read ``bist_fail`` two ``ck_mc`` cycles later.
+7. Clear ``bist_mode``. The queues are empty, and traffic may start again.
+
+``bist_mode`` must stay 1 until ``bist_done`` is 1. This worked sequence runs BIST with macro 10 (header slice 2 of subchannel 0) failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - address
+     - data
+   * - 1
+     - read STATUS until bit 0 = 1
+     - 0x008
+     - bit 0 = 1
+   * - 2
+     - ``bist_mode`` = 1, then wait 4 ``ck_mc`` cycles
+     - 
+     - 
+   * - 3
+     - write CTRL
+     - 0x004
+     - 0x00000001
+   * - 4
+     - read STATUS until bit 1 = 1, checking ERROR
+     - 0x008, 0x00C
+     - STATUS bit 1 = 1, ERROR bit 4 = 0
+   * - 5
+     - read STATUS until bit 2 = 1
+     - 0x008
+     - bit 2 = 1, bit 3 = 1 (a macro failed)
+   * - 6
+     - read BIST_RESULT
+     - 0x020
+     - 0xFBFF0400 (PASS for every macro but 10, FAIL for macro 10). A run with every macro passing reads 0xFFFF0000.
+   * - 6
+     - read BIST_CYCLES
+     - 0x024
+     - 0x00001405 (5,125 cycles)
+   * - 6, on the pins
+     - ``bist_sel`` = 10, then ``bist_sel`` = 9
+     - 
+     - ``bist_fail`` = 1 two cycles after the first, 0 two cycles after the second
+   * - 7
+     - ``bist_mode`` = 0
+     - 
+     - 
+
+The BIST_RESULT and BIST_CYCLES values follow from the register map and the controller's cycle count (*Specification of POTHOLE-MCS*, section "Memory BIST"). The bench of run w04 reports 16 macros passed in 5,131 cycles from the write, and a planted fault in macro 10 reported. We have not run this exact sequence in simulation.
+
+Scan
+----
+
+The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift with ``test_mode`` = 1 and ``scan_en`` = 1 on both clocks at 100 MHz, under the shift constraints. ``test_mode`` also bypasses the reset synchronizer with the pin, holds the clock gates open through ``scan_en`` and makes each SRAM wrapper pass its write data to its read data. The chains are stitched by location after global placement, so their lengths and order change with every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each (run f16)
+     - lockup latches
+   * - 0
+     - 573
+     - 1, where the chain crosses between the clocks
+   * - 1
+     - 571
+     - 0
+   * - 2 to 15
+     - 572
+     - 0
+   * - all 16
+     - 9,152 (limit 600 a chain)
+     - 1
+
+The chain description is written by ``make scan-description`` into ``build/flow/scan_description.txt``. It lists, for each chain, its scan-in and scan-out pins, its length and lockup latches, and every flop in shift order with its clock, edge, nearest clock gate and inversion, together with the port values held during the shift.
 
 Modes
 -----
@@ -117,72 +486,47 @@ The three mode pins are static in each mode and are set by the tester or the chi
      - ``scan_en``
      - ``bist_mode``
      - clocks
-     - constraints
    * - func
      - 0
      - 0
      - 0
      - ``ck_mc`` 850 MHz, ``hclk`` 400 MHz
-     - ``constraints/func.sdc``
    * - shift
      - 1
      - 1
      - 0
      - both 100 MHz
-     - ``constraints/shift.sdc``
    * - mbist
      - 0
      - 0
      - 1
      - ``ck_mc`` 850 MHz, ``hclk`` 400 MHz
-     - ``constraints/mbist.sdc``
-
-Under ``test_mode`` the functional resets are bypassed by the reset pin itself, the clock gates are held open by ``scan_en``, and each SRAM wrapper passes its write data to its read data.
-
-Scan
-----
-
-The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifted on both clocks at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. The chains are stitched by location after global placement, so their lengths and order come from the layout's chain report (``build/flow/scan_chains.txt``, written by ``make place``). In run p01 the 16 chains hold 552 to 553 flops each (8,844 in all, limit 600 a chain) and two of them carry a lockup latch where they cross between the clocks. The report will change with every layout, and the hand-off takes the one of the released layout.
 
 Hand-off views
 --------------
 
-The layout is built today through placement. The clock tree, routing, GDS, parasitics and the abstract views are still to come, and the design is not signed off.
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, and the sign-off's rebuilt check compares them with the built ones. Their Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - built by
-   * - netlist after synthesis, before scan
-     - ``build/synth/pothole_mcs.v``
-     - ``make synth``
-   * - scan-inserted netlist after global placement, with the BIST collars
-     - ``build/synth/flow_place_gp.v``
-     - ``make equiv``, which writes it from the placed database
-   * - placed layout
-     - ``build/flow/3_place.def``
-     - ``make place-full``
-   * - layout picture
-     - ``doc/images/pothole_mcs_place.png``
-     - ``make picture``
-   * - SDC for each mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``, ``constraints/mbist.sdc``
-     - source files, no build step
-   * - pin orders
-     - ``flow/pins/mesh_north.txt``, ``flow/pins/sequencer_south.txt`` (and ``flow/pins/ahb_test_west.txt``)
-     - source files, no build step
-   * - BIST register map
-     - *Interface of POTHOLE-MCS*, sections "Register map", "Macro numbering" and "Memory BIST"
-     - document
-   * - scan chain report
-     - ``build/flow/scan_chains.txt``
-     - ``make place``
-   * - final scan- and BIST-inserted netlist, GDS, SPEF, LEF, Liberty
-     - 
-     - not built yet
+     - contents
+   * - GDS
+     - the routed block, with the 16 macros as empty cells to be filled at chip level, because the kit ships no layout for them
+   * - LEF
+     - the abstract with pin positions and blockages
+   * - Liberty, SS, TT and FF
+     - the block's timing model at each corner
+   * - netlist
+     - the final scan- and BIST-inserted netlist
+   * - SPEF, SS, TT and FF
+     - the parasitics of the routed layout at each corner
+   * - SDC, func, shift and mbist
+     - one constraint set per mode
+   * - chain description
+     - as in Scan above
+   * - DEF
+     - the routed layout
 
-The other targets of the Makefile check the design: ``make ci`` (the testbench on the RTL, the reference model, the floorplan checks and their fault cases, equivalence and the early sign-off on the placed database), ``make model`` and ``make model-faults`` (the Murphi models), and the layout steps ``make floorplan`` and ``make place``.
-
-The two macro kinds are kit models with a typical timing view only, so every timing figure that rests on them is an estimate, and the timing checks derate them by 10%. The kit ships no layout for them, so the GDS will carry them as empty cells to be filled at chip level.
+The two macro kinds have a typical timing view only, so every timing figure that rests on them is an estimate, and the timing checks derate them by 10%.

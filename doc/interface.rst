@@ -333,7 +333,7 @@ Register map
    * - 0x008
      - STATUS
      - RO
-     - see fields
+     - 0x00000010
      - [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL (any macro), [4] CFG_BUSY
    * - 0x00C
      - ERROR
@@ -364,7 +364,7 @@ Register map
      - BIST_CYCLES
      - RO
      - 0
-     - ``ck_mc`` cycles from the accepted start to done of the last run
+     - [13:0] ``ck_mc`` cycles with the controller busy in the last run
    * - 0x028
      - ACCEPT_COUNT
      - RO
@@ -381,6 +381,8 @@ The PRIO reset value gives PRIO = 12, 8, 4, 0 for classes 0 to 3 and SHIFT = 2 f
 Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has. All fields of one transfer take effect in the same cycle. STATUS, ERROR, BIST_RESULT, BIST_CYCLES and the counters show ck_mc state that is at most 64 ``ck_mc`` cycles old. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set.
 
 IDLE is 1 when every occ, held and owed count is zero, no entry is valid, and no header or command is on its way through the block.
+
+STATUS reads 0x00000010 after ``hresetn`` (CFG_BUSY = 1, every status bit 0) until the first configuration and status transfers have landed. IDLE therefore reads 0 for the first few hundred nanoseconds after any reset.
 
 Macro numbering
 ~~~~~~~~~~~~~~~
@@ -401,6 +403,96 @@ Memory BIST
 ~~~~~~~~~~~
 
 BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1 and the block idle. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
+
+The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old, and a refusal shows in ERROR about one round trip after the write.
+
+BIST registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register, field
+     - bits
+     - access
+     - reset
+     - during a run
+     - after ``hresetn`` alone
+     - after ``mc_rst_n`` alone
+   * - CTRL.BIST_START
+     - [0]
+     - WO, reads 0
+     - 0
+     - a write is ignored without an error
+     - a start not yet launched to ``ck_mc`` is dropped
+     - a start written during the reset, or not yet in ``ck_mc``, is dropped without an error
+   * - STATUS.BIST_BUSY
+     - [1]
+     - RO
+     - 0
+     - 1
+     - 0 until the first status transfer, then the ``ck_mc`` state
+     - old value until the next status transfer, then 0
+   * - STATUS.BIST_DONE
+     - [2]
+     - RO
+     - 0
+     - 0, once the first status transfer after the start has landed
+     - as BIST_BUSY
+     - as BIST_BUSY
+   * - STATUS.BIST_FAIL
+     - [3]
+     - RO
+     - 0
+     - 0
+     - as BIST_BUSY
+     - as BIST_BUSY
+   * - ERROR.BIST_REFUSED
+     - [4]
+     - W1C
+     - 0
+     - unchanged (a start during a run is not refused)
+     - 0
+     - kept
+   * - BIST_RESULT.FAIL
+     - [15:0], bit = macro index
+     - RO
+     - 0
+     - 0
+     - 0 until the first status transfer, then the kept results
+     - old value until the next status transfer, then 0
+   * - BIST_RESULT.PASS
+     - [31:16], bit = macro index
+     - RO
+     - 0
+     - 0
+     - as FAIL
+     - as FAIL
+   * - BIST_CYCLES
+     - [13:0]
+     - RO
+     - 0
+     - counts up, 5,125 at the end of a full run
+     - as FAIL
+     - as FAIL
+   * - ``bist_done`` pin
+     - 
+     - out
+     - 0
+     - 0 from the cycle after the accepted start
+     - unchanged
+     - 0 once the reset has passed its synchronizer
+   * - ``bist_fail`` pin
+     - 
+     - out
+     - 0
+     - 0
+     - unchanged
+     - 0 once the reset has passed its synchronizer
+
+FAIL and PASS are both gated by done, so a run in progress reads 0 in both halves of BIST_RESULT. PASS is formed in ``hclk`` as done and not fail. ``bist_fail`` is registered in ``ck_mc`` and follows a change of ``bist_sel`` one cycle later. An ``hresetn`` alone leaves the BIST results in ``ck_mc`` untouched.
+
+Note that an accepted start clears the results in ``ck_mc`` at once, but STATUS and BIST_RESULT show the previous run's values until the first status transfer after the start has landed. After a second run, software must not take STATUS.BIST_DONE = 1 as the end of the new run until it has seen BIST_BUSY = 1 or BIST_DONE = 0.
 
 Scan
 ~~~~
