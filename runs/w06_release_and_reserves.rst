@@ -1,5 +1,5 @@
-Runs w06 and f17: the release bars on f16, and the routing reserves restored
-=============================================================================
+Runs w06, w07 and f17: the release bars on f16, and the routing reserves restored
+==================================================================================
 
 Run w06 applied the release bars to the signed-off layout, and run f17 tried the layer reserves that the routing margin asks for on the same layout.
 
@@ -18,7 +18,9 @@ It took 45 minutes and ended::
 
 Every check that had something to judge passed under the release bars, the die-area goal included (23,147 um2). Rebuilt, frozen, antenna, levels and faults had nothing to judge: no committed view was listed then, no frozen start, no antenna rules in the kit, no hardened block and no project fault. The figures equal those of w04 (setup +72.9 ps, hold +8.5 ps, 5,463 excepted endpoints, power 73.1 mW).
 
-This run is of the f16 layout. The closure work asked of the layout (reserves, clock tree, ECO stage) has not produced a new layout, so the release run of a closed layout is still to be made.
+Run w07 repeated it at commit 82f6ab2, with the LEF abstract and the Liberty models of f16 committed in ``views/`` and two ``[[rebuilt]]`` entries that compare them with the views built by ``make views``. It took 40 minutes and ended ``SIGNOFF PASS pothole_mcs: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``PASS rebuilt 4 of 4 items``.
+
+Both runs are of the f16 layout. The closure work asked of the layout (reserves, clock tree, ECO stage) has not produced a new layout, so the release run of a closed layout is still to be made.
 
 Run f17: M2, M4 and M6 reserves restored
 ----------------------------------------

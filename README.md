@@ -6,7 +6,7 @@ POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes o
 
 The picture shows the routed block of run f16 (layout of commit e4b4c77, drawn by `make picture-final`): the eight retry-list macros along the north edge, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The placed layout of run p01 is in `doc/images/pothole_mcs_place.png`.
 
-**SIGNOFF PASS.** The whole sign-off run w04 (`signoff run signoff/pothole_mcs.toml --record`, every check, modes func, shift and mbist at SS, TT and FF) passed 28 checks with none failed or open, on the routed layout of run f16 at commit f05b101, and record wrote `runs/signoff.csv` in that run. `make signoff` from a fresh clone of commit 701ead5 (run w05) rebuilt the same layout, passed the whole run again with record compared (29 checks) and passed the project's 10 checks of the final layout. With the outline goal added to the locked limits and nothing pending, the release bars (`signoff run signoff/pothole_mcs.toml --release`, run w06 at commit a52831b on the same layout) also passed: SIGNOFF PASS, 29 checks. Rebuilt, frozen, antenna, levels and faults had nothing to judge in those runs.
+**SIGNOFF PASS.** The whole sign-off run w04 (`signoff run signoff/pothole_mcs.toml --record`, every check, modes func, shift and mbist at SS, TT and FF) passed 28 checks with none failed or open, on the routed layout of run f16 at commit f05b101, and record wrote `runs/signoff.csv` in that run. `make signoff` from a fresh clone of commit 701ead5 (run w05) rebuilt the same layout, passed the whole run again with record compared (29 checks) and passed the project's 10 checks of the final layout. With the outline goal added to the locked limits and nothing pending, the release bars (`signoff run signoff/pothole_mcs.toml --release`, run w06 at commit a52831b on the same layout) also passed: SIGNOFF PASS, 29 checks. Run w07 at commit 82f6ab2 repeated the release run with the LEF and Liberty views of f16 committed in `views/`: SIGNOFF PASS, 30 checks, the rebuilt check among them. Frozen, antenna, levels and faults had nothing to judge.
 
 The layout of record is still f16, and the closure of that layout is not finished: with the routing reserves restored it overflows (run f17), and the clock tree, the post-route ECO stage, the stricter equivalence and the reference model have not changed yet. The section *Open* lists them. Release 1.0 has not been made.
 
@@ -50,7 +50,7 @@ Figures of the layout come from the whole sign-off run w04 on the layout of run 
 - Equivalence still takes an x of the RTL as either value. The reads of the picked entry past entry 53 can be bounded in three RTL lines (bench passes, 50,871 cells), but that change is not taken in, since it needs a new layout and whole run, and the stricter equivalence was not run.
 - The Python reference model still caps the aged terms at 15 and lacks the round-robin order and the one-copy rule, and it is not compared with the RTL cycle by cycle.
 - Mutants 17 and 98 (`be_idle` of subchannel 1 without its entries term) survive with neither a test nor a proof.
-- The hand-off views are built by `make views` (below), and the LEF abstract and the three Liberty models of the f16 layout are committed in `views/`. The sign-off's rebuilt check compared them with a fresh build of the f16 layout and passed (4 of 4 items, `--only rebuilt`), but no whole run has included it yet. No view has yet been read by the tool that would consume it (a black-box wrapper timed at its ports, each SDC against the final netlist, the GDS in KLayout).
+- The hand-off views are built by `make views` (below), and the LEF abstract and the three Liberty models of the f16 layout are committed in `views/`. The sign-off's rebuilt check compares them with a fresh build and passed in the release run w07 (4 of 4 items). No view has yet been read by the tool that would consume it (a black-box wrapper timed at its ports, each SDC against the final netlist, the GDS in KLayout).
 
 ## Using the repository
 
