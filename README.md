@@ -68,6 +68,7 @@ Figures of the layout come from the whole sign-off run w04 on the layout of run 
 | `make scan-description` | the scan chains traced in the final DEF, written to `build/flow/scan_description.txt` |
 | `make scan-shift`, `make scan-order-fault`, `make xcheck` and their `-fault` targets | the shift through every chain with every flop read at its position, the same against a description with two flops swapped, and the four-state check after reset |
 | `make mutant-proofs`, `make mutant-proofs-fault` | the formal proof that mutant 25 changes no output of its retry list, and the same proof failing on a caught mutant |
+| `make count-exceptions` | the endpoints of each timing exception per mode, counted on the sign-off run's netlist and parasitics, against that run's excepted-endpoint figure |
 | `make views` | the hand-off views of the final layout into `build/views/`: GDS, DEF, LEF abstract, netlist, SPEF per corner, one SDC per mode, Liberty models at SS, TT and FF, and the scan description |
 | `make model` | the Murphi models (outside CI) |
 
