@@ -36,3 +36,4 @@ w05,2026-12-24,701ead5,make signoff from a fresh clone,54,58738,9152,0,0,8.5,0,0
 w06,2026-12-24,a52831b,whole sign-off with the release bars,54,58738,9152,0,0,8.5,0,0,11790,"as w04 (layout f16)","SIGNOFF PASS under --release: 29 checks passed; die-area goal 23,147 of at most 23,150 um2; rebuilt had no view listed"
 f17,2026-12-24,f16 with M2 0.20 M4 0.15 M6 0.15 at global route,global route,54,,9152,,,,20,,,overflow in tracks of the last congestion table,stopped before detailed routing: 20 edges over by one track each (all with free tracks); 11 of 18 reported edges in the column at x 266.8 um below and over the south-east corner of u_retry_list_s1c3
 w07,2026-12-24,82f6ab2,whole sign-off with the release bars and the committed views,54,58738,9152,0,0,8.5,0,0,11790,"as w04 (layout f16)","SIGNOFF PASS under --release: 30 checks passed, rebuilt among them (the LEF and three Liberty models in views/ equal those built from f16); 40 min at 6 threads"
+f18,2026-12-24,f16 routed again at 8 threads,detailed route,54,,9152,,,,0,0,,as f03,"the f16 tree database routed at 8 threads with the committed reserves (M2 0.10, M4 0.05, M6 0): overflow 0 and an empty router marker report; the tightest area (264.5 30.8) at 120%"

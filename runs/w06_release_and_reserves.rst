@@ -59,4 +59,6 @@ The congestion report lists 18 edges, each over by one or two tracks. Eleven lie
 
 The nets that cross those edges were read from the database. Most are east-west nets in the two rows right below the macro halo (y 20 to 22.5 um): the bank and class registers of single entries of ``u_entry_array_s1``, which lie up to 50 um apart along the row, their gated clock leaves (one leaf of entry 23 runs from x = 253 to 301 um), and two-pin nets that timing repair strung along the same rows. Above y = 23.9 um the lists leave only M6 for east-west wires, so every such net of the upper half also turns into these two rows. The cell density there is not the cause: the bins of 2 x 2 um around the column read 13 to 67% placed (run f16's detailed placement), no more than elsewhere along the row.
 
+With the committed reserves the same database routes at 8 threads too (run f18): global routing ended with overflow 0 and detailed routing with an empty marker report in 50 s. The tightest area it names is the same corner, (264.5, 30.8) to (266.8, 33.1) um, at 120% of what detailed routing fills with ease. So the margin at that corner, not the thread count, is what the reserves decide.
+
 What this points to, and what was not done: the fix belongs to placement of the entry array against its gated clocks (an entry's registers and its clock gate kept together) and to the east-west capacity under the lists, not to more reserve taken off. No such change was tried in this session, and f16 with the lowered reserves stays the layout of record. The clock tree, whose leaves cause part of this traffic, was not changed either.
