@@ -37,3 +37,5 @@ w06,2026-12-24,a52831b,whole sign-off with the release bars,54,58738,9152,0,0,8.
 f17,2026-12-24,f16 with M2 0.20 M4 0.15 M6 0.15 at global route,global route,54,,9152,,,,20,,,overflow in tracks of the last congestion table,stopped before detailed routing: 20 edges over by one track each (all with free tracks); 11 of 18 reported edges in the column at x 266.8 um below and over the south-east corner of u_retry_list_s1c3
 w07,2026-12-24,82f6ab2,whole sign-off with the release bars and the committed views,54,58738,9152,0,0,8.5,0,0,11790,"as w04 (layout f16)","SIGNOFF PASS under --release: 30 checks passed, rebuilt among them (the LEF and three Liberty models in views/ equal those built from f16); 40 min at 6 threads"
 f18,2026-12-24,f16 routed again at 8 threads,detailed route,54,,9152,,,,0,0,,as f03,"the f16 tree database routed at 8 threads with the committed reserves (M2 0.10, M4 0.05, M6 0): overflow 0 and an empty router marker report; the tightest area (264.5 30.8) at 120%"
+d01,2026-12-24,940dbfc,scan description and chain order,54,,9152,,,,,,,"scan-shift on the final netlist of f16","all 9,152 flops hold the code of their position in the traced description; scan-order-fault fails on exactly the two swapped positions of chain 9; 9,395 cycles simulated, 20 s"
+m03,2026-12-24,940dbfc,mutant proofs,54,,,,,,,,,"SBY abc pdr, unbounded","mutant 25 proved unobservable in 18 s; the fault case on caught mutant 95 fails after 18 steps; mutants 17 and 98 open; sign-off mutants 28 of 30 and 19 of 20"
