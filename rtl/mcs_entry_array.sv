@@ -113,8 +113,8 @@ module mcs_entry_array #(
   end
 
   // FIELDS OF THE PICKED ENTRY
-  assign pick_bank = entry_bank[pick_index];
-  assign pick_row = entry_row[pick_index];
-  assign pick_class = entry_class[pick_index];
+  assign pick_bank = (int'(pick_index) < QUEUE_DEPTH) ? entry_bank[pick_index] : '0;
+  assign pick_row = (int'(pick_index) < QUEUE_DEPTH) ? entry_row[pick_index] : '0;
+  assign pick_class = (int'(pick_index) < QUEUE_DEPTH) ? entry_class[pick_index] : '0;
 
 endmodule
