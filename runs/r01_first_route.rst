@@ -22,7 +22,7 @@ Fix
 ---
 
 - The channel hook leaves the columns of fixed cells out of each hard copy, so taps and the fixed clock buffers stay legal.
-- Each SRAM gets a BUFx8 beside its clock pin, fed from the net one level above the nearest register leaf. The buffers are legalized while the channels are still soft and are then fixed. ``repair_clock_tree`` evens the tree out again with the macros on it.
+- Each SRAM gets a BUFx8 beside its clock pin, fed from the net one level above the nearest register leaf. The buffers are legalized while the channels are still soft and are then fixed. The router's own tree balancing then evens the tree out again with the macros on it (see tools/).
 - The floorplan puts 0.096 um (two M4 tracks) between the header slices, and the floorplan check accepts a gap of up to 0.2 um between them.
 - Global routing holds back 10% of M4 and M6 instead of the platform's 25%. The route target reads the last congestion table and stops on any overflow. With M4 at 15% that check stopped the second attempt at an overflow of 1, and at 10% the overflow was 0.
 - The final report reads the extracted parasitics for each corner on its own and reports each corner by ``report_checks -corner``.

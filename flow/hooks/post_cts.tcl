@@ -171,7 +171,7 @@ foreach buffer $port_buffers {
 # BALANCE
 # A macro clock pin loads its leaf and sits far from the leaf's registers,
 # so the tree is evened out again with the macros on it.
-repair_clock_tree -max_skew 25 -max_slew 50
+source [file join [file dirname [info script]] .. .. tools cts_balance.tcl]
 estimate_parasitics -placement
 with_output_to_variable text {
   report_clock_latency
