@@ -41,6 +41,7 @@ module mcs_ingress (
   logic [72:0] stage2_hdr;
   logic [1:0]  pass_to_stage2;
   logic [1:0]  take_for;
+  logic [1:0]  admit_for;                 // header in T1, accepted or not
   logic [3:0]  pending [2];
   logic        ready_next;
 
@@ -110,15 +111,19 @@ module mcs_ingress (
   // wbuf_count shows the buffer at the end of the previous cycle, so the header in
   // T3 is counted as if it were still on its way. The bound is at most one above
   // the exact count and keeps ready low for at most one extra cycle.
+  // The header in T1 counts whether or not it is accepted, so ready does not
+  // wait for the admission decision.
   assign take_for[0] = take & ~mesh_req_hdr[HDR_SUBCH];
   assign take_for[1] = take & mesh_req_hdr[HDR_SUBCH];
+  assign admit_for[0] = req_valid & ~req_subch;
+  assign admit_for[1] = req_valid & req_subch;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       pending[s] = {1'b0, wbuf_count[s]}
                  + {3'b000, wr_valid[s]}
                  + {3'b000, alloc_valid[s]}
-                 + {3'b000, pass_to_stage2[s]}
+                 + {3'b000, admit_for[s]}
                  + {3'b000, take_for[s]};
     end
   end
