@@ -160,3 +160,41 @@ xcheck-fault: $(RTL_FILES) tests/cases/xcheck_fault.sed
 	grep -c "known bits in words that were never written" $(SIM_BUILD)/xcheck/zero_start/check.log
 	test "$$(grep -c '^FAIL .*: [0-9]* known bits in words that were never written' \
 	    $(SIM_BUILD)/xcheck/zero_start/check.log)" -eq $(XCHECK_MEMORIES)
+
+# PORT TRACES FOR THE REFERENCE MODEL
+# The bench runs of design.json with the port trace bound to the block. The
+# trace is read by the model compare, which lives in model/model_py.mk.
+MODEL_TRACE_BUILD ?= build/model_compare
+MODEL_TRACE_SIM_OPTIONS := --seed 1 --threads 1 --build-threads 2
+MODEL_TRACE_SOURCES = $(RTL_FILES) $(SIM_MODELS) tb/mcs_tb_sequencer.sv tb/pothole_mcs_tb.sv model/port_trace.sv
+
+# $(call model_trace_run,NAME,PLUSARGS) writes FOLDER/NAME.trace and NAME.log and fails
+# unless the simulator exits 0 and the bench prints BENCH PASS
+model_trace_run = mkdir -p $(MODEL_TRACE_BUILD) && rm -f $(MODEL_TRACE_BUILD)/$(1).trace \
+	&& { $(SIM) sim $(MODEL_TRACE_SIM_OPTIONS) --timescale 1ns/1ps --top pothole_mcs_tb \
+	    $(addprefix -I ,$(RTL_INCLUDES)) $(MODEL_TRACE_SOURCES) $(2) +port_trace=$(MODEL_TRACE_BUILD)/$(1).trace \
+	    > $(MODEL_TRACE_BUILD)/$(1).log 2>&1; echo $$? > $(MODEL_TRACE_BUILD)/$(1).status; } \
+	&& { test "$$(cat $(MODEL_TRACE_BUILD)/$(1).status)" -eq 0 && grep -q '^BENCH PASS' $(MODEL_TRACE_BUILD)/$(1).log \
+	    || { tail -20 $(MODEL_TRACE_BUILD)/$(1).log; rm -f $(MODEL_TRACE_BUILD)/$(1).trace; 	         echo "trace run $(1) did not pass"; exit 1; }; }
+
+$(MODEL_TRACE_BUILD)/workload.trace: $(MODEL_TRACE_SOURCES)
+	@$(call model_trace_run,workload,+test=workload +seed=1)
+
+$(MODEL_TRACE_BUILD)/random11.trace: $(MODEL_TRACE_SOURCES)
+	@$(call model_trace_run,random11,+test=random +seed=11)
+
+$(MODEL_TRACE_BUILD)/random12.trace: $(MODEL_TRACE_SOURCES)
+	@$(call model_trace_run,random12,+test=random +seed=12)
+
+# Directed traffic of the model compare, with no bench of its own to pass.
+# Any error message of the RTL's checks fails the run.
+MODEL_DIRECTED_SOURCES = $(RTL_FILES) $(SIM_MODELS) model/directed_tb.sv model/port_trace.sv
+
+$(MODEL_TRACE_BUILD)/directed.trace: $(MODEL_DIRECTED_SOURCES)
+	@mkdir -p $(MODEL_TRACE_BUILD) && rm -f $@
+	@{ $(SIM) sim $(MODEL_TRACE_SIM_OPTIONS) --timescale 1ns/1ps --top model_directed_tb \
+	    $(addprefix -I ,$(RTL_INCLUDES)) $(MODEL_DIRECTED_SOURCES) +port_trace=$@ \
+	    > $(MODEL_TRACE_BUILD)/directed.log 2>&1; echo $$? > $(MODEL_TRACE_BUILD)/directed.status; }
+	@test "$$(cat $(MODEL_TRACE_BUILD)/directed.status)" -eq 0 && grep -q '^DIRECTED DONE' $(MODEL_TRACE_BUILD)/directed.log \
+	    && ! grep -qi 'error' $(MODEL_TRACE_BUILD)/directed.log \
+	    || { tail -20 $(MODEL_TRACE_BUILD)/directed.log; rm -f $@; echo "directed trace run did not pass"; exit 1; }
