@@ -29,7 +29,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
-CI_CHECKS := check-function model-py check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
+CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
   xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault
 
 ci:
@@ -46,7 +46,7 @@ ci:
 # run, then the project's own checks of the final layout. It runs outside
 # CI, and each check runs even when an earlier one fails.
 SIGNOFF_CHECKS := signoff-run count-exceptions check-layout check-own-faults check-clocks check-clocks-fault scan-shift scan-shift-fault \
-  scan-order-fault xcheck xcheck-fault model-py mutant-proofs mutant-proofs-fault
+  scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	signoff run $(CONFIG) -j $(THREADS)

@@ -1028,7 +1028,7 @@ The RTL is frozen at commit 8eeaeae, after the first whole sign-off pass (runs w
 Reference model
 ---------------
 
-A cycle-level Python model of the port behaviour follows this specification, including the picker timing and the ready rule above. Its self-test runs three hand-derived cases: a refusal into an empty list in the cycle in which a slot frees, a stale token and a duplicate resend, and a reservation moved between classes at a full queue. The model still caps the aged terms at 15 and has neither the capped round-robin order nor the one-copy rule of the owed vector, so it does not yet predict grants and ranks once a class has waited past the cap.
+A cycle-level Python model of the port behaviour follows this specification, including the picker timing and the ready rule above. Its self-test runs six hand-derived cases: a refusal into an empty list in the cycle in which a slot frees, a stale token and a duplicate resend, a reservation moved between classes at a full queue, a second copy of an owed tag, three capped lists granted from the round-robin pointer, and a head after a saturated wait. It is compared with the RTL at the ports, edge by edge, on three bench runs and a directed run (``make model-compare``). The model leaves out the AHB registers, the crossing of configuration and status, memory BIST and the ERROR and STATUS registers, and it keeps each retry list as a queue without the head flops, pair register and macro behind it. Of the header store it keeps only the write-buffer count that the ready rule needs.
 
 Model checking
 --------------
