@@ -43,13 +43,26 @@ $(VIEWS_DIR)/pothole_mcs.def: $(VIEWS_DEF)
 	cp $< $@
 
 # ABSTRACT AND NETLIST
-$(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_DIR)/pothole_mcs.v &: $(VIEWS_ODB) tools/views.tcl flow/views/lef_finish.py
+# The router's netlist of the database stays in the work folder. The view
+# is written below from the DEF, as the sign-off writes its own.
+$(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_WORK)/router.v &: $(VIEWS_ODB) tools/views.tcl flow/views/lef_finish.py
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/pothole_mcs.v \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_WORK)/router.v \
 	  $(PNR) -no_init -threads $(VIEWS_THREADS) -exit tools/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
 	$(PYTHON) flow/views/lef_finish.py $(VIEWS_WORK)/abstract.lef $(VIEWS_WORK)/finished.lef
 	grep -v '^# generated-by: ' $(VIEWS_WORK)/finished.lef > $(VIEWS_DIR)/pothole_mcs.lef
+
+# The router writes the database's own net order and, read from the DEF,
+# its own order of macro pins. OpenROAD from the DEF on the sign-off's LEF
+# list gives the sign-off's netlist of the layout line for line, so the
+# netlist view is written that way.
+$(VIEWS_DIR)/pothole_mcs.v: $(VIEWS_DEF) flow/views/netlist.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LEFS='$(VIEWS_LEFS)' VIEWS_DEF=$(VIEWS_DEF) VIEWS_NETLIST=$@.part \
+	  openroad -no_splash -no_init -threads 1 -exit flow/views/netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	mv $@.part $@
 
 # PARASITICS
 # The sign-off's extraction, run again on this layout. It has one rules
@@ -118,3 +131,147 @@ $(VIEWS_DIR)/scan_description.stamp: scan-description
 views-commit: $(VIEWS_DIR)/pothole_mcs.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pothole_mcs_$(corner).lib)
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $^ $(VIEWS_COMMITTED)/
+
+# READING THE VIEWS
+# Each view is read once by the tool that would take it at chip level: the
+# abstract by the router, the Liberty models in a wrapper by the timer, one
+# corner a session, each SDC and SPEF on the final netlist, and the GDS by
+# KLayout. A read fails on any warning but those listed for it.
+VIEWS_TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEWS_MACRO_CELLS ?= fakeram7_256x32=8 fakeram7_64x28=8
+VIEWS_SIGNOFF_NETLIST ?= build/signoff/pothole_mcs/layout/final.v
+# The kit's cell libraries give a few timing groups on output pins.
+VIEWS_KIT_ALLOWED := ^Warning 1212: $(VIEWS_NLDM)/[^ ]+ line [0-9]+, timing group from output port\.$$
+# ahb_hreadyout and ahb_hresp are tied in the RTL, so their pins carry no arc.
+VIEWS_LEF_ALLOWED := STA-9716\] .*pin ahb_hreadyout of pothole_mcs has no timing group.*1 more place
+VIEWS_READ_STAMPS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_READ)/lef_$(corner).ok $(VIEWS_READ)/model_$(corner).ok \
+  $(VIEWS_READ)/spef_$(corner).ok) $(foreach mode,$(VIEWS_MODES),$(VIEWS_READ)/sdc_$(mode).ok) \
+  $(VIEWS_READ)/gds.ok $(VIEWS_READ)/corners.ok $(VIEWS_READ)/netlist.ok
+
+.PHONY: views-read views-read-fault
+views-read: $(VIEWS_READ_STAMPS)
+	@for stamp in $^; do sed 's/^/  /' $$stamp; done
+	@echo "views-read: $(words $^) reads passed"
+
+# The timer prints "Warning" and the router "[WARNING", each at the start of a line.
+views_warnings = grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(1) | grep -Ev '$(2)'
+views_clean_log = ! $(call views_warnings,$(1),$(2)) | grep . || { echo "$(1): warnings above"; exit 1; }
+
+$(VIEWS_READ)/wrapper.v: $(VIEWS_DIR)/pothole_mcs.lef flow/views/wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/views/wrapper.py $< $@
+
+# ABSTRACT
+$(VIEWS_READ)/lef_%.ok: $(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_DIR)/pothole_mcs_%.lib $(VIEWS_READ)/wrapper.v flow/views/read_lef.tcl
+	VIEWS_READ_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_READ_LEF=$< VIEWS_READ_LIBS=$(VIEWS_DIR)/pothole_mcs_$*.lib \
+	  VIEWS_READ_WRAPPER=$(VIEWS_READ)/wrapper.v \
+	  $(PNR) -no_init -threads 1 -exit flow/views/read_lef.tcl > $(VIEWS_READ)/lef_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_READ)/lef_$*.log; exit 1; }
+	@$(call views_clean_log,$(VIEWS_READ)/lef_$*.log,$(VIEWS_LEF_ALLOWED))
+	grep -E '^(abstract:|pin shapes|pothole_mcs_[A-Z]+:|u_block:)' $(VIEWS_READ)/lef_$*.log > $@.part
+	mv $@.part $@
+
+# TIMING MODEL IN A WRAPPER
+$(VIEWS_READ)/model_%.ok: $(VIEWS_DIR)/pothole_mcs_%.lib $(VIEWS_READ)/wrapper.v flow/views/wrapper.sdc flow/views/read_model.tcl
+	VIEWS_READ_LIB=$< VIEWS_READ_WRAPPER=$(VIEWS_READ)/wrapper.v VIEWS_READ_SDC=flow/views/wrapper.sdc \
+	  VIEWS_READ_ARCS=$(VIEWS_READ)/arcs_$*.txt VIEWS_CORNER=$* \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_model.tcl > $(VIEWS_READ)/model_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_READ)/model_$*.log; exit 1; }
+	@$(call views_clean_log,$(VIEWS_READ)/model_$*.log,^$$)
+	grep -E '^(arcs|ports without an arc) ' $(VIEWS_READ)/model_$*.log > $@.part
+	mv $@.part $@
+
+$(VIEWS_READ)/corners.ok: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_READ)/model_$(corner).ok) flow/views/corner_order.py
+	$(PYTHON) flow/views/corner_order.py --arcs $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_READ)/arcs_$(corner).txt) \
+	  > $(VIEWS_READ)/corners.log 2>&1 || { cat $(VIEWS_READ)/corners.log; exit 1; }
+	cp $(VIEWS_READ)/corners.log $@
+
+# CONSTRAINTS ON THE FINAL NETLIST
+$(VIEWS_READ)/sdc_%.ok: $(VIEWS_DIR)/pothole_mcs_%.sdc $(VIEWS_DIR)/pothole_mcs.v flow/views/read_sdc.tcl $(VIEWS_SEQ_LIBS)
+	mkdir -p $(@D)
+	VIEWS_READ_LIBS='$(call views_libs,SS)' VIEWS_READ_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_READ_SDC=$< \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_sdc.tcl > $(VIEWS_READ)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_READ)/sdc_$*.log; exit 1; }
+	@$(call views_clean_log,$(VIEWS_READ)/sdc_$*.log,$(VIEWS_KIT_ALLOWED))
+	{ echo "$*: $$(grep -cv '^#' $<) lines read"; grep -E '^(clocks|inputs|outputs):' $(VIEWS_READ)/sdc_$*.log; } > $@.part
+	mv $@.part $@
+
+# PARASITICS ON THE FINAL NETLIST
+$(VIEWS_READ)/spef_%.ok: $(VIEWS_DIR)/pothole_mcs_%.spef $(VIEWS_DIR)/pothole_mcs.v flow/views/read_spef.tcl $(VIEWS_SEQ_LIBS)
+	mkdir -p $(@D)
+	VIEWS_READ_LIBS='$(call views_libs,$*)' VIEWS_READ_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_READ_SPEF=$< \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_spef.tcl > $(VIEWS_READ)/spef_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_READ)/spef_$*.log; exit 1; }
+	@$(call views_clean_log,$(VIEWS_READ)/spef_$*.log,$(VIEWS_KIT_ALLOWED))
+	{ echo "$*: $$(grep -c '^\*D_NET' $<) nets in the SPEF"; grep -E '^unannotated drivers' $(VIEWS_READ)/spef_$*.log; } > $@.part
+	mv $@.part $@
+
+# GDS
+$(VIEWS_READ)/gds.ok: $(VIEWS_DIR)/pothole_mcs.gds $(VIEWS_DIR)/pothole_mcs.lef flow/views/read_gds.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/views/read_gds.py $< --lef $(VIEWS_DIR)/pothole_mcs.lef --top pothole_mcs \
+	  $(addprefix --macro ,$(VIEWS_MACRO_CELLS)) > $(VIEWS_READ)/gds.log 2>&1 || { cat $(VIEWS_READ)/gds.log; exit 1; }
+	cp $(VIEWS_READ)/gds.log $@
+
+# NETLIST
+# The view must be the same design as the router's netlist of the database,
+# and equal the sign-off's own netlist of the layout line for line.
+$(VIEWS_READ)/netlist.ok: $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_WORK)/router.v $(VIEWS_SIGNOFF_NETLIST) flow/views/compare_netlists.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/views/compare_netlists.py $(VIEWS_WORK)/router.v $< > $(VIEWS_READ)/netlist.log 2>&1 \
+	  || { cat $(VIEWS_READ)/netlist.log; exit 1; }
+	cmp $< $(VIEWS_SIGNOFF_NETLIST) >> $(VIEWS_READ)/netlist.log 2>&1 \
+	  || { cat $(VIEWS_READ)/netlist.log; echo "$<: not the sign-off's netlist $(VIEWS_SIGNOFF_NETLIST)"; exit 1; }
+	echo "equal to $(VIEWS_SIGNOFF_NETLIST) line for line" >> $(VIEWS_READ)/netlist.log
+	cp $(VIEWS_READ)/netlist.log $@
+
+# FAULT CASES
+# Each read must fail once on a bad copy of its view: the SDC on a
+# misspelled port, the corner order on a fast model that carries the slow
+# clock-to-output, the abstract on a renamed pin, the SPEF on a missing net,
+# the netlist comparison on a moved pin and the GDS on a missing macro.
+VIEWS_FAULT := $(VIEWS_READ)/fault
+VIEWS_FAULT_CASES := $(addprefix tests/cases/views_,misspelled_port.sed swap_clock_to_output.py renamed_pin.sed drop_net.awk cut_net.sed drop_macro.py)
+
+views-read-fault: $(VIEWS_DIR)/pothole_mcs_func.sdc $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_SEQ_LIBS) $(VIEWS_READ)/wrapper.v \
+    $(VIEWS_READ)/model_SS.ok $(VIEWS_READ)/model_TT.ok $(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_DIR)/pothole_mcs_SS.spef \
+    $(VIEWS_WORK)/router.v $(VIEWS_DIR)/pothole_mcs.gds $(VIEWS_FAULT_CASES)
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	sed -f tests/cases/views_misspelled_port.sed $< > $(VIEWS_FAULT)/pothole_mcs_func.sdc
+	! cmp -s $< $(VIEWS_FAULT)/pothole_mcs_func.sdc
+	-VIEWS_READ_LIBS='$(call views_libs,SS)' VIEWS_READ_NETLIST=$(VIEWS_DIR)/pothole_mcs.v \
+	  VIEWS_READ_SDC=$(VIEWS_FAULT)/pothole_mcs_func.sdc \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_sdc.tcl > $(VIEWS_FAULT)/sdc_func.log 2>&1
+	$(call views_warnings,$(VIEWS_FAULT)/sdc_func.log,$(VIEWS_KIT_ALLOWED)) | grep mesh_req_vaild \
+	  || { echo "views-read-fault: the misspelled port went unnoticed"; exit 1; }
+	$(PYTHON) tests/cases/views_swap_clock_to_output.py $(VIEWS_DIR)/pothole_mcs_SS.lib $(VIEWS_DIR)/pothole_mcs_FF.lib \
+	  $(VIEWS_FAULT)/pothole_mcs_FF.lib
+	VIEWS_READ_LIB=$(VIEWS_FAULT)/pothole_mcs_FF.lib VIEWS_READ_WRAPPER=$(VIEWS_READ)/wrapper.v VIEWS_READ_SDC=flow/views/wrapper.sdc \
+	  VIEWS_READ_ARCS=$(VIEWS_FAULT)/arcs_FF.txt VIEWS_CORNER=FF \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_model.tcl > $(VIEWS_FAULT)/model_FF.log 2>&1 \
+	  || { tail -20 $(VIEWS_FAULT)/model_FF.log; exit 1; }
+	! $(PYTHON) flow/views/corner_order.py --arcs $(VIEWS_READ)/arcs_SS.txt $(VIEWS_READ)/arcs_TT.txt $(VIEWS_FAULT)/arcs_FF.txt \
+	  > $(VIEWS_FAULT)/corners.log 2>&1 || { cat $(VIEWS_FAULT)/corners.log; echo "views-read-fault: slow FF model passed"; exit 1; }
+	grep 'FF clock-to-output not below SS' $(VIEWS_FAULT)/corners.log
+	sed -f tests/cases/views_renamed_pin.sed $(VIEWS_DIR)/pothole_mcs.lef > $(VIEWS_FAULT)/pothole_mcs.lef
+	! VIEWS_READ_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_READ_LEF=$(VIEWS_FAULT)/pothole_mcs.lef VIEWS_READ_LIBS=$(VIEWS_DIR)/pothole_mcs_SS.lib \
+	  VIEWS_READ_WRAPPER=$(VIEWS_READ)/wrapper.v \
+	  $(PNR) -no_init -threads 1 -exit flow/views/read_lef.tcl > $(VIEWS_FAULT)/lef_SS.log 2>&1 \
+	  || { tail -5 $(VIEWS_FAULT)/lef_SS.log; echo "views-read-fault: the renamed pin went unnoticed"; exit 1; }
+	grep 'and the abstract differ: .*mesh_req_vaild' $(VIEWS_FAULT)/lef_SS.log
+	awk -f tests/cases/views_drop_net.awk $(VIEWS_DIR)/pothole_mcs_SS.spef > $(VIEWS_FAULT)/pothole_mcs_SS.spef
+	! VIEWS_READ_LIBS='$(call views_libs,SS)' VIEWS_READ_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_READ_SPEF=$(VIEWS_FAULT)/pothole_mcs_SS.spef \
+	  sta -no_init -no_splash -threads 1 -exit flow/views/read_spef.tcl > $(VIEWS_FAULT)/spef_SS.log 2>&1 \
+	  || { tail -5 $(VIEWS_FAULT)/spef_SS.log; echo "views-read-fault: the missing net went unnoticed"; exit 1; }
+	grep 'unannotated drivers have loads' $(VIEWS_FAULT)/spef_SS.log
+	sed -f tests/cases/views_cut_net.sed $(VIEWS_DIR)/pothole_mcs.v > $(VIEWS_FAULT)/pothole_mcs.v
+	! $(PYTHON) flow/views/compare_netlists.py $(VIEWS_WORK)/router.v $(VIEWS_FAULT)/pothole_mcs.v > $(VIEWS_FAULT)/netlist.log 2>&1 \
+	  || { cat $(VIEWS_FAULT)/netlist.log; echo "views-read-fault: the moved pin went unnoticed"; exit 1; }
+	grep 'netlists differ in: connections of 1 instances' $(VIEWS_FAULT)/netlist.log
+	$(PYTHON) tests/cases/views_drop_macro.py $(VIEWS_DIR)/pothole_mcs.gds $(VIEWS_FAULT)/pothole_mcs.gds
+	! $(PYTHON) flow/views/read_gds.py $(VIEWS_FAULT)/pothole_mcs.gds --lef $(VIEWS_DIR)/pothole_mcs.lef --top pothole_mcs \
+	  $(addprefix --macro ,$(VIEWS_MACRO_CELLS)) > $(VIEWS_FAULT)/gds.log 2>&1 \
+	  || { cat $(VIEWS_FAULT)/gds.log; echo "views-read-fault: the missing macro went unnoticed"; exit 1; }
+	grep 'fakeram7_64x28 placed 7 times' $(VIEWS_FAULT)/gds.log
+	@echo "views-read-fault: all six faults seen"
