@@ -103,10 +103,48 @@ $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(addprefix $(FLOW_DIR)/hooks
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/5_route.sdc
 	FLOW_ODB=$(FLOW_BUILD)/5_route.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
 
+# POST-ROUTE ECO
+# The stage times the routed and filled database in every mode at both
+# corners on extracted parasitics. Where something misses, it repairs,
+# legalizes the changed cells, routes and fills again, and a second session
+# must find the written database clean. Where nothing misses, the input is
+# copied as it is. $(call flow_eco,ODB,SDC,OUT,REPORT,LOG) runs it.
+FLOW_ECO_INPUTS := $(FLOW_DIR)/eco.tcl tools/eco_repair.tcl tools/eco_route.tcl $(FLOW_DIR)/hooks/layer_rc.tcl \
+  $(FLOW_DIR)/hooks/pre_global_route.tcl
+flow_eco = rm -f $(4) && \
+	{ $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=$(5) ECO_INPUT=$(abspath $(1)) \
+	  ECO_SDC=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }; } && \
+	{ cmp -s $(1) $(3) || $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=$(5)_check \
+	  ECO_INPUT=$(abspath $(3)) ECO_SDC=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) \
+	  ECO_CHECK_ONLY=1 > $(3).check.log 2>&1 || { cat $(4); tail -20 $(3).check.log; exit 1; }; } && \
+	cat $(4)
+
+.PHONY: eco eco-fault
+eco: $(FLOW_BUILD)/5_eco.def
+
+$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def $(FLOW_ECO_INPUTS)
+	$(call flow_eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/5_route.sdc,$(FLOW_BUILD)/5_eco.odb,$(FLOW_BUILD)/eco.rpt,5_4_eco)
+	if cmp -s $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb; then cp -p $(FLOW_BUILD)/5_route.def $@; \
+	else FLOW_ODB=$(FLOW_BUILD)/5_eco.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF); fi
+
+# The fault case plants setup and hold misses in a copy of the routed
+# database and passes only when the stage reports them before and none after.
+FLOW_ECO_FAULT := $(FLOW_BUILD)/eco_fault
+eco-fault: $(FLOW_BUILD)/5_route.def $(FLOW_ECO_INPUTS) tests/cases/eco_fault.tcl
+	rm -rf $(FLOW_ECO_FAULT)
+	mkdir -p $(FLOW_ECO_FAULT)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_fault.tcl RUN_LOG_NAME_STEM=eco_fault_plant \
+	  ECO_INPUT=$(abspath $(FLOW_BUILD)/5_route.odb) ECO_SDC=$(abspath $(FLOW_BUILD)/5_route.sdc) \
+	  ECO_OUTPUT=$(abspath $(FLOW_ECO_FAULT)/planted.odb) > $(FLOW_ECO_FAULT)/plant.log 2>&1
+	grep "^plant:" $(FLOW_ECO_FAULT)/plant.log
+	$(call flow_eco,$(FLOW_ECO_FAULT)/planted.odb,$(FLOW_BUILD)/5_route.sdc,$(FLOW_ECO_FAULT)/eco.odb,$(FLOW_ECO_FAULT)/eco.rpt,eco_fault)
+	$(FLOW_PYTHON) tests/cases/eco_fault_check.py $(FLOW_ECO_FAULT)/eco.rpt
+
 # The GDS is streamed and merged by KLayout from the final DEF.
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/5_route.def $(FLOW_DIR)/hooks/final_timing.tcl
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/5_eco.def $(FLOW_DIR)/hooks/final_timing.tcl
 	rm -f $(FLOW_RESULTS)/6_*
-	cp $(FLOW_BUILD)/5_route.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_ORFS) $(FLOW_ROUTED) $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/6_final.odb
