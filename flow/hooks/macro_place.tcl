@@ -80,3 +80,59 @@ foreach entry $channels {
   $blockage setSoft
 }
 puts "macro_place: [llength $channels] macros placed, [llength $channels] pin channels blocked soft"
+
+# EAST END REGION
+# The rows east of the last retry list hold no logic of their own. Left open,
+# they fill with entry-array and picker logic of subchannel 1 whose nets then
+# run back to the middle region under all four east lists, so they are
+# blocked soft like the pin channels and keep only buffers.
+set core [$block getCoreArea]
+set east_edge 0
+foreach entry $channels {
+  set box [[$block findInst [lindex $entry 0]] getBBox]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+}
+set blockage [odb::dbBlockage_create $block [expr {$east_edge + $inner}] [$core yMin] [$core xMax] [$core yMax]]
+$blockage setSoft
+puts "macro_place: east end region blocked soft from x [expr {($east_edge + $inner) / double($micron)}] um"
+
+# RETRY-LIST REGISTERS UNDER THEIR LISTS
+# Left to itself, placement pulls the controllers of the east lists into the
+# middle region, 20 to 80 um west of their macros, and the 74 data, address
+# and control nets of each list then cross the corner of the list beside it.
+# The registers of each east list are kept in the rows below its own slot
+# (other cells may share them), so those nets run down its pin channel.
+set band [expr {round(8.1 * $micron)}]    ;# thirty rows
+set halo_dbu [expr {round($macro_halo * $micron)}]
+set east_lists {}
+foreach entry $retry_lists {
+  lassign $entry sub cls name
+  if {$sub == 1} {
+    lappend east_lists $name
+  }
+}
+foreach entry $channels {
+  lassign $entry name channel
+  if {$name ni $east_lists} {
+    continue
+  }
+  regexp {^(.*u_retry_list[^.]*)\.} $name -> prefix
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - round($channel * $micron)}]
+  set y2 [expr {[$box yMin] - $halo_dbu}]
+  set region [odb::dbRegion_create $block "${prefix}_rows"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 [expr {$y2 - $band}] [$box xMax] $y2
+  set count 0
+  foreach member [$block getInsts] {
+    if {[string first "$prefix." [$member getName]] == 0 && ![[$member getMaster] isBlock]} {
+      $region addInst $member
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "macro_place: no registers found for $name"
+  }
+  puts "macro_place: $count registers of $prefix in the rows under its slot"
+}
