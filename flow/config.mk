@@ -51,6 +51,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair after the tree and at global route aims 50 ps past the clock, so
+# that the estimate's error and the post-route ECO stage have room.
+export SETUP_SLACK_MARGIN = 50
 export FLOW_SDC
 export FLOW_REPORTS = $(FLOW_BUILD)
 
