@@ -23,7 +23,10 @@ proc flow_tree_leaves {root_name} {
             lappend queue [list [$output getNet] $net]
           }
         }
-      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match ICG* [$master getName]]} {
+        # A clock gate sits far earlier in the tree than the registers
+        # behind it, so a leaf of gates is no register leaf.
         lappend register_pins $iterm
       }
     }
@@ -177,6 +180,14 @@ with_output_to_variable text {
   report_clock_latency
 }
 puts $text
+
+# HOLD BEFORE REPAIR
+with_output_to_variable text {
+  report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10 -format summary
+}
+set file [open [file join $::env(FLOW_REPORTS) cts_hold_before_repair.rpt] w]
+puts $file $text
+close $file
 
 source [file join [file dirname [info script]] channels_hold.tcl]
 repair_timing_helper
