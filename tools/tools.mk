@@ -8,6 +8,8 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+include tools/cts_args.mk
+
 # RTL FROM design.json
 design_key = $(shell test -f design.json && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))')
 RTL_FILES := $(call design_key,files)
