@@ -48,7 +48,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/post_place_repair.t
 # largest cell the mid-level nets drove up to 18 leaves, and their far ends
 # reached 65 ps at TT. The tighter slew at the registers and the larger
 # cells give those nets more and stronger drivers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 25 -max_slew 40 \
+# The router's own options of the tree come from tools/.
+ifeq ($(FLOW_CTS_TOOL_ARGS),)
+$(error FLOW_CTS_TOOL_ARGS is not set: run the flow through the top Makefile)
+endif
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(FLOW_CTS_TOOL_ARGS) \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl

@@ -77,7 +77,7 @@ FLOW_ROUTED := $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb -o $(FLOW_RESULTS
 
 # Each stage starts from the database that the stage before saved in the
 # build folder, so a stage can be run again alone.
-$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl) tools/cts_balance.tcl
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl) tools/cts_balance.tcl tools/cts_args.mk
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/3_place.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) $(FLOW_PLACED) $(FLOW_RESULTS)/4_cts.odb
