@@ -31,33 +31,7 @@ Fix
 Report lines
 ------------
 
-First global route, before and after the change of reserve::
-
-    M4              508681        199902           39.30%             2 /  0 / 37
-    M6              363592        163962           45.10%             1 /  0 / 30
-    Total          2952273        751280           25.45%             4 /  0 / 80
-    [INFO GRT-9010] 46 gcell edges exceed the adjusted capacity by 47 tracks; all have free tracks.
-
-    M4              567705        198737           35.01%             0 /  0 /  0
-    Total          3128138        742147           23.72%             0 /  0 /  0
-    global route overflow 0
-
-Detailed routing of the first attempt, and of run r01::
-
-    violation type: Metal Spacing
-        srcs: net:_009129_ inst:u_header_store_s0.u_slice0.u_macro
-        bbox = (139.7120, 8.1600) - (139.7480, 8.2080) on Layer M4
-    [WARNING DRT-9910] 6 violations are left after 6 rounds; this layout does not close.
-
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
-
-Clock tree of run c01::
-
-    [INFO CTS-0901]  Latency 252.8 - 268.7 ps, skew 15.9 ps, largest slew at a register 55.7 ps, wire 26983 um
-    [INFO CTS-0901]  Latency 181.9 - 185.7 ps, skew 3.8 ps, largest slew at a register 31.8 ps, wire 673 um
-    [INFO CTS-0904] Round 2 kept: skew of ck_mc 30.1 ps, slew 54.3 ps, setup slack 18.9 ps, hold slack -38.0 ps, 0 pins over a limit.
-    [INFO RSZ-0032] Inserted 2353 hold buffers.
+The router's report lines of the first global route before and after the change of reserve, of detailed routing in the first attempt and in run r01, and of the clock tree of run c01 are kept in ``tools/log_excerpts/r01.txt``.
 
 Figures
 -------

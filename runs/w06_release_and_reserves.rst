@@ -25,13 +25,7 @@ Both runs are of the f16 layout. The closure work asked of the layout (reserves,
 Run f17: M2, M4 and M6 reserves restored
 ----------------------------------------
 
-f16 routes with no overflow only with the reserves lowered to M2 0.10, M4 0.05 and M6 0. In f17 we restored M2 0.20, M4 0.15 and M6 0.15 (M3, M5 and M7 stay at 0.25) in the global-route hook and reran global routing from the f16 tree database (``4_cts.odb``, the same file as in f16) at 4 threads. Global routing ended with overflow, so detailed routing did not start::
-
-    M2   504591   83522   16.55%   1 / 0 /  4
-    M4   567705  173789   30.61%   1 / 0 /  8
-    M6   415483  138521   33.34%   1 / 0 /  8
-    Total                          3 / 0 / 20
-    [INFO GRT-9010] 20 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+f16 routes with no overflow only with the reserves lowered to M2 0.10, M4 0.05 and M6 0. In f17 we restored M2 0.20, M4 0.15 and M6 0.15 (M3, M5 and M7 stay at 0.25) in the global-route hook and reran global routing from the f16 tree database (``4_cts.odb``, the same file as in f16) at 4 threads. Global routing ended with overflow, so detailed routing did not start (the router's report lines are in ``tools/log_excerpts/w06.txt``).
 
 The congestion report lists 18 edges, each over by one or two tracks. Eleven lie in one gcell column at x = 266.8 um, from y = 16.5 to 22.2 um and again at 27.9 to 37.6 um, and two more beside it. That column is the east edge of ``u_retry_list_s1c3``, where the pin channel of ``u_retry_list_s1c2`` opens to the rows below. The worst edges there:
 

@@ -68,15 +68,7 @@ Planted run
 
 There were no slew, capacitance or fanout misses before or after. Setup repair resized 12 cells (9 of them to SLVT) and hold repair inserted 4 buffers. Legalizing moved nothing (total displacement 0.0 um), 16 cells were new or resized, and 45 nets were routed again. Detailed routing left 0 markers, and the second session found 0 markers and 0 wiring faults. The plant took 28 s, the stage 86 s and the second session 56 s, 2 min 52 s for the whole target. A repeat took 82 s and 45 s in the stage, 2 min 38 s in all, with the same figures. The clean run took 52 s on its third try.
 
-Report lines::
-
-    [INFO RSZ-0094] Found 15 endpoints with setup violations.
-    [INFO RSZ-0051] Resized 12 instances: 2 up, 0 up match, 1 down, 9 VT
-    [INFO RSZ-0046] Found 3 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 4 hold buffers.
-    eco: repair: 16 cells new, resized or moved (4 new, 0 removed), 45 nets to route again
-    eco: route: 0 detailed-router violations
-    PASS eco fault: setup 15 and hold 3 misses before, none after, 0 router violations
+The report lines of the planted run are kept in ``tools/log_excerpts/x01.txt``.
 
 The second session, run alone on the planted database, failed with 57 misses summed over the modes ("eco: 57 timing and limit violations, 0 router violations and 0 wiring faults in planted.odb"). The check script was also run on two spoiled copies of the report. It failed on one without misses before and on one with 2 hold misses left in func and 3 router markers.
 
