@@ -52,7 +52,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/hooks/post_place_repair.t
 ifeq ($(FLOW_CTS_TOOL_ARGS),)
 $(error FLOW_CTS_TOOL_ARGS is not set: run the flow through the top Makefile)
 endif
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(FLOW_CTS_TOOL_ARGS) \
+# The root net spanned 165 um and reached 58 ps at TT at its far end, so
+# the tree's trunk wires get a buffer every 60 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(FLOW_CTS_TOOL_ARGS) -distance_between_buffers 60 \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
