@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="600")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
+                        help="free: the netlist must agree for every value of an x of the reference")
     args = parser.parse_args()
 
     job = pathlib.Path(args.job)
@@ -139,7 +141,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {yaml_list(args.lib)}",
         "mode: replace",
-        "golden_x: dont_care",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {yaml_list(args.clock)}",
         "control_rule: off",

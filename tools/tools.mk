@@ -60,7 +60,8 @@ EQUIV_WORK ?= build/equiv_work
 EQUIV_NETLIST ?= $(EQUIV_WORK)/place_gp.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S ?= 600
-EQUIV_THREADS := 4
+EQUIV_THREADS ?= 4
+EQUIV_GOLDEN_X ?= free
 EQUIV_REF := $(EQUIV_WORK)/ref/ref.v
 
 $(EQUIV_WORK)/place_gp.v: $(EQUIV_ODB) tools/write_netlist.tcl
@@ -78,17 +79,17 @@ $(EQUIV_REF): tools/tools.mk $(wildcard design.json) $(RTL_FILES)
 
 # Lockup latches sit between chain segments. The job script fails if one
 # loads anything but a scan input, and they stay in the netlist copy.
-# $(call equiv_job,NETLIST,FOLDER) lays out a job and runs the check, and
-# leaves the exit code of the check in FOLDER/status.
+# $(call equiv_job,NETLIST,FOLDER[,WALL]) lays out a job and runs the check,
+# and leaves the exit code of the check in FOLDER/status.
 equiv_job = $(PYTHON) tools/equiv_prepare.py --job $(2) --reference $(EQUIV_REF) --netlist $(1) \
 	    --stages $(EQUIV_STAGES) --top pothole_mcs --remove-port scan_out \
 	    --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --scan-only 'DLL*/Q' --scan-input SI \
 	    --clock ck_mc --clock hclk --reset mc_rst_n=0 --reset hresetn=0 --constant scan_en=0 \
-	    $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	    $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(EQUIV_THREADS) --wall $(or $(3),$(EQUIV_WALL_S)) --golden-x $(EQUIV_GOLDEN_X) \
 	&& cd "$$(realpath $(2))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; } \
 	&& grep -v 'search is at work' run.log | tail -3
 
-.PHONY: equiv equiv-fault
+.PHONY: equiv equiv-fault equiv-deep-faults
 equiv: $(EQUIV_REF) $(EQUIV_NETLIST)
 	@test -d $(EQUIV_STAGES) || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	$(call equiv_job,$(EQUIV_NETLIST),$(EQUIV_WORK)/job)
@@ -104,3 +105,21 @@ equiv-fault: $(EQUIV_REF) $(EQUIV_NETLIST)
 	$(call equiv_job,$(EQUIV_WORK)/place_gp_fault.v,$(EQUIV_WORK)/fault)
 	@status=$$(cat $(EQUIV_WORK)/fault/status); test "$$status" -eq 1 || { echo "equivalence check exit $$status, not 1"; exit 1; }
 	grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_WORK)/fault/run.log
+
+# Single-gate faults that eqcheck shows only after the wall of make equiv.
+# Each case has to end NOT-EQUIVALENT within EQUIV_DEEP_WALL_S, and a case
+# without an answer fails the target. Not part of CI.
+EQUIV_DEEP_WALL_S ?= 1200
+EQUIV_DEEP_CASES ?= port_gate first_and2
+
+equiv-deep-faults: $(EQUIV_REF) $(EQUIV_NETLIST)
+	@test -d $(EQUIV_STAGES) || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
+	@failed=0; for case in $(EQUIV_DEEP_CASES); do \
+	    $(PYTHON) tests/cases/equiv_deep_faults.py --case $$case --netlist $(EQUIV_NETLIST) \
+	        --out $(EQUIV_WORK)/fault_$$case.v $(addprefix --lib ,$(SYNTH_LIBS)) || exit 1; \
+	    start=$$(date +%s); \
+	    ( $(call equiv_job,$(EQUIV_WORK)/fault_$$case.v,$(EQUIV_WORK)/fault_$$case,$(EQUIV_DEEP_WALL_S)) ); \
+	    status=$$(cat $(EQUIV_WORK)/fault_$$case/status 2>/dev/null); \
+	    echo "$$case: exit $${status:-none} after $$(( $$(date +%s) - start )) s"; \
+	    test "$$status" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_WORK)/fault_$$case/run.log || failed=1; \
+	done; test $$failed -eq 0
