@@ -1,0 +1,93 @@
+import argparse
+import gzip
+import pathlib
+import re
+import sys
+
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()([^;]*?)(\)\s*;)", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+CELL = re.compile(r"^([A-Z]+\d*)(x\w+?_ASAP7_75t_\w+)$")
+
+# Each function and its dual, with the same pins
+DUALS = {
+    "AND2": "OR2", "OR2": "AND2",
+    "NAND2": "NOR2", "NOR2": "NAND2",
+    "NAND3": "NOR3", "NOR3": "NAND3",
+    "AO21": "OA21", "OA21": "AO21",
+    "AOI21": "OAI21", "OAI21": "AOI21",
+    "AO22": "OA22", "OA22": "AO22",
+    "AOI22": "OAI22", "OAI22": "AOI22",
+}
+
+
+def library_cells(paths):
+    names = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            names.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", handle.read(), re.M))
+    return names
+
+
+def dual(cell, cells):
+    match = CELL.match(cell)
+    if not match or match.group(1) not in DUALS:
+        return None
+    other = DUALS[match.group(1)] + match.group(2)
+    return other if other in cells else None
+
+
+def pick_first(instances, function):
+    for instance in instances:
+        match = CELL.match(instance.group(2))
+        if match and match.group(1) == function:
+            return instance
+    sys.exit(f"no {function} cell in the netlist")
+
+
+def pick_port_driver(instances, port):
+    drivers = {}
+    for instance in instances:
+        for pin, net in CONNECTION.findall(instance.group(6)):
+            if pin in ("Y", "QN"):
+                drivers[net] = instance
+    buffer = drivers.get(port)
+    if buffer is None or not buffer.group(2).startswith("BUF"):
+        sys.exit(f"{port} is not driven by a buffer")
+    inputs = dict(CONNECTION.findall(buffer.group(6)))
+    gate = drivers.get(inputs.get("A"))
+    if gate is None:
+        sys.exit(f"the buffer of {port} has no driven input")
+    return gate
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a copy of a netlist with one gate changed to its dual.")
+    parser.add_argument("--case", required=True, choices=["port_gate", "first_and2"])
+    parser.add_argument("--port", default="ahb_hrdata[0]", help="output port of the case port_gate")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    args = parser.parse_args()
+
+    text = pathlib.Path(args.netlist).read_text()
+    instances = list(INSTANCE.finditer(text))
+    cells = library_cells(args.lib)
+
+    # CHOSEN GATE
+    if args.case == "first_and2":
+        gate = pick_first(instances, "AND2")
+    else:
+        gate = pick_port_driver(instances, args.port)
+    other = dual(gate.group(2), cells)
+    if other is None:
+        sys.exit(f"{gate.group(4)} ({gate.group(2)}) has no dual in the libraries")
+
+    # FAULT COPY
+    start, end = gate.span(2)
+    pathlib.Path(args.out).write_text(text[:start] + other + text[end:])
+    print(f"{args.case}: {gate.group(4)} {gate.group(2)} made {other}")
+
+
+if __name__ == "__main__":
+    main()
