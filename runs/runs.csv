@@ -39,3 +39,13 @@ w07,2026-12-24,82f6ab2,whole sign-off with the release bars and the committed vi
 f18,2026-12-24,f16 routed again at 8 threads,detailed route,54,,9152,,,,0,0,,as f03,"the f16 tree database routed at 8 threads with the committed reserves (M2 0.10, M4 0.05, M6 0): overflow 0 and an empty router marker report; the tightest area (264.5 30.8) at 120%"
 d01,2026-12-24,940dbfc,scan description and chain order,54,,9152,,,,,,,"scan-shift on the final netlist of f16","all 9,152 flops hold the code of their position in the traced description; scan-order-fault fails on exactly the two swapped positions of chain 9; 9,395 cycles simulated, 20 s"
 m03,2026-12-24,940dbfc,mutant proofs,54,,,,,,,,,"SBY abc pdr, unbounded","mutant 25 proved unobservable in 18 s; the fault case on caught mutant 95 fails after 18 steps; mutants 17 and 98 open; sign-off mutants 28 of 30 and 19 of 20"
+f19,2026-12-24,c1c3bb9 with the east retry-list regions and the east end blockage,final report and GDS,54,57978,9152,0,0,8.5,0,0,,"final report: worst setup +41.02 ps (SS), hold +8.53 ps","reserves M2 0.20 M4 0.15 M6 0.15; overflow 0 and 0 markers at 4 and 8 threads (same final DEF); worst corner edges 21 to 3 and 22 to 2 tracks"
+c03,2026-12-24,c1c3bb9 (netlist of e477fd9),final report and GDS,54,58031,9152,0,0,7.7,0,0,,"final report: worst setup +32.1 ps","check-clocks failed: 65.5 ps at TT at sram_clkbuf_11/A; ck_mc SS 150.2 to 275.6 ps (skew 105.8); hold buffers 2468 at the tree and 866 at global route"
+c04,2026-12-24,c1c3bb9 with the clock tree changes,final report and GDS,54,58832,9152,0,0,7.5,0,0,,"final report: worst setup +67.1 ps","check-clocks 18 of 18: ck_mc skew 41.2 ps at SS, TT slew 46.9 ps, port registers 13.7 ps from the mean at SS; hold buffers 2761 and 1012"
+f20,2026-12-24,777862e,final report and GDS,54,,9152,0,0,7.9,0,0,,"final report: worst setup +80.25 ps, hold +7.92 ps","f19 floorplan, ready fix, 50 ps setup margin; ECO stage found nothing; check-clocks failed: 82.0 ps at TT at sram_clkbuf_9/A"
+f21,2026-12-24,902521c,final report and GDS,54,,9152,0,0,7.0,0,0,,"final report: worst setup +80.89 ps, hold +7.02 ps","f20 with the tree of c04; ck_mc skew 20.0 ps at SS, port registers 7.9 ps from the mean, TT slew 58.2 ps at the far end of the root net; hold buffers 2201 and 946"
+f22,2026-12-24,aef2985,final report and GDS,54,57946,9152,0,0,8.9,0,0,,"final report: worst setup +84.10 ps (SS), hold +8.91 ps (FF); standard cells without fill and taps","trunk buffers every 60 um; overflow 0 and 0 markers at 4 and 8 threads (byte-equal routed DEF); ck_mc skew 25.7 ps at SS, TT slew 40.3 ps, port registers 9.9 ps from the mean; hold buffers 2425 and 944; ECO stage passed the routed database on unchanged"
+m04,2026-12-24,07d43a6,reference model compare,54,,,,,,,,,"4 traced runs compared edge by edge","0 mismatches in ready, responses, grants and commands after the ready fix 7c1a1ca (18 and 10 ready mismatches before); 4 planted model faults caught"
+v01,2026-12-24,f16 views,views read,54,,,,,,,,,"987 arcs per corner; FF clock-to-output below SS on all 229 outputs","views-read 15 reads passed on the f16 views; views-read-fault 6 planted views each failed"
+x01,2026-12-24,f16 routed database,post-route ECO stage,54,,,,,,,0,,"planted: 15 setup and 3 hold misses before, none after","clean f16: nothing to repair, database passed on byte-equal; planted run 2 min 38 s to 2 min 52 s"
+e01,2026-12-24,c1c3bb9,equivalence with x held free,54,50871,9152,,,,,,,"make equiv equivalent in 32 s; equiv-fault not equivalent in 122 s","deep case port_gate found at 621 s; first_and2 undecided at 1200 s and 2400 s"
