@@ -46,7 +46,7 @@ ci:
 # run, then the project's own checks of the final layout. It runs outside
 # CI, and each check runs even when an earlier one fails.
 SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault eco-fault scan-shift scan-shift-fault \
-  scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault
+  scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	signoff run $(CONFIG) -j $(THREADS)

@@ -5,6 +5,8 @@
 
 MUTANT_PROOF_DIR ?= build/mutant_proofs
 MUTANT_PROOFS    ?= m25
+MUTANT_DEEP_PROOFS ?= m17 m98
+OCCUPANCY_TASKS  ?= places class0 class1 class2 class3 totals vector guarantee
 MUTANT_FAULTS    ?= m95
 SBY              ?= sby
 PYTHON           ?= python3
@@ -24,17 +26,83 @@ $(MUTANT_PROOF_DIR)/%/retry_list.sby: $(RETRY_LIST_RTL) $(RETRY_LIST_FORMAL)
 	test -n "$$behind" || { echo "retry list check not found"; exit 1; }; \
 	sed -e "s/@BEHIND@/$$behind/" formal/retry_list.sby > $@
 
-mutant-proof-%: $(MUTANT_PROOF_DIR)/%/retry_list.sby
-	cd $(MUTANT_PROOF_DIR)/$* && $(SBY) -f retry_list.sby $*
-	grep -q '^PASS' $(MUTANT_PROOF_DIR)/$*/retry_list_$*/status
+mutant-proof-m25: $(MUTANT_PROOF_DIR)/m25/retry_list.sby
+	cd $(MUTANT_PROOF_DIR)/m25 && $(SBY) -f retry_list.sby m25
+	grep -q '^PASS' $(MUTANT_PROOF_DIR)/m25/retry_list_m25/status
+
+# IDLE OF SUBCHANNEL 1
+# Mutants 17 and 98 drop the entries term of be_idle[1]. The idle proof compares the
+# command-out unit and the BIST controller of both designs, assuming that the front end
+# is never idle in the cycle after an entry waits. The occupancy proof shows that
+# guarantee on the front end and the back end of subchannel 1 of the RTL.
+IDLE_RTL := rtl/mcs_pkg.sv rtl/mcs_sync.sv rtl/mcs_mbist_ctrl.sv rtl/mcs_cmd_out.sv rtl/pothole_mcs.sv
+IDLE_FORMAL := formal/idle.sby formal/idle_check.sv formal/mutate.py
+OCCUPANCY_RTL := rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv rtl/mcs_ingress.sv rtl/mcs_admit.sv \
+                 rtl/mcs_grant.sv rtl/mcs_free_list.sv rtl/mcs_entry_array.sv rtl/mcs_picker.sv rtl/mcs_cmd_out.sv
+OCCUPANCY_FORMAL := formal/occupancy.sby formal/occupancy_check.sv formal/cell_boxes.v formal/mutate.py
+
+# The proofs read the connection of the top level, so they stop if it changes.
+IDLE_PORT := .entries_waiting (|entry_waiting_s1),
+
+# The entry fields load through a clock gate, which the prover cannot follow. The copy
+# loads them on the gate's own enable (the allocation or scan_en) at the clock edge.
+GATED_FIELDS := always_ff @(posedge alloc_clk) begin
+ENABLED_FIELDS := always_ff @(posedge clk) if (written[i] || scan_en) begin
+
+$(MUTANT_PROOF_DIR)/idle_%/idle.sby: $(IDLE_RTL) $(IDLE_FORMAL)
+	rm -rf $(@D) && mkdir -p $(@D)/mutants
+	ln -s $(CURDIR)/rtl $(@D)/rtl
+	ln -s $(CURDIR)/formal $(@D)/formal
+	test "$$(grep -c -F '$(IDLE_PORT)' rtl/pothole_mcs.sv)" = 1 \
+	  || { echo "entries_waiting connection of subchannel 1 not found once"; exit 1; }
+	$(PYTHON) formal/mutate.py $* rtl/mcs_cmd_out.sv $(@D)/mutants/mcs_cmd_out_mutant.sv
+	cp formal/idle.sby $@
+
+$(MUTANT_PROOF_DIR)/occupancy/occupancy.sby: $(OCCUPANCY_RTL) $(OCCUPANCY_FORMAL)
+	rm -rf $(@D) && mkdir -p $(@D)/generated
+	ln -s $(CURDIR)/rtl $(@D)/rtl
+	ln -s $(CURDIR)/formal $(@D)/formal
+	test "$$(grep -c -F '$(GATED_FIELDS)' rtl/mcs_entry_array.sv)" = 1 \
+	  || { echo "gated entry fields not found once"; exit 1; }
+	sed -e 's/$(GATED_FIELDS)/$(ENABLED_FIELDS)/' rtl/mcs_entry_array.sv > $(@D)/generated/mcs_entry_array_enabled.sv
+	$(PYTHON) formal/mutate.py accept_uncounted rtl/mcs_admit.sv $(@D)/generated/mcs_admit_mutant.sv
+	cp formal/occupancy.sby $@
+
+# Each task is a target of its own, so that make -j runs them side by side.
+occupancy-task-%: $(MUTANT_PROOF_DIR)/occupancy/occupancy.sby
+	cd $(MUTANT_PROOF_DIR)/occupancy && $(SBY) -f occupancy.sby $* > $*.log 2>&1 || true
+	grep -q '^PASS' $(MUTANT_PROOF_DIR)/occupancy/occupancy_$*/status \
+	  || { tail -5 $(MUTANT_PROOF_DIR)/occupancy/$*.log; echo "occupancy task $* did not pass"; exit 1; }
+
+mutant-proof-occupancy: $(addprefix occupancy-task-,$(OCCUPANCY_TASKS))
+
+# Mutants 17 and 98 are unobservable only if both the idle proof and every occupancy
+# task pass. The class and vector tasks take 7 to 18 minutes each.
+mutant-proof-m17 mutant-proof-m98: mutant-proof-%: $(MUTANT_PROOF_DIR)/idle_%/idle.sby mutant-proof-occupancy
+	cd $(MUTANT_PROOF_DIR)/idle_$* && $(SBY) -f idle.sby $*
+	grep -q '^PASS' $(MUTANT_PROOF_DIR)/idle_$*/idle_$*/status
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
-mutant-proofs-fault: $(addprefix $(MUTANT_PROOF_DIR)/,$(addsuffix /retry_list.sby,$(MUTANT_FAULTS)))
+# The proofs of mutants 17 and 98 take about 35 minutes of one core, so
+# they run outside CI, with the occupancy tasks side by side.
+mutant-proofs-deep:
+	$(MAKE) --no-print-directory -j $(or $(THREADS),4) $(addprefix mutant-proof-,$(MUTANT_DEEP_PROOFS))
+
+# The idle proof of mutant 98 without the front-end guarantee, and the occupancy proof
+# on an admission that leaves an accepted request out of occ, must both fail.
+mutant-proofs-fault: $(addprefix $(MUTANT_PROOF_DIR)/,$(addsuffix /retry_list.sby,$(MUTANT_FAULTS))) \
+                     $(MUTANT_PROOF_DIR)/idle_m98/idle.sby $(MUTANT_PROOF_DIR)/occupancy/occupancy.sby
 	for mutant in $(MUTANT_FAULTS); do \
 	  (cd $(MUTANT_PROOF_DIR)/$$mutant && $(SBY) -f retry_list.sby $$mutant); \
 	  grep -q '^FAIL' $(MUTANT_PROOF_DIR)/$$mutant/retry_list_$$mutant/status \
 	    || { echo "proof of $$mutant did not fail"; exit 1; }; \
 	done
+	-cd $(MUTANT_PROOF_DIR)/idle_m98 && $(SBY) -f idle.sby m98_unassumed
+	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/idle_m98/idle_m98_unassumed/status \
+	  || { echo "idle proof without the guarantee did not fail"; exit 1; }
+	-cd $(MUTANT_PROOF_DIR)/occupancy && $(SBY) -f occupancy.sby accept_uncounted
+	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/occupancy/occupancy_accept_uncounted/status \
+	  || { echo "occupancy proof of the uncounted accept did not fail"; exit 1; }
 
-.PHONY: mutant-proofs mutant-proofs-fault
+.PHONY: mutant-proofs mutant-proofs-deep mutant-proofs-fault mutant-proof-occupancy mutant-proof-m25 mutant-proof-m17 mutant-proof-m98

@@ -3,14 +3,28 @@ import argparse
 import re
 import sys
 
-EXPRESSION = "3'(i) == left + 3'd1 && (landing | word_in_if[p])"
+RETRY_LIST_TERM = "3'(i) == left + 3'd1 && (landing | word_in_if[p])"
+IDLE_TERM = "be_idle <= !entries_waiting && !pick_valid && !landing && !seq_cmd_valid;"
+ACCEPT_COUNT = "            3'b100,\n            3'b010:  occ[s][c] <= occ[s][c] + 7'd1;"
+
+# Each mutant names its module, the text that must appear exactly once in the source,
+# and the text that replaces it.
 MUTANTS = {
     # drawn mutant 25 (survived): inverted for the slot above an empty head without a pop
-    "m25": ("mcs_retry_list",
+    "m25": ("mcs_retry_list", RETRY_LIST_TERM,
             "3'(i) == left + 3'd1 && ((p == 0 && i == 1) ? !(landing | word_in_if[p]) : (landing | word_in_if[p]))"),
     # drawn mutant 95 (caught): stuck at 0 for the top slot behind three entries without a pop
-    "m95": ("mcs_retry_list",
+    "m95": ("mcs_retry_list", RETRY_LIST_TERM,
             "3'(i) == left + 3'd1 && ((p == 0 && i == 4) ? 1'b0 : (landing | word_in_if[p]))"),
+    # drawn mutant 17 (survived): the module is unchanged, and the proof ties its
+    # entries_waiting input to 0 as the mutant does at the top level
+    "m17": ("mcs_cmd_out", IDLE_TERM, IDLE_TERM),
+    # drawn mutant 98 (survived): '!entries_waiting' stuck at 1 in be_idle
+    "m98": ("mcs_cmd_out", IDLE_TERM,
+            "be_idle <= 1'b1 && !pick_valid && !landing && !seq_cmd_valid;"),
+    # planted fault: an accepted new request does not raise occ
+    "accept_uncounted": ("mcs_admit", ACCEPT_COUNT,
+                         "            3'b010:  occ[s][c] <= occ[s][c] + 7'd1;"),
 }
 
 
@@ -21,14 +35,14 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    module, replacement = MUTANTS[args.mutant]
+    module, expression, replacement = MUTANTS[args.mutant]
     with open(args.source) as handle:
         text = handle.read()
 
-    count = text.count(EXPRESSION)
+    count = text.count(expression)
     if count != 1:
-        sys.exit(f"mutate.py: expected one '{EXPRESSION}' in {args.source}, found {count}")
-    text = text.replace(EXPRESSION, replacement)
+        sys.exit(f"mutate.py: expected one '{expression}' in {args.source}, found {count}")
+    text = text.replace(expression, replacement)
 
     text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
     if renamed != 1:
