@@ -21,7 +21,12 @@ set names [lrange [split [string trim [lindex [split $section .] end]]] 0 end]
 set unloaded {ports 0 cells 0}
 set loaded {}
 foreach name [lsearch -all -inline -not $names {}] {
-  set net [expr {[string first / $name] < 0 ? [get_nets $name] : [get_nets -of_objects [get_pins $name]]}]
+  set net [expr {[string first / $name] < 0 ? [get_nets $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
+  # An output pin left unconnected has no net at all.
+  if {$net eq "" || $net eq "NULL"} {
+    dict incr unloaded cells
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] || [llength $outputs]} {
