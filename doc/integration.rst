@@ -3,7 +3,14 @@ Integration notes for POTHOLE-MCS
 
 POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 340.2 x 68.04 um (23,147 um2), the outline frozen with the RTL. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
 
-These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the routed layout of run f16 (commit e4b4c77), as the whole sign-off run w04 measured it, unless a row names another run.
+These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the closed layout of run f22 (commit aef2985), and each table or sentence names the run that measured it:
+
+- ``make check-clocks`` on f22, for the insertion delay, skew and slew of the clock trees
+- the pre-check run on f22, which ran the sign-off's placement, routing, electrical, slack and clocks checks alone on the final DEF of f22, for the mean clock arrival and the netlist and parasitics of the exception count
+- run w08, ``make signoff`` from a clean checkout of commit 3eb1014, which rebuilt f22 with a byte-equal final DEF, for power, IR drop, the BIST bench, the scan chains, the excepted-endpoint figure and the reads of the f22 views
+- run v01, the reads of the f16 views, and the reads of the f22 views in the checkout of w08 after commit ec91cdf
+
+``make signoff`` of w08 passed 18 of its 20 steps and failed two. Its whole sign-off run passed 28 checks and failed record alone, because the recorded figures are still those of f16 (the excepted endpoints, worst setup slack and wire length of f22 differ from them). ``make views-read`` failed on a fault of its own SPEF read script, as *Reading the views* below describes. A second whole sign-off run in the same checkout (run w09), which wrote the f22 figures as the record, passed with the same power, IR drop, BIST and excepted-endpoint figures. The run under the release bars is given in the README.
 
 Requirements on the mesh crosspoint
 -----------------------------------
@@ -59,7 +66,7 @@ The layout places the pins in the order of three pin-order lists, one pin a line
      - 129
      - west end
 
-The spans are those of the floorplan of run p01 (*Specification of POTHOLE-MCS*, section "Pins"). The LEF of the hand-off carries the exact positions.
+The spans are those of the floorplan of run p01 (*Specification of POTHOLE-MCS*, section "Pins"). The final DEF of f22 places every pin where f16 placed it, and the LEF of the hand-off carries the exact positions.
 
 North edge
 ~~~~~~~~~~
@@ -238,42 +245,47 @@ The block carries its own clock trees, with the ``ck_mc`` root at the centre of 
      - TT
      - FF
    * - ``ck_mc`` mean arrival at the registers, from the pin (ps)
-     - w04
-     - 245.9
-     - 180.7
-     - 143.6
+     - pre-check run on f22
+     - 217.9
+     - 164.1
+     - 133.8
    * - ``hclk`` mean arrival at the registers (ps)
-     - w04
-     - 79.8
-     - 59.0
-     - 47.2
+     - pre-check run on f22
+     - 69.9
+     - 53.0
+     - 43.7
    * - ``ck_mc`` port registers off the mean, worst (ps)
-     - w04
+     - pre-check run on f22
      - 9.4 of 399
-     - 6.3
-     - 5.6
+     - 7.4
+     - 8.0
    * - ``hclk`` port registers off the mean, worst (ps)
-     - w04
-     - 0.7 of 278
-     - 0.9
-     - 1.1
-   * - ``ck_mc`` insertion delay, min / mean / max over 8,907 sinks (ps)
-     - f16, ``make check-clocks``
-     - 144.1 / 262.8 / 287.0
-     - 105.1 / 192.4 / 210.4
-     - 82.5 / 152.4 / 166.5
+     - pre-check run on f22
+     - 1.7 of 278
+     - 2.0
+     - 2.3
+   * - ``ck_mc`` port registers off the mean of all sinks, worst, func and mbist (ps)
+     - f22, ``make check-clocks``
+     - 9.9 of 401
+     - 7.0
+     - 7.9
+   * - ``ck_mc`` insertion delay, min / mean / max over 8,908 sinks (ps)
+     - f22, ``make check-clocks``
+     - 193.4 / 234.9 / 251.7
+     - 145.1 / 176.3 / 190.7
+     - 117.2 / 143.4 / 156.2
    * - ``hclk`` insertion delay, min / mean / max over 278 sinks (ps)
-     - f16, ``make check-clocks``
-     - 73.2 / 87.4 / 88.4
-     - 54.1 / 64.4 / 65.3
-     - 43.0 / 51.2 / 52.2
-   * - clock-pin slew, worst (ps)
-     - f16, ``make check-clocks``
-     - 65.0
-     - 55.1 (limit 60)
-     - 51.0
+     - f22, ``make check-clocks``
+     - 63.3 / 77.6 / 79.5
+     - 47.6 / 58.6 / 60.9
+     - 38.8 / 48.0 / 50.6
+   * - clock-pin slew at every pin of the tree, worst (ps)
+     - f22, ``make check-clocks``
+     - 48.8
+     - 40.3 (limit 60)
+     - 38.5
 
-The two means of ``ck_mc`` differ by 17 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (run w04) is the one that the port budgets count from. The spread of ``ck_mc`` over all sinks (125 ps at SS) is internal to the block and is timed by its sign-off.
+The two means of ``ck_mc`` differ by 17.0 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (the pre-check run on f22) is the one that the port budgets count from, and the SDC views that run w08 wrote from f22 carry the same mean arrivals in their headers. The spread of ``ck_mc`` over all sinks (skew 25.7 ps at SS, f22 ``make check-clocks``) is internal to the block and is timed by its sign-off. In shift mode ``make check-clocks`` counts 2,398 ``ck_mc`` port registers, which sit within 9.9, 7.8 and 8.7 ps of the mean at SS, TT and FF.
 
 Resets
 ------
@@ -298,7 +310,7 @@ The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` re
 Timing exceptions
 -----------------
 
-The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of run w04 (layout of run f16). The target counts each exception in every mode and checks the sum against the sign-off's figure.
+The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of the pre-check run on f22. The target counts each exception in every mode and checks the sum against the sign-off's figure.
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +347,14 @@ The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the cr
      - 1
    * - max delay of one ``ck_mc`` period from ``hclk`` to ``ck_mc``
      - the configuration handshake holds its data until the request has passed the synchronizer
-     - 101
-     - 101
-     - 101
+     - 102
+     - 102
+     - 102
    * - no hold check from ``hclk`` to ``ck_mc``
      - the synchronizers and the held data give the crossing its hold margin
-     - 101
-     - 101
-     - 101
+     - 102
+     - 102
+     - 102
    * - max delay of one ``hclk`` period from ``ck_mc`` to ``hclk``
      - status and BIST results cross over the same handshake
      - 121
@@ -355,11 +367,11 @@ The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the cr
      - 121
    * - sum
      - 
-     - 451
-     - 4,561
-     - 451
+     - 453
+     - 4,563
+     - 453
 
-The sum over the modes is 5,463, which equals the excepted-endpoint figure of run w04. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
+The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of run w08, and ``make count-exceptions`` of w08 found the same counts on its own netlist and parasitics. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
 
 Power and IR drop
 -----------------
@@ -368,17 +380,17 @@ Power and IR drop
    :header-rows: 1
 
    * - figure
-     - run w04
+     - run w08
    * - power on the workload (func, TT, 4,704 ns of bench activity)
-     - 73.1 mW
+     - 73.2 mW
    * - of it in the 16 macros, from their typical views and 1.5 mW and 0.8 mW each
      - 57.2 mW
    * - leakage
-     - 2.1 mW
+     - 2.2 mW
    * - clock network
-     - 3.1 mW
+     - 3.4 mW
    * - static IR drop, VDD
-     - 17.1 mV (2.44% of 0.63 V) at header slice 0 of subchannel 1
+     - 17.1 mV (2.45% of 0.63 V) at header slice 0 of subchannel 1
    * - static IR drop, VSS
      - 15.8 mV (2.26%) at header slice 2 of subchannel 1
    * - budget per rail
@@ -445,7 +457,7 @@ The BIST registers, their reset values and what they read during a run and after
      - 
      - 
 
-The BIST_RESULT and BIST_CYCLES values follow from the register map and the controller's cycle count (*Specification of POTHOLE-MCS*, section "Memory BIST"). The bench of run w04 reports 16 macros passed in 5,131 cycles from the write, and a planted fault in macro 10 reported. We have not run this exact sequence in simulation.
+The BIST_RESULT and BIST_CYCLES values follow from the register map and the controller's cycle count (*Specification of POTHOLE-MCS*, section "Memory BIST"). The bench of run w08 reports 16 macros passed in 5,131 cycles from the write, and a planted fault in macro 10 reported. We have not run this exact sequence in simulation.
 
 Scan
 ----
@@ -456,20 +468,22 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift
    :header-rows: 1
 
    * - chains
-     - flops each (run f16)
+     - flops each (f22, run w08)
      - lockup latches
    * - 0
-     - 573
-     - 1, where the chain crosses between the clocks
-   * - 1
      - 571
-     - 0
+     - 1, where the chain crosses from ``ck_mc`` to ``hclk``
+   * - 1
+     - 573
+     - 1, where the chain crosses from ``ck_mc`` to ``hclk``
    * - 2 to 15
      - 572
      - 0
    * - all 16
      - 9,152 (limit 600 a chain)
-     - 1
+     - 2
+
+The figures are those of the chain description that run w08 traced in the final DEF of f22, on which ``make check-layout`` of w08 passed its chain checks. On f16 only chain 0 crossed between the clocks, with one lockup latch.
 
 The chain description is written by ``make scan-description`` into ``build/flow/scan_description.txt``. It lists, for each chain, its scan-in and scan-out pins, its length and lockup latches, and every flop in shift order with its clock, edge, nearest clock gate and inversion, together with the port values held during the shift.
 
@@ -505,7 +519,7 @@ The three mode pins are static in each mode and are set by the tester or the chi
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, and the sign-off's rebuilt check compares them with the built ones. Their Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, written from f22, and the sign-off's rebuilt check compares them with the built ones. In run w08 it found them equal to those built from f22 (4 of 4 items). The Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +531,9 @@ Hand-off views
    * - LEF
      - the abstract with pin positions and blockages
    * - Liberty, SS, TT and FF
-     - the block's timing model at each corner
+     - the block's timing model at each corner, in func mode
    * - netlist
-     - the final scan- and BIST-inserted netlist
+     - the final scan- and BIST-inserted netlist, written from the DEF in the same way as the sign-off writes its own netlist of the layout, so the two files are equal
    * - SPEF, SS, TT and FF
      - the parasitics of the routed layout at each corner
    * - SDC, func, shift and mbist
@@ -530,3 +544,22 @@ Hand-off views
      - the routed layout
 
 The two macro kinds have a typical timing view only, so every timing figure that rests on them is an estimate, and the timing checks derate them by 10%.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+``make views-read`` reads every view once with the tool that would take it at chip level, and fails on any warning of that tool apart from a few known kinds:
+
+- the LEF in the router, as the one instance of a wrapper whose ports are the block's pins, with one Liberty model
+- each Liberty model in OpenSTA, in the same wrapper with both clocks, the port delays of each interface and a load of 4 fF
+- each SDC and each SPEF in OpenSTA, on the netlist view
+- the GDS in KLayout, for its top cell, outline and the 16 macro instances
+- the netlist against the router's netlist of the database (the same design) and against the sign-off's netlist of the layout (the same file)
+
+``make views-read-fault`` shows each read failing on a bad copy of its view. Run v01 read the views of f16 this way: every read passed, and each of the six bad copies failed. Run w08 repeated both targets on the views of f22 as part of ``make signoff``. Each of the six bad copies failed again, but ``make views-read`` stopped at the SS SPEF: a full adder of f22 leaves an output pin unconnected, and the read script failed on its own query for that pin's net. Commit ec91cdf counts such a pin as a driver without a load, and ``make views-read`` (15 reads) and ``make views-read-fault`` then passed on the views of f22 in the same checkout. The points below come from v01 unless a figure names w08.
+
+- Load one Liberty model per timing session. With several corners in one session the block's pins come from the first model read and its delays from the last, so the fast corner can take the slow values. Read one per session, the FF clock-to-output arc is below the SS arc at every one of the 229 outputs (0.543 to 0.626 of it on f16).
+- 46 of the 541 signal pins carry no arc in the models: the two tied outputs ``ahb_hreadyout`` and ``ahb_hresp``, the three mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, held by case analysis in the functional constraints that the models are written from, and 41 inputs that nothing reads (``mesh_req_hdr[111:73]``, ``ahb_htrans[0]``, ``ahb_hwdata[31]``). The models give no timing for shift and mbist, which the chip must time on the netlist, the SPEF and the SDC of the mode.
+- The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin. On the f22 models in run w08, setup is then met with 189 ps or more at SS, but hold at the inputs reads up to 167.4 ps short (``scan_in[10]`` at SS, and 19.1 ps at ``ahb_hwdata[12]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 217.9 ps at SS on f22 by the pre-check run). Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
+- The SPEF has no entry for drivers whose nets carry no wire and no load: on f16 (v01) the 41 unread inputs and 20 carry outputs of full adders that drive nothing, and on f22 the same 41 inputs and 17 cell outputs. Every net with a load was annotated on f16.
+- The LEF was read by the router alone, and its pins were not placed at a chip top or routed to. The GDS read found the macros as empty cells and did not merge them or run any deck.

@@ -141,7 +141,7 @@ In each cycle the grant is decided first, from the state at the start of the cyc
 
 The owed rule keeps a new request from passing requesters that already wait in its class. A reservation may be lowered below occ. Nothing is evicted, and new requests of that class are refused until occ falls below it. The reservations of a subchannel may add up to more than QUEUE_DEPTH, because the free count governs.
 
-``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and whenever ``bist_mode`` = 1. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. Under traffic that alternates between the subchannels ready stays high.
+``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and whenever ``bist_mode`` = 1. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. The header in its admission cycle (T0 + 1) counts toward this whether or not it is accepted, so a refused header can keep ready low in the cycle after its admission. Under traffic that alternates between the subchannels ready stays high.
 
 Decision timing
 ~~~~~~~~~~~~~~~
