@@ -1,5 +1,5 @@
 Layout f22: reserves restored, the ck_mc tree balanced, the ECO stage in the flow
-================================================================================
+=================================================================================
 
 f22 is the layout of commit aef2985 (the last change to the RTL, synthesis or
 flow), built by ``make final THREADS=4`` from synthesis. It takes in the RTL changes e477fd9 (reads of the
@@ -48,18 +48,19 @@ of ``u_retry_list_s1c3`` and ``u_retry_list_s1c2`` are given in run f19 (21 to
 The ck_mc tree of f22
 ---------------------
 
-======  =======  ============  ===========  =============  =======================
-mode    corner   latency (ps)  skew (ps)    port registers clock slew (ps)
-                                            from mean (ps)
-======  =======  ============  ===========  =============  =======================
-func    SS       193.4-251.7   25.7         9.9            48.8
-func    TT       145.1-190.7   21.9         7.0            40.3
-func    FF       117.2-156.2   19.6         7.9            38.5
-shift   SS       193.4-251.7   25.7         9.9            48.8
-shift   TT       145.1-190.7   21.9         7.8            40.3
-shift   FF       117.2-156.2   19.6         8.7            38.5
-mbist   SS, TT, FF as func
-======  =======  ============  ===========  =============  =======================
+======  ======  ============  =========  ==================  ===============
+mode    corner  latency (ps)  skew (ps)  port registers off  clock slew (ps)
+                                         the mean (ps)
+======  ======  ============  =========  ==================  ===============
+func    SS      193.4-251.7   25.7       9.9                 48.8
+func    TT      145.1-190.7   21.9       7.0                 40.3
+func    FF      117.2-156.2   19.6       7.9                 38.5
+shift   SS      193.4-251.7   25.7       9.9                 48.8
+shift   TT      145.1-190.7   21.9       7.8                 40.3
+shift   FF      117.2-156.2   19.6       8.7                 38.5
+======  ======  ============  =========  ==================  ===============
+
+The mbist figures equal those of func.
 
 Against f16: the skew over all sinks at SS falls from 124.7 ps to 25.7 ps, the
 clock slew at TT from 55.1 ps to 40.3 ps (19.7 ps of margin against 60), and
