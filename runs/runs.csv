@@ -49,3 +49,6 @@ m04,2026-12-24,07d43a6,reference model compare,54,,,,,,,,,"4 traced runs compare
 v01,2026-12-24,f16 views,views read,54,,,,,,,,,"987 arcs per corner; FF clock-to-output below SS on all 229 outputs","views-read 15 reads passed on the f16 views; views-read-fault 6 planted views each failed"
 x01,2026-12-24,f16 routed database,post-route ECO stage,54,,,,,,,0,,"planted: 15 setup and 3 hold misses before, none after","clean f16: nothing to repair, database passed on byte-equal; planted run 2 min 38 s to 2 min 52 s"
 e01,2026-12-24,c1c3bb9,equivalence with x held free,54,50871,9152,,,,,,,"make equiv equivalent in 32 s; equiv-fault not equivalent in 122 s","deep case port_gate found at 621 s; first_and2 undecided at 1200 s and 2400 s"
+w08,2026-12-24,3eb1014,make signoff from a clean checkout,54,57946,9152,0,0,8.7,0,0,11748,"sign-off: setup +104.05 ps, hold +8.71 ps, 73.23 mW, IR 2.45%, 5,469 excepted endpoints","SIGNOFF FAIL on record only (28 passed; the record held f16's figures); project checks 18 of 20, views-read failed on its SPEF script (fixed in ec91cdf, then passed with views-read-fault); about 95 min"
+w09,2026-12-24,ec91cdf,whole sign-off with record,54,57946,9152,0,0,8.7,0,0,11748,"as w08","SIGNOFF PASS, 29 checks; wrote runs/signoff.csv; 42 min at 6 threads"
+w10,2026-12-24,ec91cdf with the record of w09,whole sign-off with the release bars,54,57946,9152,0,0,8.7,0,0,11748,"as w08","SIGNOFF PASS under --release: 30 checks, record and lock compared, rebuilt 4 of 4; 23 min at 12 threads"
