@@ -48,8 +48,12 @@ ci:
 SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault eco-fault scan-shift scan-shift-fault \
   scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
+# The sign-off's checks run side by side; its figures do not depend on the
+# job count, so it may use more cores than the layout.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	@pass=0; fail=0; \
