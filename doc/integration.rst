@@ -373,6 +373,8 @@ The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the cr
 
 The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of run w08, and ``make count-exceptions`` of w08 found the same counts on its own netlist and parasitics. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
 
+The sign-off counts 12 exceptions (run w08). Its timing help counts case analysis as an exception too, and the constraints hold three ``set_case_analysis`` commands besides the nine path exceptions: the mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, which each mode holds at its own values (section *Modes*). The nine and the three make the 12. We read this from the help text and the constraints; the sign-off report gives the count only, not the list.
+
 Power and IR drop
 -----------------
 
