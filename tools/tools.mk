@@ -79,13 +79,14 @@ $(EQUIV_REF): tools/tools.mk $(wildcard design.json) $(RTL_FILES)
 
 # Lockup latches sit between chain segments. The job script fails if one
 # loads anything but a scan input, and they stay in the netlist copy.
-# $(call equiv_job,NETLIST,FOLDER[,WALL]) lays out a job and runs the check,
-# and leaves the exit code of the check in FOLDER/status.
+# $(call equiv_job,NETLIST,FOLDER[,WALL[,OPTIONS]]) lays out a job and runs
+# the check, and leaves the exit code of the check in FOLDER/status. OPTIONS
+# go to the job script, such as more --constant inputs.
 equiv_job = $(PYTHON) tools/equiv_prepare.py --job $(2) --reference $(EQUIV_REF) --netlist $(1) \
 	    --stages $(EQUIV_STAGES) --top pothole_mcs --remove-port scan_out \
 	    --physical 'TAPCELL*' --physical 'FILLER*' --physical 'DECAP*' --scan-only 'DLL*/Q' --scan-input SI \
 	    --clock ck_mc --clock hclk --reset mc_rst_n=0 --reset hresetn=0 --constant scan_en=0 \
-	    $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(EQUIV_THREADS) --wall $(or $(3),$(EQUIV_WALL_S)) --golden-x $(EQUIV_GOLDEN_X) \
+	    $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(EQUIV_THREADS) --wall $(or $(3),$(EQUIV_WALL_S)) --golden-x $(EQUIV_GOLDEN_X) $(4) \
 	&& cd "$$(realpath $(2))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; } \
 	&& grep -v 'search is at work' run.log | tail -3
 
@@ -109,17 +110,51 @@ equiv-fault: $(EQUIV_REF) $(EQUIV_NETLIST)
 # Single-gate faults that eqcheck shows only after the wall of make equiv.
 # Each case has to end NOT-EQUIVALENT within EQUIV_DEEP_WALL_S, and a case
 # without an answer fails the target. Not part of CI.
+# The case script lists the inputs that a case holds. Each is quoted for the
+# job file, because bit names hold brackets, and globbing is off so that the
+# shell leaves the brackets alone.
 EQUIV_DEEP_WALL_S ?= 1200
 EQUIV_DEEP_CASES ?= port_gate first_and2
 
 equiv-deep-faults: $(EQUIV_REF) $(EQUIV_NETLIST)
 	@test -d $(EQUIV_STAGES) || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
-	@failed=0; for case in $(EQUIV_DEEP_CASES); do \
+	@set -f; failed=0; for case in $(EQUIV_DEEP_CASES); do \
 	    $(PYTHON) tests/cases/equiv_deep_faults.py --case $$case --netlist $(EQUIV_NETLIST) \
-	        --out $(EQUIV_WORK)/fault_$$case.v $(addprefix --lib ,$(SYNTH_LIBS)) || exit 1; \
+	        --out $(EQUIV_WORK)/fault_$$case.v --held $(EQUIV_WORK)/fault_$$case.held $(addprefix --lib ,$(SYNTH_LIBS)) || exit 1; \
+	    held=$$(sed "s/^\([^=]*\)=/--constant '\1'=/" $(EQUIV_WORK)/fault_$$case.held); \
 	    start=$$(date +%s); \
-	    ( $(call equiv_job,$(EQUIV_WORK)/fault_$$case.v,$(EQUIV_WORK)/fault_$$case,$(EQUIV_DEEP_WALL_S)) ); \
+	    ( $(call equiv_job,$(EQUIV_WORK)/fault_$$case.v,$(EQUIV_WORK)/fault_$$case,$(EQUIV_DEEP_WALL_S),$$held) ); \
 	    status=$$(cat $(EQUIV_WORK)/fault_$$case/status 2>/dev/null); \
 	    echo "$$case: exit $${status:-none} after $$(( $$(date +%s) - start )) s"; \
 	    test "$$status" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_WORK)/fault_$$case/run.log || failed=1; \
 	done; test $$failed -eq 0
+
+# The placed netlist and the fault copy of one deep case run side by side in
+# the simulator on the same inputs, from a reset of 16 cycles: the directed
+# run of tests/sim/equiv_fault_tb.sv and one random run for each seed. Every
+# run must show a difference at an output. The same runs with the netlist
+# against a copy of itself must show none.
+EQUIV_SIM_CASE ?= first_and2
+EQUIV_SIM_SEEDS ?= 1 2 3 4
+EQUIV_SIM_DIR := $(EQUIV_WORK)/sim_$(EQUIV_SIM_CASE)
+
+.PHONY: equiv-deep-fault-sim
+equiv-deep-fault-sim: $(EQUIV_NETLIST) tests/cases/equiv_deep_faults.py tests/sim/equiv_fault_tb.sv
+	mkdir -p $(EQUIV_SIM_DIR)
+	$(PYTHON) tests/cases/equiv_deep_faults.py --case $(EQUIV_SIM_CASE) --netlist $(EQUIV_NETLIST) \
+	    --out $(EQUIV_SIM_DIR)/fault.v $(addprefix --lib ,$(SYNTH_LIBS))
+	sed 's/^module pothole_mcs (/module pothole_mcs_fault (/' $(EQUIV_SIM_DIR)/fault.v > $(EQUIV_SIM_DIR)/fault_top.v
+	sed 's/^module pothole_mcs (/module pothole_mcs_fault (/' $(EQUIV_NETLIST) > $(EQUIV_SIM_DIR)/same_top.v
+	$(SIM_CELLS) --netlist $(EQUIV_NETLIST) --netlist $(EQUIV_SIM_DIR)/fault.v -o $(EQUIV_SIM_DIR)/cells.v
+	@failed=0; for pair in fault same; do for run in directed $(EQUIV_SIM_SEEDS); do \
+	    case $$run in directed) args="+directed";; *) args="+seed=$$run";; esac; \
+	    log=$(EQUIV_SIM_DIR)/$${pair}_$$run.log; \
+	    $(SIM) sim $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS) --timescale 1ns/1ps --top equiv_fault_tb \
+	        $(EQUIV_SIM_DIR)/cells.v $(SIM_MODELS) $(EQUIV_NETLIST) $(EQUIV_SIM_DIR)/$${pair}_top.v \
+	        tests/sim/equiv_fault_tb.sv $$args +cycles=3000 > $$log 2>&1; status=$$?; \
+	    result=$$(grep -E '^(NO )?DIFFERENCE' $$log); \
+	    echo "$$pair $$run: $${result:-no result, simulator exit $$status}"; \
+	    test $$status -eq 0 || failed=1; \
+	    case $$pair in fault) echo "$$result" | grep -q '^DIFFERENCE' || failed=1;; \
+	        same) echo "$$result" | grep -q '^NO DIFFERENCE' || failed=1;; esac; \
+	done; done; test $$failed -eq 0
