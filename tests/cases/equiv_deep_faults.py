@@ -20,6 +20,23 @@ DUALS = {
 }
 
 
+# Inputs each case holds while a difference is sought. Holding inputs only
+# removes runs, so a difference found with them is one of the free job too,
+# and a case can never pass by them. The first AND2 of the placed netlist
+# decodes the bank within its group for the open-row table of subchannel 0,
+# and its difference needs an activate and a later request of subchannel 0
+# in the same group and row. The rows, the bank group and the subchannel of
+# both are held at 0, so that such a pair costs the search no wide compare.
+HELD = {
+    "port_gate": [],
+    "first_and2": [f"seq0_evt_row[{bit}]=0" for bit in range(18)]
+                  + [f"mesh_req_hdr[{13 + bit}]=0" for bit in range(18)]
+                  + [f"seq0_evt_bank[{bit}]=0" for bit in range(2, 5)]
+                  + [f"mesh_req_hdr[{8 + bit}]=0" for bit in range(2, 5)]
+                  + ["mesh_req_hdr[7]=0"],
+}
+
+
 def library_cells(paths):
     names = set()
     for path in paths:
@@ -68,6 +85,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--held", help="file for the held inputs of the case, one NAME=VALUE a line")
     args = parser.parse_args()
 
     text = pathlib.Path(args.netlist).read_text()
@@ -87,6 +105,12 @@ def main():
     start, end = gate.span(2)
     pathlib.Path(args.out).write_text(text[:start] + other + text[end:])
     print(f"{args.case}: {gate.group(4)} {gate.group(2)} made {other}")
+
+    # HELD INPUTS
+    if args.held:
+        pathlib.Path(args.held).write_text("".join(f"{item}\n" for item in HELD[args.case]))
+    if HELD[args.case]:
+        print(f"{args.case}: {len(HELD[args.case])} input bits held")
 
 
 if __name__ == "__main__":
