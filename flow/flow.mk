@@ -19,7 +19,7 @@ FLOW_SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/as
   $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 # DFFHQx4 has no scan twin; the platform sets DONT_USE_CELLS itself, so it is given on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl pre_global_route.tcl post_global_route.tcl \
+FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl scan_reorder.tcl pre_global_route.tcl post_global_route.tcl \
   final_timing.tcl)
 FLOW_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pdn.tcl \
   $(filter-out $(FLOW_STAGE_HOOKS),$(wildcard $(FLOW_DIR)/hooks/*.tcl)) $(wildcard $(FLOW_DIR)/pins/*.txt)
@@ -77,7 +77,8 @@ FLOW_ROUTED := $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb -o $(FLOW_RESULTS
 
 # Each stage starts from the database that the stage before saved in the
 # build folder, so a stage can be run again alone.
-$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl) tools/cts_balance.tcl tools/cts_args.mk
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
+  tools/cts_balance.tcl tools/cts_args.mk
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/3_place.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) $(FLOW_PLACED) $(FLOW_RESULTS)/4_cts.odb

@@ -181,6 +181,13 @@ with_output_to_variable text {
 }
 puts $text
 
+# SCAN ORDER
+# The chains were stitched by location before the tree was built, so many
+# neighbours share only the root buffer and their hops need hold buffers.
+# Each chain is walked again along the tree.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # HOLD BEFORE REPAIR
 with_output_to_variable text {
   report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10 -format summary

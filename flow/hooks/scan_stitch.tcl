@@ -166,6 +166,12 @@ foreach inst $flops {
   }
 }
 
+# The reorder after the clock tree reads only the flops, their clocks and
+# the first stages from here.
+if {[info exists ::scan_find_only]} {
+  return
+}
+
 # ORDER BY LOCATION
 # Flops are cut into equal strips along x, one chain a strip, and each strip
 # is walked in bands of eight rows, alternating direction. Within a strip the
