@@ -87,10 +87,12 @@ $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks
 	FLOW_ODB=$(FLOW_BUILD)/4_cts.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
 
 # The router accepts edges over their adjusted capacity where it sees free
-# tracks, so the last congestion table of global routing is read here and
-# detailed routing starts only if its total overflow is 0.
+# tracks, so the last congestion table of global routing and the congestion
+# reports of the reroutes after each repair are read here, and detailed
+# routing starts only if none of them is over.
 FLOW_LOGS := $(CURDIR)/$(FLOW_BUILD)/orfs/logs/asap7/pothole_mcs/base
-FLOW_OVERFLOW = awk '/^Total / {overflow = $$NF} END {print "global route overflow", overflow; exit overflow != 0}'
+FLOW_REPORTS := $(CURDIR)/$(FLOW_BUILD)/orfs/reports/asap7/pothole_mcs/base
+FLOW_OVERFLOW = scripts/route_overflow.sh
 
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(addprefix $(FLOW_DIR)/hooks/,pre_global_route.tcl post_global_route.tcl)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
@@ -98,7 +100,7 @@ $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(addprefix $(FLOW_DIR)/hooks
 	cp $(FLOW_BUILD)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
 	$(FLOW_ORFS) $(FLOW_CTS_DONE) $(FLOW_RESULTS)/5_1_grt.odb
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/5_1_grt.odb
-	$(FLOW_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log
+	$(FLOW_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)
 	$(FLOW_ORFS) $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/5_route.sdc
@@ -192,9 +194,16 @@ check-own-fault-%: $(OWN_FAULT_LAYOUTS)
 	$(OWN_FAULTS) $*
 
 # Each CI check of the hooks must reject a spoiled copy of the floorplan.
+# The overflow gate must stop on a congestion report of a reroute after
+# repair, with a clean table in the log.
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.def
 	FLOW_ODB=$(FLOW_BUILD)/2_floorplan.odb FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
 	  $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit tests/cases/flow_checks_fault.tcl
+	rm -rf $(FLOW_BUILD)/overflow_fault && mkdir -p $(FLOW_BUILD)/overflow_fault
+	cp tests/cases/overflow_fault.log $(FLOW_BUILD)/overflow_fault/5_1_grt.log
+	cp tests/cases/overflow_fault.rpt $(FLOW_BUILD)/overflow_fault/congestion_post_repair_timing.rpt
+	$(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault/empty
+	! $(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault
 
 # CLOCK TREES ON THE FINAL LAYOUT
 # Every corner and mode, from the final DEF and the extracted parasitics.
