@@ -52,3 +52,8 @@ e01,2026-12-24,c1c3bb9,equivalence with x held free,54,50871,9152,,,,,,,"make eq
 w08,2026-12-24,3eb1014,make signoff from a clean checkout,54,57946,9152,0,0,8.7,0,0,11748,"sign-off: setup +104.05 ps, hold +8.71 ps, 73.23 mW, IR 2.45%, 5,469 excepted endpoints","SIGNOFF FAIL on record only (28 passed; the record held f16's figures); project checks 18 of 20, views-read failed on its SPEF script (fixed in ec91cdf, then passed with views-read-fault); about 95 min"
 w09,2026-12-24,ec91cdf,whole sign-off with record,54,57946,9152,0,0,8.7,0,0,11748,"as w08","SIGNOFF PASS, 29 checks; wrote runs/signoff.csv; 42 min at 6 threads"
 w10,2026-12-24,ec91cdf with the record of w09,whole sign-off with the release bars,54,57946,9152,0,0,8.7,0,0,11748,"as w08","SIGNOFF PASS under --release: 30 checks, record and lock compared, rebuilt 4 of 4; 23 min at 12 threads"
+h01a,2026-12-24,52aec4e with the scan reorder (walk without 2-opt),final report and GDS from the f22 placement,54,56341,9152,0,0,9.3,0,0,,"final report: worst setup +81.97 ps (SS), hold +9.26 ps (FF); standard cells without fill and taps","chains ordered along the ck_mc tree after the balance; hold buffers 1294 at the tree and 441 at global route; scan length flop to flop 19.2 mm (f22 13.9 mm); ECO stage passed the routed database on unchanged"
+h01b,2026-12-24,52aec4e with the scan reorder and 2-opt,final report and GDS,54,56355,9152,0,0,4.2,0,0,,"final report: worst setup +72.35 ps (SS), hold +4.15 ps (FF); standard cells without fill and taps","hold buffers 1312 at the tree and 437 at global route (aim under 1857 met); overflow 0 and 0 markers at 4 and 8 threads (byte-equal routed DEF); worst hold is scan_in[10] to the first flop of chain 10 (+18.56 ps at global route); scan length flop to flop 17.3 mm; check-clocks 18 of 18; ECO stage passed the routed database on unchanged"
+h01t,2026-12-24,52aec4e with the scan reorder and 2-opt (layout h01b),sign-off timing group only,54,56355,9152,0,0,8.7,,,,"sign-off: setup +97.33 ps, hold +8.70 ps, 5,469 excepted endpoints","SIGNOFF PARTIAL (--only timing): 8 checks passed (slack 54 of 54, clocks 24 of 24); other checks not run; 38 min at 4 jobs"
+m06,2026-12-24,45817e8 (bench),mutant check on the RTL,54,,,,,,,,,"signoff --only mutants: all 28 of 30, control 19 of 20; survivors 17 and 25 (all), 98 (control), all proved unobservable (m03, m05)","list_ages and depth_bursts in the storm run catch mutants 18 and 90; 12 bench runs 143,158 cycles; 8 min 31 s at 3 jobs"
+e02,2026-12-24,c06823b,deep equivalence fault cases,54,50584,9152,,,,,,,"make equiv-deep-faults: port_gate not equivalent at 582 s, first_and2 (43 input bits held) not equivalent at 111 s","first_and2 is now an AND2 of the open-row table of subchannel 0; the free job of the same fault has no answer after 1,902 s"
