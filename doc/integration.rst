@@ -464,7 +464,7 @@ The BIST_RESULT and BIST_CYCLES values follow from the register map and the cont
 Scan
 ----
 
-The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift with ``test_mode`` = 1 and ``scan_en`` = 1 on both clocks at 100 MHz, under the shift constraints. ``test_mode`` also bypasses the reset synchronizer with the pin, holds the clock gates open through ``scan_en`` and makes each SRAM wrapper pass its write data to its read data. The chains are stitched by location after global placement, so their lengths and order change with every layout.
+The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift with ``test_mode`` = 1 and ``scan_en`` = 1 on both clocks at 100 MHz, under the shift constraints. ``test_mode`` also bypasses the reset synchronizer with the pin, holds the clock gates open through ``scan_en`` and makes each SRAM wrapper pass its write data to its read data. The chains are stitched by location after global placement and ordered again along the ``ck_mc`` tree once it is built, so that neighbours share a clock branch (run h01). Their lengths and order change with every layout, so test patterns must be generated from the chain description of the released layout.
 
 .. list-table::
    :header-rows: 1

@@ -718,7 +718,7 @@ The broadcast is registered at the controller and again at the input of each uni
 Scan and flop budget
 --------------------
 
-The 16 chains hold at most 600 flops each, so the chain room is 9,600 flops. They are stitched by location after the first global placement, a chain that crosses between the clocks gets a lockup latch, and no chain ends on a synchronizer's first stage. The SRAM wrappers bypass the read data to the write data under ``test_mode``, so the logic after each macro is testable without extra flops.
+The 16 chains hold at most 600 flops each, so the chain room is 9,600 flops. They are stitched by location after the first global placement, a chain that crosses between the clocks gets a lockup latch, and no chain ends on a synchronizer's first stage. The stitch fixes each chain's flops, its ends, its scan ports and the flops on both sides of each lockup latch. Once the ck_mc tree is built and balanced, the flops of each chain are ordered again along the tree, before hold is repaired, so that chain neighbours share the deepest clock buffer they can. Neighbours that share only the root buffer carry the derates of their whole latency in the hold check of the shift hop, and most hold buffers of the block padded those hops. The order changes only inside each segment between a chain end and a lockup latch, so a segment keeps its one clock and a clock change still meets a latch. Each synchronizer pair sits in one chain, first stage straight before second, and the reorder moves the pair as one. The chain description is written from the final layout. The chain checks (length, ends, latches at each clock change, first-stage order) and the shift simulation run on the final layout as well as on the placed one, because only the final one has the new order. The SRAM wrappers bypass the read data to the write data under ``test_mode``, so the logic after each macro is testable without extra flops.
 
 The flop count grows by 72 flops per entry step of QUEUE_DEPTH (per subchannel, 35 entry flops and one ready bit). The five syntheses s01 to s05 fit 5,020 + 72 x QUEUE_DEPTH exactly, which gives 9,628 at 64 (28 over the chain room) and 8,908 at 54. By the flops alone the depth could reach 63.
 
