@@ -45,7 +45,7 @@ ci:
 # From a clean checkout: synthesis, the layout to GDS, the whole sign-off
 # run, then the project's own checks of the final layout. It runs outside
 # CI, and each check runs even when an earlier one fails.
-SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault eco-fault scan-shift scan-shift-fault \
+SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault \
   scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
 # The sign-off's checks run side by side; its figures do not depend on the
@@ -64,3 +64,40 @@ signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# SCAN HOPS THROUGH THE LOCKUP LATCHES
+# Shift mode on the netlist of the views and the final parasitics, one timer
+# session a corner. The rules stand here, after every include, because they
+# name files of the views.
+LOCKUP_HOPS_DIR := $(FLOW_BUILD)/lockup_hops
+LOCKUP_HOPS_FAULT := tests/cases/lockup_hops_fault.sdc
+LOCKUP_HOPS_INPUTS := $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(SCAN_LAYOUT_DESCRIPTION) scripts/lockup_hops.tcl \
+  constraints/shift.sdc constraints/pothole_mcs.sdc $(VIEWS_DIR)/pothole_mcs.v \
+  $(filter %_SS_nldm_220123.lib %_FF_nldm_220123.lib,$(VIEWS_SEQ_LIBS))
+lockup_hops = LOCKUP_LIBS='$(call views_libs,$(1))' LOCKUP_NETLIST=$(VIEWS_DIR)/pothole_mcs.v \
+  LOCKUP_SPEF=$(FLOW_BUILD)/final.spef LOCKUP_SDC=constraints/shift.sdc LOCKUP_CORNER=$(1) \
+  LOCKUP_DESCRIPTION=$(SCAN_LAYOUT_DESCRIPTION) LOCKUP_FAULT=$(3) \
+  sta -no_init -no_splash -threads 1 -exit scripts/lockup_hops.tcl > $(2)/$(1).log 2>&1
+
+# Both corners run side by side, and each must end on its PASS line.
+.PHONY: check-lockup-hops check-lockup-hops-fault
+check-lockup-hops: $(LOCKUP_HOPS_INPUTS)
+	rm -rf $(LOCKUP_HOPS_DIR) && mkdir -p $(LOCKUP_HOPS_DIR)
+	$(call lockup_hops,SS,$(LOCKUP_HOPS_DIR)) & slow=$$!; \
+	  $(call lockup_hops,FF,$(LOCKUP_HOPS_DIR)) & fast=$$!; \
+	  wait $$slow; wait $$fast; true
+	@for corner in SS FF; do \
+	  grep -E "^(Error|hold paths|corner|$$corner |lockup hops)" $(LOCKUP_HOPS_DIR)/$$corner.log; \
+	done; true
+	grep -q '^lockup hops SS: PASS' $(LOCKUP_HOPS_DIR)/SS.log
+	grep -q '^lockup hops FF: PASS' $(LOCKUP_HOPS_DIR)/FF.log
+
+# An extra source latency of 6 ns on hclk, more than half the shift period,
+# puts the capture edge after the latch opens, so the hold of the hops out of
+# the latches must fail.
+check-lockup-hops-fault: $(LOCKUP_HOPS_INPUTS) $(LOCKUP_HOPS_FAULT)
+	rm -rf $(LOCKUP_HOPS_DIR)_fault && mkdir -p $(LOCKUP_HOPS_DIR)_fault
+	! $(call lockup_hops,FF,$(LOCKUP_HOPS_DIR)_fault,$(LOCKUP_HOPS_FAULT))
+	grep -E '^(fault|corner|FF |lockup hops)' $(LOCKUP_HOPS_DIR)_fault/FF.log
+	grep -q '^lockup hops FF: FAIL' $(LOCKUP_HOPS_DIR)_fault/FF.log
+	grep -Eq '^FF +[01] +scan_lockup_[01]_0 +out +hold +[1-9][0-9]* +-[0-9.]+ ' $(LOCKUP_HOPS_DIR)_fault/FF.log

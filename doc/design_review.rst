@@ -284,3 +284,38 @@ Implementation
      - high
      - The slices are read once per pick, in its first P2 cycle, and the header is kept in a 46-bit hold register. The two places then hold by an exhaustive search of the ready rule.
      - picks (back-to-back requests to one subchannel while it picks, with the port stalling)
+
+Scan order
+----------
+
+The chains are ordered again along the ``ck_mc`` tree after it is built (run h01). That changes the plan's section "Scan and flop budget", so the amended plan was reviewed once more by a reviewer who saw only the requirements and the plan (items S1 to S4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The west end holds about 250 to 300 ``hclk`` flops. If the reorder walked a whole chain along the ``ck_mc`` tree, an ``hclk`` flop could land between two ``ck_mc`` flops and add two crossings with no lockup latch.
+     - medium
+     - The reorder changes the order only inside each segment between a chain end and a lockup latch, and a segment holds one clock. The plan says so.
+     - ``make check-layout`` on the final DEF (a clock change without a lockup latch fails it), in ``make signoff``
+   * - S2
+     - Equivalence and the chain checks of CI run on the placed design, before the tree, so they never see the new order, and equivalence holds ``scan_en`` at 0.
+     - medium
+     - The chain checks and the shift simulation also run on the final layout, with the chain description written from it. The plan says so.
+     - ``make check-layout`` and ``make scan-shift`` with the final database, in ``make signoff``
+   * - S3
+     - In shift both clocks run at 10 ns from the tester, but the crossing exceptions between ``ck_mc`` and ``hclk`` hold in every mode, so no timing check sees the hops through the two lockup latches.
+     - medium
+     - Older than the reorder. The constraints are not changed. A check of our own times those hops in shift without the crossing exceptions.
+     - ``make check-lockup-hops`` (run s02), in ``make signoff``
+   * - S4
+     - A stitch by location could split a synchronizer pair across chains or put a first stage last before a latch, and the reorder could then not keep the first stage straight before its second.
+     - low
+     - The stitch already keeps each pair in one chain, first stage then second, and the reorder moves the pair as one. The plan says so.
+     - ``make check-layout`` (first-stage order) on the placed and the final DEF

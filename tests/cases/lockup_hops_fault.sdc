@@ -1,0 +1,1 @@
+set_clock_latency -source 6000 [get_clocks hclk]
