@@ -57,3 +57,5 @@ h01b,2026-12-24,52aec4e with the scan reorder and 2-opt,final report and GDS,54,
 h01t,2026-12-24,52aec4e with the scan reorder and 2-opt (layout h01b),sign-off timing group only,54,56355,9152,0,0,8.7,,,,"sign-off: setup +97.33 ps, hold +8.70 ps, 5,469 excepted endpoints","SIGNOFF PARTIAL (--only timing): 8 checks passed (slack 54 of 54, clocks 24 of 24); other checks not run; 38 min at 4 jobs"
 m06,2026-12-24,45817e8 (bench),mutant check on the RTL,54,,,,,,,,,"signoff --only mutants: all 28 of 30, control 19 of 20; survivors 17 and 25 (all), 98 (control), all proved unobservable (m03, m05)","list_ages and depth_bursts in the storm run catch mutants 18 and 90; 12 bench runs 143,158 cycles; 8 min 31 s at 3 jobs"
 e02,2026-12-24,c06823b,deep equivalence fault cases,54,50584,9152,,,,,,,"make equiv-deep-faults: port_gate not equivalent at 582 s, first_and2 (43 input bits held) not equivalent at 111 s","first_and2 is now an AND2 of the open-row table of subchannel 0; the free job of the same fault has no answer after 1,902 s"
+w11,2026-12-24,52aec4e (layout f22),make signoff from a clean checkout,54,57946,9152,0,0,8.7,0,0,11748,"as w08; record 25 of 25 against the record of w09","SIGNOFF PASS, 30 checks; project checks 20 of 20; 124 min at 4 threads beside other runs"
+w12,2026-12-25,34927fd (layout h01b),whole sign-off with record,54,56355,9152,0,0,8.7,0,0,11632,"setup +97.33 ps, hold +8.70 ps, power 73.18 mW, wire 374,396 um, 5,469 excepted endpoints","SIGNOFF PASS, 29 checks; wrote runs/signoff.csv; 27 min at 10 jobs"
