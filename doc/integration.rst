@@ -3,14 +3,13 @@ Integration notes for POTHOLE-MCS
 
 POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 340.2 x 68.04 um (23,147 um2), the outline frozen with the RTL. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
 
-These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the closed layout of run f22 (commit aef2985), and each table or sentence names the run that measured it:
+These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the released layout h01b (flow of commit 6dd5333, RTL of commit 7c1a1ca), and each table or sentence names the run that measured it:
 
-- ``make check-clocks`` on f22, for the insertion delay, skew and slew of the clock trees
-- the pre-check run on f22, which ran the sign-off's placement, routing, electrical, slack and clocks checks alone on the final DEF of f22, for the mean clock arrival and the netlist and parasitics of the exception count
-- run w08, ``make signoff`` from a clean checkout of commit 3eb1014, which rebuilt f22 with a byte-equal final DEF, for power, IR drop, the BIST bench, the scan chains, the excepted-endpoint figure and the reads of the f22 views
-- run v01, the reads of the f16 views, and the reads of the f22 views in the checkout of w08 after commit ec91cdf
+- run w13, ``make signoff`` from a clean checkout of commit 0531334, which rebuilt h01b with a byte-equal final DEF, for the mean clock arrival of its sign-off run, ``make check-clocks``, the exception count, the scan chains and the reads of the views
+- run w12, the sign-off run that wrote the record of h01b, for power, IR drop and the BIST bench
+- runs w08 and v01, on the earlier layouts f22 and f16, where a figure was not measured again on h01b
 
-``make signoff`` of w08 passed 18 of its 20 steps and failed two. Its whole sign-off run passed 28 checks and failed record alone, because the recorded figures are still those of f16 (the excepted endpoints, worst setup slack and wire length of f22 differ from them). ``make views-read`` failed on a fault of its own SPEF read script, as *Reading the views* below describes. A second whole sign-off run in the same checkout (run w09), which wrote the f22 figures as the record, passed with the same power, IR drop, BIST and excepted-endpoint figures. The run under the release bars is given in the README.
+Run w13 passed its whole sign-off run (SIGNOFF PASS, record compared) and the project's checks; the README gives the release runs.
 
 Requirements on the mesh crosspoint
 -----------------------------------
@@ -66,7 +65,7 @@ The layout places the pins in the order of three pin-order lists, one pin a line
      - 129
      - west end
 
-The spans are those of the floorplan of run p01 (*Specification of POTHOLE-MCS*, section "Pins"). The final DEF of f22 places every pin where f16 placed it, and the LEF of the hand-off carries the exact positions.
+The spans are those of the floorplan of run p01 (*Specification of POTHOLE-MCS*, section "Pins"). The final DEF of h01b places every pin where f16 placed it, and the LEF of the hand-off carries the exact positions.
 
 North edge
 ~~~~~~~~~~
@@ -245,47 +244,47 @@ The block carries its own clock trees, with the ``ck_mc`` root at the centre of 
      - TT
      - FF
    * - ``ck_mc`` mean arrival at the registers, from the pin (ps)
-     - pre-check run on f22
-     - 217.9
-     - 164.1
-     - 133.8
+     - w13, sign-off run
+     - 218.2
+     - 164.3
+     - 134.0
    * - ``hclk`` mean arrival at the registers (ps)
-     - pre-check run on f22
-     - 69.9
-     - 53.0
-     - 43.7
+     - w13, sign-off run
+     - 70.4
+     - 53.4
+     - 43.9
    * - ``ck_mc`` port registers off the mean, worst (ps)
-     - pre-check run on f22
-     - 9.4 of 399
-     - 7.4
-     - 8.0
+     - w13, sign-off run
+     - 8.7 of 399
+     - 8.6
+     - 9.2
    * - ``hclk`` port registers off the mean, worst (ps)
-     - pre-check run on f22
+     - w13, sign-off run
      - 1.7 of 278
-     - 2.0
+     - 2.1
      - 2.3
    * - ``ck_mc`` port registers off the mean of all sinks, worst, func and mbist (ps)
-     - f22, ``make check-clocks``
-     - 9.9 of 401
-     - 7.0
-     - 7.9
+     - w13, ``make check-clocks``
+     - 9.6 of 401
+     - 8.5
+     - 9.4
    * - ``ck_mc`` insertion delay, min / mean / max over 8,908 sinks (ps)
-     - f22, ``make check-clocks``
-     - 193.4 / 234.9 / 251.7
-     - 145.1 / 176.3 / 190.7
-     - 117.2 / 143.4 / 156.2
+     - w13, ``make check-clocks``
+     - 193.2 / 235.2 / 251.8
+     - 145.0 / 176.6 / 191.2
+     - 117.7 / 143.6 / 157.6
    * - ``hclk`` insertion delay, min / mean / max over 278 sinks (ps)
-     - f22, ``make check-clocks``
-     - 63.3 / 77.6 / 79.5
-     - 47.6 / 58.6 / 60.9
-     - 38.8 / 48.0 / 50.6
+     - w13, ``make check-clocks``
+     - 63.4 / 77.8 / 79.6
+     - 47.7 / 58.7 / 61.0
+     - 38.9 / 48.1 / 50.6
    * - clock-pin slew at every pin of the tree, worst (ps)
-     - f22, ``make check-clocks``
-     - 48.8
-     - 40.3 (limit 60)
-     - 38.5
+     - w13, ``make check-clocks``
+     - 51.1
+     - 42.8 (limit 60)
+     - 39.8
 
-The two means of ``ck_mc`` differ by 17.0 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (the pre-check run on f22) is the one that the port budgets count from, and the SDC views that run w08 wrote from f22 carry the same mean arrivals in their headers. The spread of ``ck_mc`` over all sinks (skew 25.7 ps at SS, f22 ``make check-clocks``) is internal to the block and is timed by its sign-off. In shift mode ``make check-clocks`` counts 2,398 ``ck_mc`` port registers, which sit within 9.9, 7.8 and 8.7 ps of the mean at SS, TT and FF.
+The two means of ``ck_mc`` differ by 17.0 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (run w13) is the one that the port budgets count from, and the SDC views written from h01b carry the mean arrivals in their headers. The spread of ``ck_mc`` over all sinks (skew 26.0 ps at SS, w13 ``make check-clocks``) is internal to the block and is timed by its sign-off. In shift mode ``make check-clocks`` counts 2,398 ``ck_mc`` port registers, which sit within 9.6, 9.3 and 10.1 ps of the mean at SS, TT and FF.
 
 Resets
 ------
@@ -310,7 +309,7 @@ The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` re
 Timing exceptions
 -----------------
 
-The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of the pre-check run on f22. The target counts each exception in every mode and checks the sum against the sign-off's figure.
+The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of the sign-off run of w13 on h01b. The target counts each exception in every mode and checks the sum against the sign-off's figure.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +370,9 @@ The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the cr
      - 4,563
      - 453
 
-The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of run w08, and ``make count-exceptions`` of w08 found the same counts on its own netlist and parasitics. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
+The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of runs w12 and w13, and ``make count-exceptions`` of w13 found these counts on h01b, as w08 did on f22. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
 
-The sign-off counts 12 exceptions (run w08). Its timing help counts case analysis as an exception too, and the constraints hold three ``set_case_analysis`` commands besides the nine path exceptions: the mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, which each mode holds at its own values (section *Modes*). The nine and the three make the 12. We read this from the help text and the constraints; the sign-off report gives the count only, not the list.
+The sign-off counts 12 exceptions (runs w08 and w12). Its timing help counts case analysis as an exception too, and the constraints hold three ``set_case_analysis`` commands besides the nine path exceptions: the mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, which each mode holds at its own values (section *Modes*). The nine and the three make the 12. We read this from the help text and the constraints; the sign-off report gives the count only, not the list.
 
 Power and IR drop
 -----------------
@@ -382,15 +381,15 @@ Power and IR drop
    :header-rows: 1
 
    * - figure
-     - run w08
+     - run w12 (h01b), or w08 (f22) where marked
    * - power on the workload (func, TT, 4,704 ns of bench activity)
-     - 73.2 mW
+     - 73.2 mW (73.18 mW; f22: 73.23 mW)
    * - of it in the 16 macros, from their typical views and 1.5 mW and 0.8 mW each
-     - 57.2 mW
+     - 57.2 mW (w08)
    * - leakage
-     - 2.2 mW
+     - 2.2 mW (w08)
    * - clock network
-     - 3.4 mW
+     - 3.4 mW (w08)
    * - static IR drop, VDD
      - 17.1 mV (2.45% of 0.63 V) at header slice 0 of subchannel 1
    * - static IR drop, VSS
@@ -470,7 +469,7 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift
    :header-rows: 1
 
    * - chains
-     - flops each (f22, run w08)
+     - flops each (h01b, run w13)
      - lockup latches
    * - 0
      - 571
@@ -485,7 +484,7 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift
      - 9,152 (limit 600 a chain)
      - 2
 
-The figures are those of the chain description that run w08 traced in the final DEF of f22, on which ``make check-layout`` of w08 passed its chain checks. On f16 only chain 0 crossed between the clocks, with one lockup latch.
+The figures are those of the chain description that run w13 traced in the final DEF of h01b, on which ``make check-layout`` of w13 passed its chain checks. The reorder of run h01 keeps each chain's flops, so the lengths equal those of f22 (run w08). On f16 only chain 0 crossed between the clocks, with one lockup latch.
 
 The chain description is written by ``make scan-description`` into ``build/flow/scan_description.txt``. It lists, for each chain, its scan-in and scan-out pins, its length and lockup latches, and every flop in shift order with its clock, edge, nearest clock gate and inversion, together with the port values held during the shift.
 
@@ -521,7 +520,7 @@ The three mode pins are static in each mode and are set by the tester or the chi
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, written from f22, and the sign-off's rebuilt check compares them with the built ones. In run w08 it found them equal to those built from f22 (4 of 4 items). The Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, written from h01b, and the sign-off's rebuilt check compares them with the built ones. In runs w12 and w13 it found them equal to those built from h01b (4 of 4 items). The Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +557,10 @@ Reading the views
 - the GDS in KLayout, for its top cell, outline and the 16 macro instances
 - the netlist against the router's netlist of the database (the same design) and against the sign-off's netlist of the layout (the same file)
 
-``make views-read-fault`` shows each read failing on a bad copy of its view. Run v01 read the views of f16 this way: every read passed, and each of the six bad copies failed. Run w08 repeated both targets on the views of f22 as part of ``make signoff``. Each of the six bad copies failed again, but ``make views-read`` stopped at the SS SPEF: a full adder of f22 leaves an output pin unconnected, and the read script failed on its own query for that pin's net. Commit ec91cdf counts such a pin as a driver without a load, and ``make views-read`` (15 reads) and ``make views-read-fault`` then passed on the views of f22 in the same checkout. The points below come from v01 unless a figure names w08.
+``make views-read-fault`` shows each read failing on a bad copy of its view. Run v01 read the views of f16 this way: every read passed, and each of the six bad copies failed. Run w08 repeated both targets on the views of f22 as part of ``make signoff``. Each of the six bad copies failed again, but ``make views-read`` stopped at the SS SPEF: a full adder of f22 leaves an output pin unconnected, and the read script failed on its own query for that pin's net. Commit ec91cdf counts such a pin as a driver without a load, and ``make views-read`` (15 reads) and ``make views-read-fault`` then passed on the views of f22 in the same checkout. In run w13 both targets passed on the views of h01b (15 reads, all six faults seen). The points below come from v01 unless a figure names w08 or w13.
 
 - Load one Liberty model per timing session. With several corners in one session the block's pins come from the first model read and its delays from the last, so the fast corner can take the slow values. Read one per session, the FF clock-to-output arc is below the SS arc at every one of the 229 outputs (0.543 to 0.626 of it on f16).
 - 46 of the 541 signal pins carry no arc in the models: the two tied outputs ``ahb_hreadyout`` and ``ahb_hresp``, the three mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, held by case analysis in the functional constraints that the models are written from, and 41 inputs that nothing reads (``mesh_req_hdr[111:73]``, ``ahb_htrans[0]``, ``ahb_hwdata[31]``). The models give no timing for shift and mbist, which the chip must time on the netlist, the SPEF and the SDC of the mode.
-- The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin. On the f22 models in run w08, setup is then met with 189 ps or more at SS, but hold at the inputs reads up to 167.4 ps short (``scan_in[10]`` at SS, and 19.1 ps at ``ahb_hwdata[12]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 217.9 ps at SS on f22 by the pre-check run). Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
-- The SPEF has no entry for drivers whose nets carry no wire and no load: on f16 (v01) the 41 unread inputs and 20 carry outputs of full adders that drive nothing, and on f22 the same 41 inputs and 17 cell outputs. Every net with a load was annotated on f16.
+- The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin. On the h01b models in run w13, setup is then met with 177 ps or more at SS, but hold at the inputs reads up to 174.5 ps short (``scan_in[10]`` at SS, and 17.8 ps at ``ahb_hwdata[8]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 218.2 ps at SS by the sign-off run of w13). On the f22 models in run w08 the figures were 189 ps and 167.4 ps. Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
+- The SPEF has no entry for drivers whose nets carry no wire and no load: on f16 (v01) the 41 unread inputs and 20 carry outputs of full adders that drive nothing, and on f22 and h01b the same 41 inputs and 17 cell outputs. Every net with a load was annotated on f16.
 - The LEF was read by the router alone, and its pins were not placed at a chip top or routed to. The GDS read found the macros as empty cells and did not merge them or run any deck.
