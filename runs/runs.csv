@@ -59,3 +59,6 @@ m06,2026-12-24,45817e8 (bench),mutant check on the RTL,54,,,,,,,,,"signoff --onl
 e02,2026-12-24,c06823b,deep equivalence fault cases,54,50584,9152,,,,,,,"make equiv-deep-faults: port_gate not equivalent at 582 s, first_and2 (43 input bits held) not equivalent at 111 s","first_and2 is now an AND2 of the open-row table of subchannel 0; the free job of the same fault has no answer after 1,902 s"
 w11,2026-12-24,52aec4e (layout f22),make signoff from a clean checkout,54,57946,9152,0,0,8.7,0,0,11748,"as w08; record 25 of 25 against the record of w09","SIGNOFF PASS, 30 checks; project checks 20 of 20; 124 min at 4 threads beside other runs"
 w12,2026-12-25,34927fd (layout h01b),whole sign-off with record,54,56355,9152,0,0,8.7,0,0,11632,"setup +97.33 ps, hold +8.70 ps, power 73.18 mW, wire 374,396 um, 5,469 excepted endpoints","SIGNOFF PASS, 29 checks; wrote runs/signoff.csv; 27 min at 10 jobs"
+w13,2026-12-25,0531334 (layout h01b),make signoff from a clean checkout,54,56355,9152,0,0,8.7,0,0,11632,"setup +97.33 ps, hold +8.70 ps; record 25 of 25 against w12","SIGNOFF PASS, 30 checks; project checks 22 of 22; final DEF byte-equal to h01b; 98 min"
+w14,2026-12-25,0531334 with the w12 record,whole sign-off with the release bars and make views,54,56355,9152,0,0,8.7,0,0,11632,"as w13","SIGNOFF PASS under --release: 30 checks, lock and record compared, rebuilt 4 of 4; 21 min at 12 jobs; make views exit 0"
+ci05,2026-12-25,0531334,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"17 of 17 checks passed","936 s"
