@@ -406,6 +406,32 @@ BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE 
 
 The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old, and a refusal shows in ERROR about one round trip after the write.
 
+So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. At the clocks of func mode the wait lasts at most 88 ``ck_mc`` cycles (104 ns), and about 50 when no transfer is under way at the write.
+
+``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. At the clocks of func mode that is at most 31 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 8 when no configuration transfer is under way at the write. A tester that watches the pin waits 31 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - STATUS and BIST_RESULT
+   * - a start accepted in ``ck_mc``
+     - held until the wait ends, then the new run: BIST_BUSY = 1 until done
+   * - a start refused in ``ck_mc`` (``bist_mode`` = 0 or the block not idle)
+     - held until the wait ends, then the previous values, with ERROR.BIST_REFUSED = 1
+   * - a start that reaches ``ck_mc`` during a run
+     - held until the wait ends, then the state of the run in progress, which is not restarted
+   * - a second write of BIST_START while the first start is pending or travelling to ``ck_mc``
+     - ignored, and the wait of the first start goes on unchanged
+   * - a write of BIST_START after the first start's configuration transfer has been acknowledged, while its wait goes on
+     - a new start: it travels to ``ck_mc`` and the wait begins again from this write
+   * - ``hresetn`` during the wait
+     - the wait ends with the reset. A start not yet launched to ``ck_mc`` is dropped. STATUS reads 0x00000010 and BIST_RESULT 0 until the first status transfer, and then the ``ck_mc`` state, which holds the previous run's results if the start was dropped
+   * - ``mc_rst_n`` during the wait
+     - held until the first status transfer that lands after both sides of the crossing have restarted, which shows the ``ck_mc`` reset state (every BIST field 0). A start not yet in ``ck_mc`` is dropped without an error, and a run in progress stops
+   * - a write of BIST_START during an ``mc_rst_n`` reset
+     - the start is dropped without an error, and the fields are held as in the row above
+
 BIST registers
 ~~~~~~~~~~~~~~
 
@@ -416,6 +442,7 @@ BIST registers
      - bits
      - access
      - reset
+     - from a write of BIST_START until the wait ends
      - during a run
      - after ``hresetn`` alone
      - after ``mc_rst_n`` alone
@@ -423,6 +450,7 @@ BIST registers
      - [0]
      - WO, reads 0
      - 0
+     - a start taken, see the cases below
      - a write is ignored without an error
      - a start not yet launched to ``ck_mc`` is dropped
      - a start written during the reset, or not yet in ``ck_mc``, is dropped without an error
@@ -431,18 +459,21 @@ BIST registers
      - RO
      - 0
      - 1
+     - 1
      - 0 until the first status transfer, then the ``ck_mc`` state
      - old value until the next status transfer, then 0
    * - STATUS.BIST_DONE
      - [2]
      - RO
      - 0
-     - 0, once the first status transfer after the start has landed
+     - 0
+     - 0
      - as BIST_BUSY
      - as BIST_BUSY
    * - STATUS.BIST_FAIL
      - [3]
      - RO
+     - 0
      - 0
      - 0
      - as BIST_BUSY
@@ -451,12 +482,14 @@ BIST registers
      - [4]
      - W1C
      - 0
+     - set no later than the end of the wait if the start is refused
      - unchanged (a start during a run is not refused)
      - 0
      - kept
    * - BIST_RESULT.FAIL
      - [15:0], bit = macro index
      - RO
+     - 0
      - 0
      - 0
      - 0 until the first status transfer, then the kept results
@@ -466,12 +499,14 @@ BIST registers
      - RO
      - 0
      - 0
+     - 0
      - as FAIL
      - as FAIL
    * - BIST_CYCLES
      - [13:0]
      - RO
      - 0
+     - not held, the copy of ``ck_mc``
      - counts up, 5,125 at the end of a full run
      - as FAIL
      - as FAIL
@@ -479,6 +514,7 @@ BIST registers
      - 
      - out
      - 0
+     - unchanged until the start reaches ``ck_mc``, then 0 if it is accepted
      - 0 from the cycle after the accepted start
      - unchanged
      - 0 once the reset has passed its synchronizer
@@ -486,13 +522,14 @@ BIST registers
      - 
      - out
      - 0
+     - as ``bist_done``
      - 0
      - unchanged
      - 0 once the reset has passed its synchronizer
 
 FAIL and PASS are both gated by done, so a run in progress reads 0 in both halves of BIST_RESULT. PASS is formed in ``hclk`` as done and not fail. ``bist_fail`` is registered in ``ck_mc`` and follows a change of ``bist_sel`` one cycle later. An ``hresetn`` alone leaves the BIST results in ``ck_mc`` untouched.
 
-Note that an accepted start clears the results in ``ck_mc`` at once, but STATUS and BIST_RESULT show the previous run's values until the first status transfer after the start has landed. After a second run, software must not take STATUS.BIST_DONE = 1 as the end of the new run until it has seen BIST_BUSY = 1 or BIST_DONE = 0.
+An accepted start clears the results in ``ck_mc`` at once. The wait after the write covers the status transfers that may still carry the previous run's values, so a read of STATUS after the write never shows them as the new run's.
 
 Scan
 ~~~~
@@ -530,4 +567,4 @@ Where requests meet
    * - a write of 1 to an ERROR bit in the cycle in which the event arrives
      - the bit stays set
    * - a BIST start written while one is pending or running
-     - ignored
+     - ignored in ``hclk`` while one is pending or travelling, and in ``ck_mc`` during a run (see Memory BIST for what STATUS reads)

@@ -646,7 +646,10 @@ A reset of each domain alone has these effects.
      - both sides restart, and the reset values are loaded into ``ck_mc``
    * - BIST start written but not yet in ``ck_mc``
      - cancelled
-     - not specified
+     - cancelled if not yet launched. A launched start can still reach ``ck_mc`` and run
+   * - wait of STATUS and BIST_RESULT after a start (see Memory BIST)
+     - goes on until the first status transfer after both sides restart, which carries the reset state
+     - ends with the reset
    * - STATUS.CFG_BUSY
      - 1 until the reload has landed
      - 1 until the reset values have landed
@@ -692,6 +695,18 @@ Memory BIST
 -----------
 
 The entry rule is in *Interface of POTHOLE-MCS*, section "Memory BIST". Traffic is drained until STATUS.IDLE reads 1, ``bist_mode`` is set, and BIST_START is written. The start is accepted in ``ck_mc`` only with ``bist_mode`` = 1 and both idle signals of the front and back ends high. The collars own the macros from the accepted start until done, so traffic queued before that drains normally (item 7). A start that reaches ``ck_mc`` while a run is in progress is ignored without an error.
+
+The copy of the status in ``hclk`` is refreshed by a free-running handshake, so a status transfer that lands after the start's write may have been taken in ``ck_mc`` before the start arrived there. To keep a stale BIST_DONE = 1 from the previous run away from software, the ``hclk`` side of ``mcs_cfg_cdc`` holds the BIST fields of STATUS and BIST_RESULT as a run in progress (busy 1, done, fail and pass 0) from a start taken in ``hclk`` until its answer is known to be in the copy. The hold is the OR of three terms:
+
+- the start is pending or travelling, which the crossing already knows (``start_pending``, or ``held_start`` with the configuration request high)
+- ``start_acked``, set in the ``hclk`` cycle after the acknowledge of the transfer that carried the start is seen, and cleared by the next status capture
+- ``start_landed``, set by that capture and cleared by the one after it
+
+The second capture after the acknowledge always carries a status taken after the start was judged. The acknowledge reaches ``hclk`` only after ``ck_mc`` has captured the transfer, and ``bist_start`` and the refusal event follow in the next ``ck_mc`` cycle, busy and done one cycle later. The snapshot of the second capture is launched only after ``ck_mc`` has seen the acknowledge of the first capture and both handshake levels have returned to 0, which takes at least six ``ck_mc`` edges after the first capture. The first capture alone is not enough, because its snapshot may have been launched before the start arrived.
+
+A start taken in ``hclk`` clears both flags, so a new start restarts the wait. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). ``bist_done`` falls at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 31 ``ck_mc`` cycles) after the write, when a configuration transfer has just been launched and must complete first, and the wait ends at most 12 ``ck_mc`` + 12 ``hclk`` cycles after the write plus two status round trips of 8 ``ck_mc`` + 8 ``hclk`` cycles each (102.9 ns, 88 ``ck_mc`` cycles).
+
+The ``hclk`` flops ``start_acked`` and ``start_landed`` were added as the first ECO of the layout of release 1.0. They are scan flops in a chain segment of ``hclk``.
 
 The controller runs March C- on all 16 macros at once. Every operation takes one cycle, because each macro has one port.
 
