@@ -62,3 +62,4 @@ w12,2026-12-25,34927fd (layout h01b),whole sign-off with record,54,56355,9152,0,
 w13,2026-12-25,0531334 (layout h01b),make signoff from a clean checkout,54,56355,9152,0,0,8.7,0,0,11632,"setup +97.33 ps, hold +8.70 ps; record 25 of 25 against w12","SIGNOFF PASS, 30 checks; project checks 22 of 22; final DEF byte-equal to h01b; 98 min"
 w14,2026-12-25,0531334 with the w12 record,whole sign-off with the release bars and make views,54,56355,9152,0,0,8.7,0,0,11632,"as w13","SIGNOFF PASS under --release: 30 checks, lock and record compared, rebuilt 4 of 4; 21 min at 12 jobs; make views exit 0"
 ci05,2026-12-25,0531334,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"17 of 17 checks passed","936 s"
+m07,2026-12-25,745b96b with this bench,bench grant check and mutant check on the RTL,54,,,,,,,,,"signoff --only bench,coverage,mutants: bench 16 of 16, lines 99.736%, branches 98.457%, mutants all 28 of 30, control 19 of 20; survivors 17 and 25 (all), 98 (control)","exact grant check from the head counters; 512 of 512 retry-list read stuck-ats fail the storm run (508 before); 12 bench runs 143,158 cycles, 6.866 s; 7 min 36 s at 4 jobs"
