@@ -27,7 +27,7 @@ f22    f21 with trunk buffers every 60 um                  0         +84.1  +8.9
 (1) with the lowered reserves M2 0.10, M4 0.05 and M6 0. Every other run has
 M2 0.20, M4 0.15 and M6 0.15. Setup and hold are the flow's final report at
 SS and FF; the clock figures are ``make check-clocks`` on the final DEF and the
-flow's extraction. f22 was built twice, in the lead's build folder and in a
+flow's extraction. f22 was built twice, in the main work tree's build folder and in a
 trial clone from the same placement (exp D), with byte-equal final DEFs.
 
 In f20 the clock slew of 82 ps sat at the input of an SRAM clock buffer that

@@ -52,6 +52,6 @@ committed views equal to the built ones (rebuilt 4 of 4).
 
 Not run: ``make signoff`` on a clean checkout of the commit that holds the
 renewed record, which would compare the record and pass it if the layout repeats
-(the flow at 4 threads repeated f22 byte for byte in the lead's build, in a
+(the flow at 4 threads repeated f22 byte for byte in the main work tree's build, in a
 trial clone and in w08).
 
