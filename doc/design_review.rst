@@ -319,3 +319,43 @@ The chains are ordered again along the ``ck_mc`` tree after it is built (run h01
      - low
      - The stitch already keeps each pair in one chain, first stage then second, and the reorder moves the pair as one. The plan says so.
      - ``make check-layout`` (first-stage order) on the placed and the final DEF
+
+BIST status after a start (ECO 1)
+---------------------------------
+
+Firmware asked to poll STATUS.BIST_DONE alone, so STATUS and BIST_RESULT now read as a run in progress from the write of BIST_START until a status taken after the start has landed. The change touches the crossing and both resets, so the amended specification and interface were reviewed before the RTL patch by a reviewer who saw only the requirements and those two documents (items E1 to E5). The reviewer worked the write in each phase of the configuration and status handshakes, a start during a run, a refused start, second starts in each phase, a configuration write beside the start, and each reset alone at each point of the wait. Those cases passed except as listed, and each is a test of the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The specification called every port registered but two, which makes ``ahb_hrdata`` a flop. A read straight after the start's write would then load the unheld copy in the write's data phase and return the old BIST_DONE = 1.
+     - high as read
+     - Not a fault of the design: ``ahb_hrdata`` is the read multiplexer of registered values in the read's own data phase, which is the cycle after the write's, when the hold is already on. The specification and the interface now say so.
+     - ``bist_rerun`` (poll from the read straight after the write, back-to-back reads), ``bist_phase``
+   * - E2
+     - A refused start ends its wait with the previous values, so a poll of BIST_DONE alone can take an old DONE = 1 as the new run's, or wait for ever if no results are kept. A start written just after ``bist_mode`` rises can be refused, since the mode passes a synchronizer.
+     - medium
+     - The refusal keeps the previous values, as firmware asked. The interface now says that polling BIST_DONE alone serves an accepted start, that software reads ERROR.BIST_REFUSED when the poll ends and gives the poll a time-out of 12,100 ``ck_mc`` cycles, and that ``bist_mode`` is set at least 4 ``ck_mc`` cycles before the write.
+     - ``bist_cases`` (refused starts: previous values and ERROR.BIST_REFUSED = 1 at the end of the wait)
+   * - E3
+     - A start written in the first ``hclk`` cycles after ``mc_rst_n`` rises, while the crossing is still in reset, is dropped without an error, and the wait ends with the reset state, in which BIST_DONE stays 0.
+     - medium
+     - The interface states the window: after a ``ck_mc`` reset the start is written once STATUS.CFG_BUSY reads 0, and an earlier start may be dropped. No stale value is read in that case.
+     - ``bist_reset`` (starts written during the reset: held, then the reset state)
+   * - E4
+     - The bounds mixed two ways of counting the handshake phases: ``bist_done`` 31 cycles had no margin, "at most 8" was 8.1, and "about 50" was no bound (64.6).
+     - low
+     - The specification derives each bound with one count, and the interface states 32 and 9 cycles for ``bist_done``, 90 and 65 for the wait.
+     - every new test checks the wait against 90 and the fall of ``bist_done`` against 32 (figures ``bist_wait_cycles`` and ``bist_done_fall_cycles``)
+   * - E5
+     - Two rows of the interface contradicted the hold: STATUS reads 0x00000010 after ``hresetn`` until the first transfers, and a start written during a run "is ignored".
+     - low
+     - The hold wins over the reset values of STATUS, and the register table says that a start taken in ``hclk`` is ignored in ``ck_mc`` during a run while its wait ends with the run's state.
+     - ``bist_reset`` (a start after ``hresetn``), ``bist_cases`` (a start during a run)

@@ -406,9 +406,11 @@ BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE 
 
 The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old, and a refusal shows in ERROR about one round trip after the write.
 
-So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. At the clocks of func mode the wait lasts at most 88 ``ck_mc`` cycles (104 ns), and about 50 when no transfer is under way at the write.
+So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). That is the data phase of the next transfer, and ``ahb_hrdata`` is formed in the data phase from registered values, so a read straight after the write is already held. During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. At the clocks of func mode the wait ends at most 90 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 65 when no configuration transfer is under way at the write.
 
-``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. At the clocks of func mode that is at most 31 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 8 when no configuration transfer is under way at the write. A tester that watches the pin waits 31 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
+Polling BIST_DONE alone serves an accepted start. A refused start ends its wait with the previous values, which can include BIST_DONE = 1, so software reads ERROR.BIST_REFUSED when the poll ends, and gives the poll a time-out of 12,100 ``ck_mc`` cycles (the wait and the run). To avoid a refusal, ``bist_mode`` is set at least 4 ``ck_mc`` cycles before the write, since it passes a synchronizer, and after a ``ck_mc`` reset the start is written only once STATUS.CFG_BUSY reads 0. A start written earlier, while the crossing restarts, is dropped without an error, and the wait then ends with the reset state, in which BIST_DONE stays 0.
+
+``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. At the clocks of func mode that is at most 32 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 9 when no configuration transfer is under way at the write. A tester that watches the pin waits 32 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,7 @@ So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields 
    * - a write of BIST_START after the first start's configuration transfer has been acknowledged, while its wait goes on
      - a new start: it travels to ``ck_mc`` and the wait begins again from this write
    * - ``hresetn`` during the wait
-     - the wait ends with the reset. A start not yet launched to ``ck_mc`` is dropped. STATUS reads 0x00000010 and BIST_RESULT 0 until the first status transfer, and then the ``ck_mc`` state, which holds the previous run's results if the start was dropped
+     - the wait ends with the reset. A start not yet launched to ``ck_mc`` is dropped. STATUS reads 0x00000010 and BIST_RESULT 0 until the first status transfer, and then the ``ck_mc`` state, which holds the previous run's results if the start was dropped. A start written after the reset has its own wait, which holds the BIST fields over the reset values
    * - ``mc_rst_n`` during the wait
      - held until the first status transfer that lands after both sides of the crossing have restarted, which shows the ``ck_mc`` reset state (every BIST field 0). A start not yet in ``ck_mc`` is dropped without an error, and a run in progress stops
    * - a write of BIST_START during an ``mc_rst_n`` reset
@@ -451,7 +453,7 @@ BIST registers
      - WO, reads 0
      - 0
      - a start taken, see the cases below
-     - a write is ignored without an error
+     - a start taken in ``hclk`` is ignored in ``ck_mc`` without an error, and its wait ends with the run's state
      - a start not yet launched to ``ck_mc`` is dropped
      - a start written during the reset, or not yet in ``ck_mc``, is dropped without an error
    * - STATUS.BIST_BUSY

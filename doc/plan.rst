@@ -704,7 +704,7 @@ The copy of the status in ``hclk`` is refreshed by a free-running handshake, so 
 
 The second capture after the acknowledge always carries a status taken after the start was judged. The acknowledge reaches ``hclk`` only after ``ck_mc`` has captured the transfer, and ``bist_start`` and the refusal event follow in the next ``ck_mc`` cycle, busy and done one cycle later. The snapshot of the second capture is launched only after ``ck_mc`` has seen the acknowledge of the first capture and both handshake levels have returned to 0, which takes at least six ``ck_mc`` edges after the first capture. The first capture alone is not enough, because its snapshot may have been launched before the start arrived.
 
-A start taken in ``hclk`` clears both flags, so a new start restarts the wait. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). ``bist_done`` falls at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 31 ``ck_mc`` cycles) after the write, when a configuration transfer has just been launched and must complete first, and the wait ends at most 12 ``ck_mc`` + 12 ``hclk`` cycles after the write plus two status round trips of 8 ``ck_mc`` + 8 ``hclk`` cycles each (102.9 ns, 88 ``ck_mc`` cycles).
+A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves room for a count that takes one more cycle of alignment at a crossing.
 
 The ``hclk`` flops ``start_acked`` and ``start_landed`` were added as the first ECO of the layout of release 1.0. They are scan flops in a chain segment of ``hclk``.
 
@@ -800,7 +800,7 @@ At the slow corner (SS, 0.63 V, 100 C) a ``ck_mc`` stage has this budget.
 
 We design each stage to 950 ps of logic and wire. An ``hclk`` stage has 2,230 ps on the same terms.
 
-The port budgets leave the block part of each cycle after the neighbour's delay. Every port is registered inside the block except ``mesh_req_valid`` into the ready register and ``seqN_cmd_ready`` into the port register's hold and the P2 wait.
+The port budgets leave the block part of each cycle after the neighbour's delay. Every port is registered inside the block except ``mesh_req_valid`` into the ready register and ``seqN_cmd_ready`` into the port register's hold and the P2 wait. ``ahb_hrdata`` is the read multiplexer of registered values, selected by the registered address of the data phase.
 
 .. list-table::
    :header-rows: 1
