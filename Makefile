@@ -4,6 +4,30 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 THREADS ?= 4
 
+# CONTENT KEYS
+# Synthesis, the layout stages and the views are redone when what goes into
+# them changes, not when a date does. Each stage's rule depends on its key,
+# STEM.key from $(call content_key,STEM,FILES,VALUES), which holds VALUES
+# (the make variables that change the result, such as the thread count) and
+# the sha256 of FILES. Every make that needs the stage hashes them again, and
+# the key is rewritten only when its text changes, so a touched input, or a
+# stage that ran again and wrote the same bytes, redoes nothing after it.
+# The hash runs in a make function on a recipe line that expands to + and
+# nothing else. Under make -n or -q no key is written, and a key that would
+# change shows as a line that does nothing.
+content_key_status = $(if $(filter 0,$(.SHELLSTATUS)),,$(error $(1): content key not written))
+content_key_dry := $(if $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS))),--dry)
+
+define content_key_rule
+$(1).key: $(2) content-keys
+	$$(shell scripts/content_key.sh $(content_key_dry) $$@ '$(strip $(3))' $$(filter-out content-keys,$$^))$$(call content_key_status,$$@)
+endef
+
+content_key = $(eval $(call content_key_rule,$(1),$(2),$(3)))$(1).key
+
+.PHONY: content-keys
+content-keys:
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk

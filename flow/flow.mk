@@ -33,6 +33,19 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_WRITE_DEF = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/write_def.tcl
 
+# STAGE KEYS
+# Every stage's key holds the thread count and the options of the flow, and
+# the database and constraints that it takes over from the stage before.
+FLOW_KEYS := $(FLOW_BUILD)/keys
+FLOW_KEY_VALUES := $(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_HOME) $(OPENROAD_EXE)
+
+# Each stage writes its database and constraints with its DEF. The rules
+# have no recipe and only keep a parallel make from reading them too early.
+$(addprefix $(FLOW_BUILD)/,2_floorplan.odb 3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb 5_eco.odb): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.def
+$(FLOW_BUILD)/4_cts.sdc: $(FLOW_BUILD)/4_cts.def
+$(FLOW_BUILD)/5_route.sdc: $(FLOW_BUILD)/5_route.def
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.def
+
 .PHONY: floorplan place place-full cts route final picture check-floorplan check-floorplan-fault check-flow-faults \
   check-clocks check-clocks-fault check-layout check-own-faults picture-final
 
@@ -43,7 +56,7 @@ cts: $(FLOW_BUILD)/4_cts.def
 route: $(FLOW_BUILD)/5_route.def
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/2_floorplan.def: $(FLOW_INPUTS)
+$(FLOW_BUILD)/2_floorplan.def: $(call content_key,$(FLOW_KEYS)/floorplan,$(FLOW_INPUTS),$(FLOW_KEY_VALUES))
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/floorplan
 	mkdir -p $(FLOW_RESULTS)
 	$(FLOW_PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
@@ -54,13 +67,15 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_INPUTS)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/2_floorplan.odb
 	FLOW_ODB=$(FLOW_BUILD)/2_floorplan.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
 
-$(FLOW_BUILD)/3_place_gp.def: $(FLOW_BUILD)/2_floorplan.def
+$(FLOW_BUILD)/3_place_gp.def: $(call content_key,$(FLOW_KEYS)/place_gp,$(addprefix $(FLOW_BUILD)/2_floorplan,.def .odb), \
+  $(FLOW_KEY_VALUES))
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_BUILD)/scan_chains.txt
 	$(FLOW_ORFS) -o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/3_place_gp.odb
 	FLOW_ODB=$(FLOW_BUILD)/3_place_gp.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF)
 
-$(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place_gp.def
+$(FLOW_BUILD)/3_place.def: $(call content_key,$(FLOW_KEYS)/place,$(addprefix $(FLOW_BUILD)/3_place_gp,.def .odb), \
+  $(FLOW_KEY_VALUES))
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_6_* $(FLOW_RESULTS)/3_place.*
 	$(FLOW_ORFS) -o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/2_floorplan.sdc \
 	  -o $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb
@@ -77,8 +92,8 @@ FLOW_ROUTED := $(FLOW_CTS_DONE) -o $(FLOW_RESULTS)/5_1_grt.odb -o $(FLOW_RESULTS
 
 # Each stage starts from the database that the stage before saved in the
 # build folder, so a stage can be run again alone.
-$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/3_place.def $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) \
-  tools/cts_balance.tcl tools/cts_args.mk
+$(FLOW_BUILD)/4_cts.def: $(call content_key,$(FLOW_KEYS)/cts,$(addprefix $(FLOW_BUILD)/3_place,.def .odb) \
+  $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) tools/cts_balance.tcl tools/cts_args.mk,$(FLOW_KEY_VALUES))
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/3_place.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) $(FLOW_PLACED) $(FLOW_RESULTS)/4_cts.odb
@@ -94,7 +109,8 @@ FLOW_LOGS := $(CURDIR)/$(FLOW_BUILD)/orfs/logs/asap7/pothole_mcs/base
 FLOW_REPORTS := $(CURDIR)/$(FLOW_BUILD)/orfs/reports/asap7/pothole_mcs/base
 FLOW_OVERFLOW = scripts/route_overflow.sh
 
-$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/4_cts.def $(addprefix $(FLOW_DIR)/hooks/,pre_global_route.tcl post_global_route.tcl)
+$(FLOW_BUILD)/5_route.def: $(call content_key,$(FLOW_KEYS)/route,$(addprefix $(FLOW_BUILD)/4_cts,.def .odb .sdc) \
+  $(addprefix $(FLOW_DIR)/hooks/,pre_global_route.tcl post_global_route.tcl),$(FLOW_KEY_VALUES))
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/4_cts.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
@@ -126,9 +142,12 @@ flow_eco = rm -f $(4) && \
 .PHONY: eco eco-fault
 eco: $(FLOW_BUILD)/5_eco.def
 
-$(FLOW_BUILD)/5_eco.def: $(FLOW_BUILD)/5_route.def $(FLOW_ECO_INPUTS)
+# The unchanged DEF is copied without its date, which would be older than
+# the stage's key.
+$(FLOW_BUILD)/5_eco.def: $(call content_key,$(FLOW_KEYS)/eco,$(addprefix $(FLOW_BUILD)/5_route,.def .odb .sdc) $(FLOW_ECO_INPUTS), \
+  $(FLOW_KEY_VALUES))
 	$(call flow_eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/5_route.sdc,$(FLOW_BUILD)/5_eco.odb,$(FLOW_BUILD)/eco.rpt,5_4_eco)
-	if cmp -s $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb; then cp -p $(FLOW_BUILD)/5_route.def $@; \
+	if cmp -s $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb; then cp $(FLOW_BUILD)/5_route.def $@; \
 	else FLOW_ODB=$(FLOW_BUILD)/5_eco.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF); fi
 
 # The fault case plants setup and hold misses in a copy of the routed
@@ -145,7 +164,8 @@ eco-fault: $(FLOW_BUILD)/5_route.def $(FLOW_ECO_INPUTS) tests/cases/eco_fault.tc
 	$(FLOW_PYTHON) tests/cases/eco_fault_check.py $(FLOW_ECO_FAULT)/eco.rpt
 
 # The GDS is streamed and merged by KLayout from the final DEF.
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/5_eco.def $(FLOW_DIR)/hooks/final_timing.tcl
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(call content_key,$(FLOW_KEYS)/final,$(addprefix $(FLOW_BUILD)/5_eco,.def .odb) \
+  $(FLOW_BUILD)/5_route.sdc $(FLOW_DIR)/hooks/final_timing.tcl,$(FLOW_KEY_VALUES))
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_BUILD)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc
