@@ -38,7 +38,8 @@ SYNTH_PARAMETERS ?=
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/pothole_mcs.sdc $(wildcard design.json) $(RTL_FILES)
+$(SYNTH_NETLIST): $(call content_key,$(SYNTH_DIR)/keys/synth,tools/synth.tcl constraints/pothole_mcs.sdc \
+    $(wildcard design.json) $(RTL_FILES),$(SYNTH) $(SYNTH_LIBS) $(MACRO_NAMES) $(RTL_INCLUDES) $(SYNTH_PARAMETERS))
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	@echo "$(SYNTH) tools/synth.tcl $(SYNTH_DIR) ($(words $(RTL_FILES)) RTL files), log in $(SYNTH_DIR)/synth.log"
@@ -64,12 +65,12 @@ EQUIV_THREADS ?= 4
 EQUIV_GOLDEN_X ?= free
 EQUIV_REF := $(EQUIV_WORK)/ref/ref.v
 
-$(EQUIV_WORK)/place_gp.v: $(EQUIV_ODB) tools/write_netlist.tcl
+$(EQUIV_WORK)/place_gp.v: $(call content_key,$(EQUIV_WORK)/keys/place_gp,$(EQUIV_ODB) tools/write_netlist.tcl,$(PNR) $(EQUIV_THREADS))
 	mkdir -p $(@D)
-	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -no_init -threads $(EQUIV_THREADS) -exit tools/write_netlist.tcl > $@.log 2>&1 \
+	NETLIST_ODB=$(EQUIV_ODB) NETLIST_V=$@ $(PNR) -no_init -threads $(EQUIV_THREADS) -exit tools/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
-$(EQUIV_REF): tools/tools.mk $(wildcard design.json) $(RTL_FILES)
+$(EQUIV_REF): $(call content_key,$(EQUIV_WORK)/keys/ref,tools/tools.mk $(wildcard design.json) $(RTL_FILES))
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(@D)
 	$(SYNTH) ref --top pothole_mcs $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(MACRO_NAMES)) \

@@ -26,6 +26,8 @@ views_libs = $(foreach vt,RVT LVT SLVT,$(VIEWS_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_n
   $(MACRO_LIBS)
 VIEWS_SEQ_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(foreach vt,RVT LVT SLVT,$(VIEWS_WORK)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
+VIEWS_KEYS := $(VIEWS_WORK)/keys
+
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/pothole_mcs,.gds .def .lef .v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pothole_mcs_$(corner).spef $(VIEWS_DIR)/pothole_mcs_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pothole_mcs_$(mode).sdc)
@@ -34,18 +36,19 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/pothole_mcs,.gds .def .lef .v) \
 views: $(VIEWS_FILES) $(VIEWS_DIR)/scan_description.stamp
 
 # LAYOUT AS SIGNED OFF
-$(VIEWS_DIR)/pothole_mcs.gds: $(VIEWS_GDS)
+$(VIEWS_DIR)/pothole_mcs.gds: $(call content_key,$(VIEWS_KEYS)/gds,$(VIEWS_GDS))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_GDS) $@
 
-$(VIEWS_DIR)/pothole_mcs.def: $(VIEWS_DEF)
+$(VIEWS_DIR)/pothole_mcs.def: $(call content_key,$(VIEWS_KEYS)/def,$(VIEWS_DEF))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_DEF) $@
 
 # ABSTRACT AND NETLIST
 # The router's netlist of the database stays in the work folder. The view
 # is written below from the DEF, as the sign-off writes its own.
-$(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_WORK)/router.v &: $(VIEWS_ODB) tools/views.tcl flow/views/lef_finish.py
+$(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_WORK)/router.v &: $(call content_key,$(VIEWS_KEYS)/abstract,$(VIEWS_ODB) tools/views.tcl \
+    flow/views/lef_finish.py,$(PNR) $(VIEWS_THREADS))
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_WORK)/router.v \
 	  $(PNR) -no_init -threads $(VIEWS_THREADS) -exit tools/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
@@ -57,7 +60,7 @@ $(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_WORK)/router.v &: $(VIEWS_ODB) tools/views.
 # its own order of macro pins. OpenROAD from the DEF on the sign-off's LEF
 # list gives the sign-off's netlist of the layout line for line, so the
 # netlist view is written that way.
-$(VIEWS_DIR)/pothole_mcs.v: $(VIEWS_DEF) flow/views/netlist.tcl
+$(VIEWS_DIR)/pothole_mcs.v: $(call content_key,$(VIEWS_KEYS)/netlist,$(VIEWS_DEF) flow/views/netlist.tcl,$(VIEWS_LEFS))
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LEFS='$(VIEWS_LEFS)' VIEWS_DEF=$(VIEWS_DEF) VIEWS_NETLIST=$@.part \
 	  openroad -no_splash -no_init -threads 1 -exit flow/views/netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 \
@@ -67,7 +70,7 @@ $(VIEWS_DIR)/pothole_mcs.v: $(VIEWS_DEF) flow/views/netlist.tcl
 # PARASITICS
 # The sign-off's extraction, run again on this layout. It has one rules
 # model, so every corner gets the same file.
-$(VIEWS_WORK)/extracted.spef: $(VIEWS_DEF) flow/views/extract.tcl
+$(VIEWS_WORK)/extracted.spef: $(call content_key,$(VIEWS_KEYS)/extract,$(VIEWS_DEF) flow/views/extract.tcl,$(VIEWS_LEFS) $(FLOW_PLATFORM))
 	mkdir -p $(@D)
 	VIEWS_LEFS='$(VIEWS_LEFS)' VIEWS_DEF=$(VIEWS_DEF) VIEWS_SETRC=$(FLOW_PLATFORM)/setRC.tcl \
 	  VIEWS_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules VIEWS_SPEF=$@.part \
@@ -76,8 +79,8 @@ $(VIEWS_WORK)/extracted.spef: $(VIEWS_DEF) flow/views/extract.tcl
 	test -s $@.part
 	mv $@.part $@
 
-$(VIEWS_DIR)/pothole_mcs_%.spef: $(VIEWS_WORK)/extracted.spef
-	cp $< $@
+$(VIEWS_DIR)/pothole_mcs_%.spef: $(call content_key,$(VIEWS_KEYS)/spef,$(VIEWS_WORK)/extracted.spef)
+	cp $(VIEWS_WORK)/extracted.spef $@
 
 # FLOP LIBRARIES
 # The clock gate's arcs carry a when condition on ENA and SE, so OpenSTA
@@ -89,8 +92,12 @@ $(VIEWS_WORK)/liberty/%.lib: $(VIEWS_NLDM)/%.lib
 	! cmp -s $< $@
 
 # SDC OF EACH MODE
-$(VIEWS_DIR)/pothole_mcs_%.sdc: $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_WORK)/extracted.spef constraints/%.sdc \
-    constraints/pothole_mcs.sdc flow/views/mode_sdc.tcl $(VIEWS_SEQ_LIBS)
+# The SDC carries the checksum of the DEF, so the DEF is in its key.
+VIEWS_SDC_KEYS := $(foreach mode,$(VIEWS_MODES),$(call content_key,$(VIEWS_KEYS)/sdc_$(mode),$(VIEWS_DIR)/pothole_mcs.v \
+  $(VIEWS_WORK)/extracted.spef $(VIEWS_DEF) constraints/$(mode).sdc constraints/pothole_mcs.sdc flow/views/mode_sdc.tcl \
+  $(VIEWS_SEQ_LIBS),$(VIEWS_THREADS)))
+
+$(VIEWS_DIR)/pothole_mcs_%.sdc: $(VIEWS_KEYS)/sdc_%.key
 	VIEWS_LIBS_SS='$(call views_libs,SS)' VIEWS_LIBS_TT='$(call views_libs,TT)' VIEWS_LIBS_FF='$(call views_libs,FF)' \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_SPEF=$(VIEWS_WORK)/extracted.spef VIEWS_MODE=$* \
 	  VIEWS_CONSTRAINTS=constraints VIEWS_SDC=$@ VIEWS_DEF=$(realpath $(VIEWS_DEF)) \
@@ -102,11 +109,14 @@ $(VIEWS_DIR)/pothole_mcs_%.sdc: $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_WORK)/extract
 # TIMING MODELS
 # The driving cell at the clock port would go into every arc, so the model
 # is written from the functional SDC without it.
-$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/pothole_mcs_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_WORK)/model.sdc: $(call content_key,$(VIEWS_KEYS)/model_sdc,$(VIEWS_DIR)/pothole_mcs_func.sdc)
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/pothole_mcs_func.sdc > $@
 
-$(VIEWS_DIR)/pothole_mcs_%.lib: $(VIEWS_ODB) $(VIEWS_WORK)/extracted.spef $(VIEWS_WORK)/model.sdc tools/views_liberty.tcl \
-    $(VIEWS_SEQ_LIBS)
+VIEWS_LIB_KEYS := $(foreach corner,$(VIEWS_CORNERS),$(call content_key,$(VIEWS_KEYS)/liberty_$(corner),$(VIEWS_ODB) \
+  $(VIEWS_WORK)/extracted.spef $(VIEWS_WORK)/model.sdc tools/views_liberty.tcl $(VIEWS_SEQ_LIBS), \
+  $(PNR) $(VIEWS_THREADS) $(call views_libs,$(corner))))
+
+$(VIEWS_DIR)/pothole_mcs_%.lib: $(VIEWS_KEYS)/liberty_%.key
 	VIEWS_LIBS='$(call views_libs,$*)' VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_WORK)/extracted.spef \
 	  VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_CORNER=$* VIEWS_LIB=$(VIEWS_WORK)/model_$*.lib \
 	  $(PNR) -no_init -threads $(VIEWS_THREADS) -exit tools/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
@@ -116,8 +126,8 @@ $(VIEWS_DIR)/pothole_mcs_%.lib: $(VIEWS_ODB) $(VIEWS_WORK)/extracted.spef $(VIEW
 
 # SCAN CHAINS
 # The chain description is written by the scan-description target, as text
-# or JSON, and copied as it is.
-$(VIEWS_DIR)/scan_description.stamp: scan-description
+# or JSON, and copied as it is. The stamp follows the text file's content.
+$(VIEWS_DIR)/scan_description.stamp: $(call content_key,$(VIEWS_KEYS)/scan_description,$(SCAN_LAYOUT_DESCRIPTION))
 	mkdir -p $(@D)
 	found=0; for kind in txt json; do \
 	  if test -f $(FLOW_BUILD)/scan_description.$$kind; then cp $(FLOW_BUILD)/scan_description.$$kind $(VIEWS_DIR)/; found=1; fi; \
