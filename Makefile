@@ -31,6 +31,7 @@ content-keys:
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/eco1.mk
 include model/model.mk
 include model/model_py.mk
 include tools/views.mk
@@ -54,7 +55,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
-  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault
+  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault eco1-check-function
 
 ci:
 	@pass=0; fail=0; \
@@ -67,8 +68,9 @@ ci:
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the whole sign-off
-# run, then the project's own checks of the final layout. It runs outside
-# CI, and each check runs even when an earlier one fails.
+# run, then the project's own checks of the final layout, and the same for
+# the layout of ECO 1 on its own configuration (flow/eco1.mk). It runs
+# outside CI, and each check runs even when an earlier one fails.
 SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault \
   scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
@@ -79,9 +81,9 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
+signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views eco1-final eco1-views
 	@pass=0; fail=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(ECO1_SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_BUILD)/6_final.odb; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "FAILED $$check"; fi; \
