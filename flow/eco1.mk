@@ -84,7 +84,7 @@ eco1-route:
 ECO1_VIEWS := VIEWS_DIR=$(ECO1)/views VIEWS_COMMITTED=views/eco1 VIEWS_SIGNOFF_NETLIST=build/signoff/pothole_mcs_eco1/layout/final.v
 .PHONY: eco1-views eco1-views-commit
 eco1-views: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds
-	$(ECO1_LAYOUT_MAKE) $(ECO1_VIEWS) views
+	$(ECO1_LAYOUT_MAKE) -j 3 $(ECO1_VIEWS) views
 
 eco1-views-commit: eco1-views
 	$(ECO1_LAYOUT_MAKE) $(ECO1_VIEWS) views-commit

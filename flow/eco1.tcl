@@ -133,8 +133,16 @@ set acked_n [eco_net eco1_start_acked_n]
 set landed_n [eco_net eco1_start_landed_n]
 set acked_d [eco_net eco1_start_acked_d]
 set landed_d [eco_net eco1_start_landed_d]
-set acked_flop [eco_cell {u_cfg_cdc.start_acked$_SDFF_PP0_} $flop_master [list D $acked_d QN $acked_n]]
-set landed_flop [eco_cell {u_cfg_cdc.start_landed$_SDFF_PP0_} $flop_master [list D $landed_d QN $landed_n]]
+set acked_pad [eco_net eco1_start_acked_pad]
+set landed_pad [eco_net eco1_start_landed_pad]
+set acked_flop [eco_cell {u_cfg_cdc.start_acked$_SDFF_PP0_} $flop_master [list D $acked_pad QN $acked_n]]
+set landed_flop [eco_cell {u_cfg_cdc.start_landed$_SDFF_PP0_} $flop_master [list D $landed_pad QN $landed_n]]
+
+# The short path from the hresetn port through one gate read about 1 ps of
+# hold at FF, and the post-route stage pads only misses, so each D input
+# gets one buffer for the flow's hold margin.
+eco_cell eco1_u_acked_pad BUFx2_ASAP7_75t_L [list A $acked_d Y $acked_pad]
+eco_cell eco1_u_landed_pad BUFx2_ASAP7_75t_L [list A $landed_d Y $landed_pad]
 
 # WAIT
 # wait = pending | held_start & cfg_req | acked | landed
