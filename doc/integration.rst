@@ -564,3 +564,37 @@ Reading the views
 - The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin. On the h01b models in run w13, setup is then met with 177 ps or more at SS, but hold at the inputs reads up to 174.5 ps short (``scan_in[10]`` at SS, and 17.8 ps at ``ahb_hwdata[8]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 218.2 ps at SS by the sign-off run of w13). On the f22 models in run w08 the figures were 189 ps and 167.4 ps. Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
 - The SPEF has no entry for drivers whose nets carry no wire and no load: on f16 (v01) the 41 unread inputs and 20 carry outputs of full adders that drive nothing, and on f22 and h01b the same 41 inputs and 17 cell outputs. Every net with a load was annotated on f16.
 - The LEF was read by the router alone, and its pins were not placed at a chip top or routed to. The GDS read found the macros as empty cells and did not merge them or run any deck.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which holds STATUS and BIST_RESULT as a run in progress from the write of BIST_START until a status taken after the start has landed (*Interface of POTHOLE-MCS*, Memory BIST). The change was made on the routed layout of release 1.0 by a scripted stage, so the block's floorplan and clocking are those of release 1.0.
+
+Unchanged from release 1.0, and kept by the sign-off's frozen check against the final layout of release 1.0:
+
+- the outline, every pin, its layer, shape and order, and the LEF abstract, which is byte-equal to that of release 1.0
+- the place of every cell of release 1.0, the macros and the supply grid
+- the ``ck_mc`` tree, its buffers, places and sinks, and the ``hclk`` tree apart from two new sinks on its leaf ``clkbuf_leaf_3_hclk``
+- the ports' behaviour at the pins, ``bist_done`` and ``bist_fail`` included
+
+To take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what changed
+   * - GDS, DEF, netlist
+     - 40 new cells in sites freed of fill at the west end, and 75 nets routed again
+   * - SPEF, SS, TT and FF
+     - the parasitics of those nets
+   * - Liberty, SS, TT and FF
+     - the arcs of the AHB read data, which pass one more gate, and small shifts elsewhere from the ``hclk`` leaf that gained two sinks. The committed copies are in ``views/eco1/``.
+   * - SDC, func, shift and mbist
+     - the ``hclk`` mean arrival moves by about 0.3 ps, and the reference pin of the AHB budgets may differ
+   * - chain description
+     - chain 0 holds 573 flops, with ``u_cfg_cdc.start_acked`` and ``u_cfg_cdc.start_landed`` ahead of ``u_cfg_cdc.start_pending``; test patterns must be generated again from it
+
+Software takes the new rule of *Interface of POTHOLE-MCS*, Memory BIST: after a write of BIST_START it may poll STATUS.BIST_DONE alone, it reads ERROR.BIST_REFUSED when the poll ends, and it gives the poll a time-out of 12,100 ``ck_mc`` cycles. A tester that watches the ``bist_done`` pin waits 32 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
+
+``make eco1-views`` writes the views of the ECO layout into ``build/eco1/views/`` as ``make views`` does for release 1.0, and ``make signoff`` builds and signs off both layouts.
