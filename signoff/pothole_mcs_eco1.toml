@@ -30,13 +30,13 @@ except = ["u_cfg_cdc.start_acked$_SDFF_PP0_", "u_cfg_cdc.start_landed$_SDFF_PP0_
 reason = "a functional ECO on the routed layout of release 1.0, which chip integration already holds; the hclk flops start_acked and start_landed are the change's new clock sinks"
 
 # ECO SIZE
-# The change is 2 flops, 18 gates of the wait and its terms, and 18 mask
-# gates on the copy's busy, done and FAIL bits (38 cells). The post-route
-# stage may add a few repair buffers and size cells on the new paths, but
-# no release cell may move or go.
+# The change is 2 flops with a hold buffer each, 18 gates of the wait and
+# its terms, and 18 mask gates on the copy's busy, done and FAIL bits (40
+# cells). The post-route stage may add a few repair buffers and size cells
+# on the new paths, but no release cell may move or go.
 [[goal]]
 figure = "cells_added"
-min = 38
+min = 40
 max = 50
 
 [[goal]]
@@ -51,9 +51,9 @@ max = 0
 figure = "cells_resized"
 max = 10
 
-# Every net that the new cells drive (38), the 18 copy nets that lose their
+# Every net that the new cells drive (40), the 18 copy nets that lose their
 # read loads, and the 17 release nets that gain a load (14 flop and port
-# terms of the wait, the scan net, scan enable and the hclk leaf) make 73,
+# terms of the wait, the scan net, scan enable and the hclk leaf) make 75,
 # with room for repair.
 [[goal]]
 figure = "nets_rerouted"
