@@ -67,29 +67,41 @@ ci:
 	test $$fail -eq 0
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS, the whole sign-off
-# run, then the project's own checks of the final layout, and the same for
-# the layout of ECO 1 on its own configuration (flow/eco1.mk). It runs
-# outside CI, and each check runs even when an earlier one fails.
+# From a clean checkout: synthesis, the layout to GDS, the hand-off views
+# and the whole sign-off run, then the project's own checks of the final
+# layout, and the same for the layout of ECO 1 on its own configuration
+# (flow/eco1.mk). It runs outside CI, and each check runs even when an
+# earlier one fails. The two lists run side by side, the ECO's into
+# build/signoff_eco1.log, which is printed after it; the two sign-off runs
+# take a lock in turn, so only one runs at a time.
 SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault \
   scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
 # The sign-off's checks run side by side; its figures do not depend on the
 # job count, so it may use more cores than the layout.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LOCK := build/signoff.lock
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views eco1-final eco1-views
-	@pass=0; fail=0; \
-	for check in $(SIGNOFF_CHECKS) $(ECO1_SIGNOFF_CHECKS); do \
+# $(call signoff_list,CHECKS,NAME) runs each check and counts them.
+signoff_list = pass=0; fail=0; \
+	for check in $(1); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FLOW_BUILD)/6_final.odb; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "FAILED $$check"; fi; \
 	done; \
-	echo "$$pass passed, $$fail failed"; \
+	echo "$(2): $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views eco1-final eco1-views
+	@{ $(call signoff_list,$(ECO1_SIGNOFF_CHECKS),ECO 1) ; } > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	{ $(call signoff_list,$(SIGNOFF_CHECKS),release) ; }; release=$$?; \
+	wait $$eco; eco1=$$?; \
+	cat build/signoff_eco1.log; \
+	echo "release list exit $$release, ECO 1 list exit $$eco1"; \
+	test $$release -eq 0 && test $$eco1 -eq 0
 
 # SCAN HOPS THROUGH THE LOCKUP LATCHES
 # Shift mode on the netlist of the views and the final parasitics, one timer

@@ -103,7 +103,7 @@ ECO1_SIGNOFF_CHECKS := eco1-signoff-run $(addprefix eco1-check-,count-exceptions
 
 .PHONY: eco1-signoff-run eco1-check-function
 eco1-signoff-run: $(ECO1_DESIGN) $(ECO1_NETLIST) $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.gds eco1-views
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS)
+	flock $(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS)
 
 eco1-check-%: $(ECO1_DESIGN) $(ECO1_FLOW)/final.def
 	$(ECO1_LAYOUT_MAKE) $(ECO1_CHECK_VARS) $*
