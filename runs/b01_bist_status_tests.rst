@@ -244,3 +244,23 @@ of ``bist_done``. The design review of the change (item E4 of *Design review of
 POTHOLE-MCS*) led the interface to state 90, 32 and 9 cycles from one count of
 the handshake phases. The bench still checks the earlier, tighter figures, and
 the patched RTL meets them (61, 21 and 7 at most).
+
+Twelve runs
+-----------
+
+The sign-off allows twelve bench runs, and the release already has twelve. The
+new tests therefore run after the two mbist runs: ``+then=NAME:SEED,...`` runs
+them one after the other, each with its own seed and with both resets applied
+at the minimum length before it, and the macro models take the fault of
+``bist_rerun`` from a given time (``+sram_late_fault``) and end the release's
+fault on macro 10 before the new tests start (``+sram_fault_until_ns``). Only
+the orchestration changed. The mbist parts print the release's figures
+(``mbist_cycles`` 5131, ``mbist_passed`` 16), and the combined runs print
+``stale_bist_reads`` 0 with 14,683 and 13,438 judged reads, a longest refused
+wait of 58 cycles and falls of ``bist_done`` of at most 7 and 21 cycles. On
+release 1.0's RTL both combined runs fail (20 errors, stopped), and each new
+test alone after mbist fails with 6 to 10 errors. The twelve runs took 20.2 s
+together on a quiet machine and 38.1 s at a load of about 14, against the
+sign-off's 40 s for all runs, so the margin is thin on a busy machine. The
+fault times are absolute and fail the run loudly if the tests before them
+change length.
