@@ -63,3 +63,9 @@ w13,2026-12-25,0531334 (layout h01b),make signoff from a clean checkout,54,56355
 w14,2026-12-25,0531334 with the w12 record,whole sign-off with the release bars and make views,54,56355,9152,0,0,8.7,0,0,11632,"as w13","SIGNOFF PASS under --release: 30 checks, lock and record compared, rebuilt 4 of 4; 21 min at 12 jobs; make views exit 0"
 ci05,2026-12-25,0531334,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"17 of 17 checks passed","936 s"
 m07,2026-12-25,745b96b with this bench,bench grant check and mutant check on the RTL,54,,,,,,,,,"signoff --only bench,coverage,mutants: bench 16 of 16, lines 99.736%, branches 98.457%, mutants all 28 of 30, control 19 of 20; survivors 17 and 25 (all), 98 (control)","exact grant check from the head counters; 512 of 512 retry-list read stuck-ats fail the storm run (508 before); 12 bench runs 143,158 cycles, 6.866 s; 7 min 36 s at 4 jobs"
+b01,2026-12-25,adf9244 with the ECO 1 patches,new bench tests of the BIST status wait,54,,,,,,,,,"release 1.0 RTL: all new runs fail (3 to 272 stale reads a run); patched RTL: 27 of 27 runs pass, stale_bist_reads 0, wait at most 61 cycles, bist_done fall at most 21","five tests from the amended interface; later folded into the two mbist runs to keep twelve runs"
+t3,2026-12-25,79de8eb (ECO layout without the D buffers),whole sign-off trial of the ECO configuration,54,56393,9154,0,0,0.96,0,0,,"setup +97.33 ps, hold +0.96 ps (hresetn to start_acked, FF); cells added 38, nets rerouted 73","28 passed; failed rebuilt (no views yet), goals (bench figures not in the design), record (no row)"
+x02,2026-12-25,979172d,ECO 1 stage on release 1.0's final database,54,56395,9154,0,0,4.2,0,0,,"40 new cells, 271 fill and decap cells removed, 75 nets routed again, 0 router violations; post-route ECO stage found no miss","chain 0 takes the two new flops (573); clkbuf_leaf_3_hclk 2.6 um away; stage 9 s, final and GDS about 3 min"
+y01,2026-12-25,14d4b72 (layout of x02),ECO 1 sign-off with record,54,56395,9154,0,0,8.5,0,0,11636,"setup +97.33 ps, hold +8.47 ps, power 73.18 mW, wire 374,611 um; cells added 40, removed 0, moved 0, resized 0, nets rerouted 76","29 passed; design failed on 18 bench runs (at most 12), mended by the +then runs; wrote 27 figures of pothole_mcs_eco1 to runs/signoff.csv; 32 min at 10 jobs"
+y02,2026-12-25,5d9cf36 (bench of twelve runs),ECO 1 function checks with record,54,,,,,,,,,"design 14 of 14 (12 runs), bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (survivors 17, 25, 98), gatesim 24 of 24; bench_stale_bist_reads 0, bench_bist_polls 14683","renewed the 14 bench figures of pothole_mcs_eco1 in runs/signoff.csv"
+ci06,2026-12-25,5d9cf36,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"18 of 18 checks passed, both configurations' function checks included","1545 s"
