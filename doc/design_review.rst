@@ -323,7 +323,7 @@ The chains are ordered again along the ``ck_mc`` tree after it is built (run h01
 BIST status after a start (ECO 1)
 ---------------------------------
 
-Firmware asked to poll STATUS.BIST_DONE alone, so STATUS and BIST_RESULT now read as a run in progress from the write of BIST_START until a status taken after the start has landed. The change touches the crossing and both resets, so the amended specification and interface were reviewed before the RTL patch by a reviewer who saw only the requirements and those two documents (items E1 to E5). The reviewer worked the write in each phase of the configuration and status handshakes, a start during a run, a refused start, second starts in each phase, a configuration write beside the start, and each reset alone at each point of the wait. Those cases passed except as listed, and each is a test of the ECO's bench.
+Firmware asked to poll STATUS.BIST_DONE alone, so STATUS and BIST_RESULT now read as a run in progress from the write of BIST_START until a status taken after the start has landed. The change touches the crossing and both resets, so the amended specification and interface were reviewed before the RTL patch by a reviewer who saw only the requirements and those two documents (items E1 to E5). The reviewer worked the write in each phase of the configuration and status handshakes, a start during a run, a refused start, second starts in each phase, a configuration write beside the start, and each reset alone at each point of the wait. Those cases passed except as listed, and each is a test of the ECO's bench. The tests run after the two mbist runs of ``design.json`` (run b01).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ Firmware asked to poll STATUS.BIST_DONE alone, so STATUS and BIST_RESULT now rea
      - The bounds mixed two ways of counting the handshake phases: ``bist_done`` 31 cycles had no margin, "at most 8" was 8.1, and "about 50" was no bound (64.6).
      - low
      - The specification derives each bound with one count, and the interface states 32 and 9 cycles for ``bist_done``, 90 and 65 for the wait.
-     - every new test checks the wait against 90 and the fall of ``bist_done`` against 32 (figures ``bist_wait_cycles`` and ``bist_done_fall_cycles``)
+     - every new test checks the wait of a refused start against 88 and the fall of ``bist_done`` against 31, the earlier and tighter figures (``bist_wait_cycles`` and ``bist_done_fall_cycles``)
    * - E5
      - Two rows of the interface contradicted the hold: STATUS reads 0x00000010 after ``hresetn`` until the first transfers, and a start written during a run "is ignored".
      - low
