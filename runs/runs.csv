@@ -69,3 +69,5 @@ x02,2026-12-25,979172d,ECO 1 stage on release 1.0's final database,54,56395,9154
 y01,2026-12-25,14d4b72 (layout of x02),ECO 1 sign-off with record,54,56395,9154,0,0,8.5,0,0,11636,"setup +97.33 ps, hold +8.47 ps, power 73.18 mW, wire 374,611 um; cells added 40, removed 0, moved 0, resized 0, nets rerouted 76","29 passed; design failed on 18 bench runs (at most 12), mended by the +then runs; wrote 27 figures of pothole_mcs_eco1 to runs/signoff.csv; 32 min at 10 jobs"
 y02,2026-12-25,5d9cf36 (bench of twelve runs),ECO 1 function checks with record,54,,,,,,,,,"design 14 of 14 (12 runs), bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (survivors 17, 25, 98), gatesim 24 of 24; bench_stale_bist_reads 0, bench_bist_polls 14683","renewed the 14 bench figures of pothole_mcs_eco1 in runs/signoff.csv"
 ci06,2026-12-25,5d9cf36,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"18 of 18 checks passed, both configurations' function checks included","1545 s"
+w15,2026-12-25,0a3c2b8 (layouts h01b and ECO 1),make signoff from a clean checkout on both configurations,54,56395,9154,0,0,8.5,0,0,11636,"h01b: setup +97.33 ps, hold +8.70 ps, record 25 figures compared; ECO 1: setup +97.33 ps, hold +8.47 ps, cells added 40, nets rerouted 76, record 29 of 29","SIGNOFF PASS pothole_mcs (30) and pothole_mcs_eco1 (31); project checks 22 of 22 and 9 of 9; h01b final DEF byte-equal to release 1.0; 95 min at 4 threads and 10 jobs"
+w16,2026-12-25,0a3c2b8 (ECO 1 layout of w15),whole sign-off of the ECO configuration with the release bars and make eco1-views,54,56395,9154,0,0,8.5,0,0,11636,"as w15","SIGNOFF PASS under --release: 31 checks, lock, rebuilt 4 of 4 and record 29 of 29 compared; 25 min at 8 jobs; make eco1-views exit 0 (nothing to redo)"

@@ -6,13 +6,39 @@ POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes o
 
 The picture shows the routed block of run h01b (layout of commit 6dd5333, drawn by `make picture-final`): the eight retry-list macros along the north edge, four at each end, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The grey strip at the east end holds buffers and fill only. The placed layout of run p01 is in `doc/images/pothole_mcs_place.png`.
 
-**Release 1.0: SIGNOFF PASS on layout h01b.** `make signoff` from a clean checkout of commit 0531334 (run w13) rebuilt layout h01b byte for byte and passed: SIGNOFF PASS with 30 checks and the record compared, and 22 of 22 of the project's own checks. The release bars pass on the same layout (run w14), and `make views` builds the hand-off views from the committed files. No target is open; the section *Open* lists the limits of the checks that we found and left.
+**Release 1.1: SIGNOFF PASS on layout h01b and on its ECO 1 layout.** Release 1.1 is release 1.0 with ECO 1, a functional change made on the routed layout of release 1.0: STATUS and BIST_RESULT read as a run in progress from the write of BIST_START until a status taken after the start has landed, so software can poll BIST_DONE alone (*Interface of POTHOLE-MCS*, Memory BIST). `make signoff` from a clean checkout of commit 0a3c2b8 (run w15) rebuilt layout h01b byte for byte and the ECO layout from it, and gave SIGNOFF PASS on both configurations, with the project's own checks passing on both layouts. The release bars pass on the ECO layout (run w16). The section *Open* lists the limits of the checks that we found and left.
 
-The RTL was frozen at commit 8eeaeae (see *Specification of POTHOLE-MCS*, RTL freeze). Two changes were made since, each with its reason: e477fd9 bounds the reads of the picked entry at the queue depth (the equivalence tool's reference found an x there), and 7c1a1ca counts the header in admission toward request ready whether or not it is accepted (the reference model compare failed on it, run m04).
+![ECO 1 at the west end, run x02](doc/images/pothole_mcs_eco1_west.png)
+
+The close-up shows the west end of the ECO layout (0 to 20 um by 25 to 45 um, drawn by `make eco1-picture` without signal wires), with the ECO's 40 new cells highlighted among the AHB, crossing and BIST cells of release 1.0; `doc/images/pothole_mcs_eco1_final.png` is the whole ECO layout.
+
+The RTL was frozen at commit 8eeaeae (see *Specification of POTHOLE-MCS*, RTL freeze). Two changes were made to the release's RTL since, each with its reason: e477fd9 bounds the reads of the picked entry at the queue depth (the equivalence tool's reference found an x there), and 7c1a1ca counts the header in admission toward request ready whether or not it is accepted (the reference model compare failed on it, run m04). ECO 1 changes the RTL only as a patch in `eco/`, applied to a copy.
+
+## Release 1.1 and ECO 1
+
+ECO 1 was asked by firmware bring-up. Its design:
+
+- *Specification of POTHOLE-MCS* and *Interface of POTHOLE-MCS* (Memory BIST, BIST registers, Resets) give the rule, the cases (a start during a run, refused, dropped by a reset, a second start) and the bounds: `bist_done` falls at most 32 `ck_mc` cycles after the write, and the wait ends within 90.
+- The amended documents were reviewed before the RTL patch by a reviewer who saw only the requirements and those documents (*Design review of POTHOLE-MCS*, items E1 to E5, each with the test that covers it).
+- `eco/eco1_rtl.patch` adds two `hclk` flops to the crossing (`start_acked`, `start_landed`) that hold the BIST fields until the second status capture after the start's acknowledge. `eco/eco1_bench.patch` and `eco/eco1_design.patch` add the bench's new tests, written from the amended interface without reading the patch; they fail on release 1.0's RTL and pass on the patched RTL (run b01).
+- `make eco1-final` applies the patches to a copy in `build/eco1/src/`, synthesizes it for the sign-off's function and equivalence checks, and makes the layout change by script on the final database of release 1.0 (`flow/eco1.tcl`, run x02): 40 new cells in sites freed of fill, no release cell moved, 75 nets routed again, the two new scan flops in chain 0 on the nearest `hclk` leaf. The release's post-route ECO stage, fill, final report and GDS follow. The block has no spare cells, so it is an all-layer ECO.
+- `signoff/pothole_mcs_eco1.toml` signs it off with the same locked limits (shared with `signoff/pothole_mcs.toml` through `signoff/pothole_mcs.common.toml`), the patched RTL, and a frozen table that keeps ports, pins, pin order, outline, placement and the clock trees of release 1.0's final layout, with the two new flops excepted as new `hclk` sinks.
+
+What the integrator takes again is in `doc/integration.rst`, Release 1.1: the GDS, DEF, netlist, SPEF, Liberty and SDC views and the chain description; the LEF abstract is byte-equal to release 1.0's.
+
+In a clean checkout of commit 0a3c2b8:
+
+| run | command | verdict |
+|---|---|---|
+| w15 | `make signoff THREADS=4 SIGNOFF_JOBS=10` | SIGNOFF PASS on both configurations (pothole_mcs: 30 passed; pothole_mcs_eco1: 31 passed, record 29 of 29); project checks 22 of 22 on layout h01b and 9 of 9 on the ECO layout; final DEF of h01b byte-equal to release 1.0; 95 min |
+| w16 | `signoff run signoff/pothole_mcs_eco1.toml --release` | SIGNOFF PASS under the release bars on the ECO layout, 31 checks (lock, rebuilt 4 of 4 and record 29 of 29 compared); 25 min at 8 jobs after waiting for the lock |
+| w16 | `make eco1-views` | the views of the ECO layout, as built by `make signoff` (nothing to redo) |
+
+The ECO's record was written by run y01 (`signoff run signoff/pothole_mcs_eco1.toml --record`, commit 14d4b72), and the CI command passed 18 of 18 checks in 1,545 s (run ci06) on commit 5d9cf36 in a fresh clone with an empty home. Record: `runs/w15_release_1_1.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 0531334, holding layout h01b (flow of commit 6dd5333, RTL of commit 7c1a1ca), its committed views and its sign-off record. Commits after it change only documents and run records. In a clean checkout of it:
+Release 1.0 is commit 0531334, holding layout h01b (flow of commit 6dd5333, RTL of commit 7c1a1ca), its committed views and its sign-off record. The commits after it up to 745b96b change only documents and run records; later ones add ECO 1 and release 1.1, and rebuild layout h01b unchanged. In a clean checkout of 0531334:
 
 | run | command | verdict |
 |---|---|---|
@@ -37,7 +63,24 @@ The hand-off views are built, not committed, by `make views` into `build/views/`
 
 `make views-read` reads each of them with the tool that would consume it (run v01), and the sign-off's rebuilt check compares the committed LEF and Liberty copies with a fresh build. `doc/integration.rst` gives the integrator the rest.
 
-## Targets and results
+## Targets and results of release 1.1
+
+The ECO layout's figures come from run y01 (`signoff run signoff/pothole_mcs_eco1.toml --record` on commit 14d4b72) and run x02 (the ECO stage), and are compared again by the whole sign-off of run w15. Its bench figures come from run y02, which renewed the function checks' figures with the final bench. The release's layout h01b is unchanged, and its figures below stand.
+
+| target | specification | result | run, commit | state |
+|---|---|---|---|---|
+| no stale BIST read | every read of STATUS and BIST_RESULT after a start shows the held values or the new run | 0 stale reads in 28,121 (14,683 and 13,438 in the two runs that hold the new tests) judged reads; the new tests fail on release 1.0's RTL (b01) | y02, w15 | met |
+| `bist_done` fall and the end of the wait | at most 32 and 90 `ck_mc` cycles after the write | at most 21 and 58 cycles measured (the bench checks 31 and 88) | y02, b01 | met |
+| ECO size | 40 to 50 cells added, none removed or moved, at most 10 resized, at most 90 nets routed again | 40 added, 0 removed, 0 moved, 0 resized, 76 nets rerouted by the sign-off's count (the stage routed 75 again) | y01, x02 | met |
+| frozen against release 1.0's final layout | ports, pins, pin order, outline, placement and clock trees kept | 7 of 7 items; the two new flops are the excepted `hclk` sinks | y01 | met |
+| equivalence | the ECO netlist equals the patched RTL and its synthesis | equiv 6 of 6, rtl 6 of 6 items | y01 | met |
+| ck_mc at 850 MHz, hclk at 400 MHz, every mode at SS and FF | no violation | worst setup +97.3 ps (SS), worst hold +8.5 ps (FF); 54 of 54 slack items | y01 | met |
+| power, static IR drop | at most 3% per rail | 73.18 mW, 2.45% on VDD | y01 | met |
+| scan chains | at most 600 flops, lockups between clocks | 16 chains of 572 to 573 flops (chain 0: 573), 2 lockup latches; shift through every chain passes on the ECO layout | w15 | met |
+| bench, coverage, mutants, gate-level simulation | as for release 1.0 | design 14 of 14 (12 runs), bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the survivors 17, 25 and 98 of release 1.0 (proved unobservable), gate-level simulation 24 of 24 | y02, w15 | met |
+| record | within 2% of `runs/signoff.csv` | written by y01 and y02 | w15 | met |
+
+## Targets and results of release 1.0
 
 Figures of the layout come from run w13, `make signoff` from a clean checkout of commit 0531334, which rebuilt layout h01b with a byte-equal final DEF and ran the whole sign-off and the project's checks, and from the record run w12 on the same layout. The hold buffers and routing figures come from run h01b (`runs/h01_scan_order_hold.rst`). `runs/runs.csv` lists every run, and `runs/` holds a record of each run that decided something.
 
@@ -77,7 +120,7 @@ Figures of the layout come from run w13, `make signoff` from a clean checkout of
 No target is open. These are the limits of the checks that we found and left:
 
 - Equivalence: the deep case `first_and2` is decided only with 43 input bits held at 0 (run e02). The same fault with every input free has no answer after 1,902 s. The case picks its gate by its place in the netlist, so the gate moved with the RTL change of 7c1a1ca and may move again.
-- Mutants: a probe outside the draw planted every single-bit stuck-at on the read data of the eight retry-list macros (512 faults, in a scratch copy of the RTL). 508 fail the storm run; stamp bit 1 stuck at 0 in both halves of lists (0, 1) and (1, 1) passes (run m06). The bench's general grant check still allows a wait one tick off, and only the new order check of `list_ages` is exact.
+- Bench: the general grant check is exact since run m07, and all 512 single-bit stuck-ats on the retry-list read data fail the storm run, but the four stamp-bit-1 faults of lists (0, 1) and (1, 1) are caught only because `list_ages` now starts its rounds on stamps whose low bits are 3, 3 and 0; the exact check alone still missed them, since no grant decision depended on the wrong head wait. No run brings a head wait to 255, so the saturation and the wrap are modelled but never exercised. Two points of the specification stay open in the bench: whether a refusal into a list that was just emptied takes the 255 of the last head popped (the bench starts a fresh wait, as the reference model does), and the round-robin pointer's value after reset (the bench allows any until the first grant).
 - The mutant proofs of 17 and 98 assume resets of at least two cycles (the interface asks for 16) and leave the mesh, sequencer and retry-list inputs free of protocol rules; `be_idle[1]` being read only by the BIST controller was read from the RTL, not checked by a tool (run m05).
 - The reference model matches the RTL edge by edge on four runs (run m04), but two rules were never decisive in them: a head wait that saturates and then decides a grant (checked only by a hand-derived case), and a write-buffer drop from its second place. Two questions on the specification stay open: whether a pick commits when P2 empties in the same cycle ("if P2 will be free"), and when a PRIO or SHIFT transfer counts for the picker. The model follows the RTL on both.
 - The ECO stage makes one repair round; if its second session still finds a miss, the stage fails instead of repairing again. Its hand hold buffering and the router's mending of left markers never ran (run x01).
@@ -85,13 +128,15 @@ No target is open. These are the limits of the checks that we found and left:
 - The tree-aware scan order makes the scan wire 25% longer from flop to flop (17.3 mm against 13.9 mm) and the routed wire 1.2% longer. CI's equivalence and scan checks run on the placed design, before the reorder, so the new order is checked only by `make signoff` on the final layout.
 - The crossing exceptions hold in shift mode too, so the sign-off does not time the hops through the lockup latches. `make check-lockup-hops` times them without the exceptions (run s02), with no skew between the tester's two clocks.
 - The Liberty models time hold at the block's pins including its clock insertion; a wrapper that clocks the block's neighbours at the block's clock pin reads hold up to 174.5 ps short at SS (run w13). The chip's tree must account for the block's latency (`doc/integration.rst`).
-- Make redoes a stage when an input's date changes, not only its content.
+- Stages are keyed on content for synthesis, the layout, the ECO and the views, but the chain description, the views' reads and the run-time copies of the flop libraries still follow dates (their outputs come out the same, so nothing after them is redone). Every make that reaches a stage hashes its inputs again, about 4 s for the layout and 17 s for the views.
+- ECO 1 bench: for an accepted start the end of the wait is not visible at the ports, since the held values look like a run in progress, so the 90-cycle bound is checked on refused starts only. The bench checks the interface's earlier, tighter bounds (88 and 31 cycles), and a second write while the first start is pending is judged only by the wait ending in time. The new tests run after the two mbist runs to keep the sign-off's twelve runs; the twelve take 20 s on a quiet machine and up to 38 s at a load of 14, against 40 s for all runs (run b01).
+- ECO 1 stage: it places each new cell at the mean place of the release cells on its nets without timing the placement, and it finds the read loads of the copy by tracing forward from each load, which would leave a load that also fed the flop's own hold path unmasked (none does here, and the equivalence check would find one). After `hresetn` the interface lets STATUS show the `ck_mc` state, which holds the previous run's results when the reset dropped the start; software writes the start again after a reset.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the design, bench, coverage and mutants, the reference model's cases and its compare with the RTL, synthesis and the flow through global placement with its checks, the floorplan check and its fault case, equivalence of the placed netlist, the early sign-off run on the placed database, the scan shift with its order and fault cases, the reset check and its fault case, and the mutant proofs with their fault case |
+| `make ci` | the test command: sign-off checks of the design, bench, coverage and mutants of both configurations, the reference model's cases and its compare with the RTL, synthesis and the flow through global placement with its checks, the floorplan check and its fault case, equivalence of the placed netlist, the early sign-off run on the placed database, the scan shift with its order and fault cases, the reset check and its fault case, and the mutant proofs with their fault case |
 | `make synth` | synthesis to `build/synth/pothole_mcs.v` |
 | `make place`, `make place-full` | the layout through global placement, and through detailed placement with repair |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, the post-route ECO stage (which passes a clean routed database on unchanged), and the final report with `build/flow/final.def` and `final.gds` |
@@ -99,7 +144,7 @@ No target is open. These are the limits of the checks that we found and left:
 | `make equiv`, `make equiv-fault` | equivalence of the placed netlist with the RTL, every x of the reference held free, and its fault case |
 | `make equiv-deep-faults`, `make equiv-deep-fault-sim` | two single-gate fault cases that need more than the 600 s wall, with 1,200 s each and the inputs each case holds (outside CI), and the side-by-side simulation of a case's fault copy |
 | `make picture`, `make picture-final` | the placed and the routed layout pictures |
-| `make signoff` | from a clean checkout: synthesis, the layout to GDS with the ECO stage, the hand-off views, the whole sign-off run, and the project's own checks of the final layout and its views; at the default of 4 threads it repeats the layout of run h01b, and `SIGNOFF_JOBS` sets the sign-off run's job count apart from the layout's threads |
+| `make signoff` | from a clean checkout: synthesis, the layout to GDS with the post-route ECO stage, the hand-off views, the whole sign-off run and the project's own checks of the final layout and its views, and the same for the ECO 1 layout on its own configuration, the two lists side by side with one sign-off run at a time; at the default of 4 threads it repeats the layout of run h01b, and `SIGNOFF_JOBS` sets the sign-off runs' job count apart from the layout's threads |
 | `make check-layout`, `make check-own-faults` | the floorplan, scan, pin, layer and SLVT checks on the final layout, and a fault case for each |
 | `make check-clocks`, `make check-clocks-fault` | skew, insertion delay and clock-network slew at every corner and mode, and its fault case |
 | `make check-lockup-hops`, `make check-lockup-hops-fault` | the shift hops through the lockup latches timed at SS and FF without the crossing exceptions, and its fault case |
@@ -112,12 +157,17 @@ No target is open. These are the limits of the checks that we found and left:
 | `make model-compare`, `make model-compare-fault` | the reference model against the RTL, edge by edge at the ports on four traced runs, and four planted model faults that must fail it |
 | `make views-read`, `make views-read-fault` | each hand-off view read by the tool that would consume it, and a planted bad copy of each that must fail its read |
 | `make model` | the Murphi models (outside CI) |
+| `make eco1-sources`, `make eco1-synth` | the patches of `eco/` applied to a copy in `build/eco1/src/` with its design description, and the synthesis of the copy |
+| `make eco1-final` | ECO 1 on release 1.0's final database (`flow/eco1.tcl`), then the post-route ECO stage, final report and GDS in `build/eco1/flow/` |
+| `make eco1-views`, `make eco1-views-commit`, `make eco1-picture` | the hand-off views of the ECO layout into `build/eco1/views/`, their committed LEF and Liberty copies in `views/eco1/`, and its pictures |
+| `make eco1-signoff-run`, `make eco1-check-NAME` | the sign-off of `signoff/pothole_mcs_eco1.toml`, and a project check (for example `scan-shift` or `check-layout`) on the ECO layout |
+| `make eco1-check-function` | the sign-off's function checks of the patched RTL and bench, in CI |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout, and the synthesis, layout, simulation and equivalence tools listed with their versions in `tools/README.rst`. SymbiYosys (`sby`) runs the mutant proofs. Rumur is installed by `make model-tools` for the models.
+The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout, and the synthesis, layout, simulation and equivalence tools listed with their versions in `tools/README.rst`. SymbiYosys (`sby`) runs the mutant proofs, and `make signoff` takes its lock with `flock` (util-linux) and applies the ECO patches with `patch`. Rumur is installed by `make model-tools` for the models.
 
 ## Documents
 
