@@ -31,22 +31,42 @@ content-keys:
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
-include flow/eco1.mk
 include model/model.mk
 include model/model_py.mk
 include tools/views.mk
 include formal/formal.mk
 include scripts/exceptions.mk
 
+# SPEED GRADES
+# One layout is signed off at the DDR5-6800 grade and at the DDR5-8000 grade,
+# each with its own configuration and design description.
 CONFIG := signoff/pothole_mcs.toml
+CONFIG_8000 := signoff/pothole_mcs_8000.toml
 
-.PHONY: ci check-function check-early signoff signoff-run
+.PHONY: ci check-function check-function-8000 check-early signoff signoff-run signoff-run-8000 design-8000 check-design-8000
+
+# The DDR5-8000 grade's design description is design.json at that grade's
+# period, written by a script and committed. The check fails on a copy
+# that still holds the DDR5-6800 grade's period.
+design-8000:
+	$(PYTHON) scripts/grade_design.py > design_8000.json
+
+check-design-8000:
+	$(PYTHON) scripts/grade_design.py --check design_8000.json
+	mkdir -p build/grade_fault
+	sed 's/"period_ns": 1.0,/"period_ns": 1.1765,/' design_8000.json > build/grade_fault/design_8000.json
+	! cmp -s design_8000.json build/grade_fault/design_8000.json
+	! $(PYTHON) scripts/grade_design.py --check build/grade_fault/design_8000.json
 
 # FUNCTION
 # The bench runs on the RTL in the sign-off command's own simulator set-up,
-# for coverage, and again on each mutant that the command draws.
+# for coverage, and again on each mutant that the command draws, at each
+# grade's ck_mc period.
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/function
+
+check-function-8000:
+	signoff run $(CONFIG_8000) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/function_8000
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def
@@ -55,7 +75,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
-  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault eco1-check-function
+  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault check-design-8000 check-function-8000
 
 ci:
 	@pass=0; fail=0; \
@@ -67,15 +87,16 @@ ci:
 	test $$fail -eq 0
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS, the hand-off views
-# and the whole sign-off run, then the project's own checks of the final
-# layout, and the same for the layout of ECO 1 on its own configuration
-# (flow/eco1.mk). It runs outside CI, and each check runs even when an
-# earlier one fails. The two lists run side by side, the ECO's into
-# build/signoff_eco1.log, which is printed after it; the two sign-off runs
-# take a lock in turn, so only one runs at a time.
-SIGNOFF_CHECKS := signoff-run count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault \
-  scan-order-fault xcheck xcheck-fault model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
+# From a clean checkout: synthesis, the layout to GDS, the hand-off views,
+# the whole sign-off run at each speed grade, and the project's own checks
+# of the final layout. It runs outside CI, and each check runs even when an
+# earlier one fails. The two sign-off runs take a lock in turn, so only one
+# runs at a time, and the project's checks run beside them into
+# build/signoff_checks.log, which is printed after them.
+SIGNOFF_RUNS := signoff-run signoff-run-8000
+SIGNOFF_CHECKS := count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault \
+  check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault \
+  model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
 # The sign-off's checks run side by side; its figures do not depend on the
 # job count, so it may use more cores than the layout.
@@ -84,6 +105,9 @@ SIGNOFF_LOCK := build/signoff.lock
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-run-8000: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG_8000) -j $(SIGNOFF_JOBS)
 
 # $(call signoff_list,CHECKS,NAME) runs each check and counts them.
 signoff_list = pass=0; fail=0; \
@@ -95,13 +119,13 @@ signoff_list = pass=0; fail=0; \
 	echo "$(2): $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views eco1-final eco1-views
-	@{ $(call signoff_list,$(ECO1_SIGNOFF_CHECKS),ECO 1) ; } > build/signoff_eco1.log 2>&1 & eco=$$!; \
-	{ $(call signoff_list,$(SIGNOFF_CHECKS),release) ; }; release=$$?; \
-	wait $$eco; eco1=$$?; \
-	cat build/signoff_eco1.log; \
-	echo "release list exit $$release, ECO 1 list exit $$eco1"; \
-	test $$release -eq 0 && test $$eco1 -eq 0
+signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
+	@{ $(call signoff_list,$(SIGNOFF_CHECKS),project checks) ; } > build/signoff_checks.log 2>&1 & checks=$$!; \
+	{ $(call signoff_list,$(SIGNOFF_RUNS),sign-off runs) ; }; runs=$$?; \
+	wait $$checks; own=$$?; \
+	cat build/signoff_checks.log; \
+	echo "sign-off runs exit $$runs, project checks exit $$own"; \
+	test $$runs -eq 0 && test $$own -eq 0
 
 # SCAN HOPS THROUGH THE LOCKUP LATCHES
 # Shift mode on the netlist of the views and the final parasitics, one timer

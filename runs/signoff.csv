@@ -22,30 +22,3 @@ pothole_mcs,setup_slack_ns,0.097334
 pothole_mcs,synth_cells,50584
 pothole_mcs,timed_endpoints,57711
 pothole_mcs,wire_length_um,374396
-pothole_mcs_eco1,bench_admit_latency,3
-pothole_mcs_eco1,bench_bist_done_fall_cycles,7
-pothole_mcs_eco1,bench_bist_polls,14683
-pothole_mcs_eco1,bench_bist_wait_cycles,58
-pothole_mcs_eco1,bench_grant_latency,4
-pothole_mcs_eco1,bench_ingress_per_kcycle,1000
-pothole_mcs_eco1,bench_issue_per_kcycle,1000
-pothole_mcs_eco1,bench_mbist_cycles,5131
-pothole_mcs_eco1,bench_mbist_passed,16
-pothole_mcs_eco1,bench_rowhit_issue_per_kcycle,500
-pothole_mcs_eco1,bench_rowhit_share_percent,88
-pothole_mcs_eco1,bench_stale_bist_reads,0
-pothole_mcs_eco1,bench_workload_end_ns,5437
-pothole_mcs_eco1,bench_workload_start_ns,733
-pothole_mcs_eco1,cell_area_um2,8124.79
-pothole_mcs_eco1,core_area_um2,21402.3
-pothole_mcs_eco1,die_area_um2,23147.2
-pothole_mcs_eco1,excepted_endpoints,5469
-pothole_mcs_eco1,exceptions,12
-pothole_mcs_eco1,hold_slack_ns,0.008466
-pothole_mcs_eco1,max_delays_ns,13.6765
-pothole_mcs_eco1,period_ns,1.1765
-pothole_mcs_eco1,power_mw,73.1784
-pothole_mcs_eco1,setup_slack_ns,0.097334
-pothole_mcs_eco1,synth_cells,50493
-pothole_mcs_eco1,timed_endpoints,57723
-pothole_mcs_eco1,wire_length_um,374611

@@ -1,18 +1,31 @@
-include = "signoff/pothole_mcs.limits.toml"
+# Settings that both speed grades share. Each grade's configuration includes
+# its locked limits, then this file, and sets its modes, its design
+# description and the budget of the ports that the limits leave out.
 patience = 3
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[files]
+synth = "build/synth/pothole_mcs.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# MACROS
+# Both kit macros ship a typical view only; the project's models replace the
+# kit's, which ORs writes and has none for the 64x28.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[rebuilt]]
+committed = "views/pothole_mcs.lef"
+built = "build/views/pothole_mcs.lef"
+
+[[rebuilt]]
+committed = "views/pothole_mcs_*.lib"
+built = "build/views/pothole_mcs_*.lib"
 
 # SCAN
 [[inserted]]
@@ -91,17 +104,6 @@ reason = "a tester pin that selects the macro whose FAIL bit bist_fail shows, se
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# PORTS
-# The locked limits budget the mesh, sequencer and AHB ports in func and
-# mbist. Every other port, and every port in shift mode, gets a fifth of the
-# period each way, a BUFx4 driver and 4 fF, as the constraints set them.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.2353]
-output_ns = [0.0, 0.2353]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models must equal those that make views

@@ -1,26 +1,33 @@
-include = "signoff/pothole_mcs.common.toml"
+# POTHOLE-MCS at the DDR5-6800 speed grade: ck_mc at 850 MHz (1,176.5 ps)
+# (Specification of POTHOLE-MCS, Speed grades). The one layout is signed off
+# at both grades; the settings that the grades share are in the common file.
+include = ["signoff/pothole_mcs.limits.toml", "signoff/pothole_mcs.common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/synth/pothole_mcs.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+# MODES
+# The constraints read the grade from SPEED_GRADE.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "6800" }
 
-# MACROS
-# Both kit macros ship a typical view only; the project's models replace the
-# kit's, which ORs writes and has none for the 64x28.
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "6800" }
 
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+vars = { SPEED_GRADE = "6800" }
 
-[[rebuilt]]
-committed = "views/pothole_mcs.lef"
-built = "build/views/pothole_mcs.lef"
-
-[[rebuilt]]
-committed = "views/pothole_mcs_*.lib"
-built = "build/views/pothole_mcs_*.lib"
+# PORTS
+# The locked limits budget the mesh, sequencer and AHB ports in func and
+# mbist. Every other port, and every port in shift mode, gets a fifth of the
+# ck_mc period each way, a BUFx4 driver and 4 fF, as the constraints set them.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2353]
+output_ns = [0.0, 0.2353]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
