@@ -16,7 +16,7 @@ Clocks and resets
      - use
    * - ``ck_mc``
      - in
-     - 850 MHz scheduler clock (1176.5 ps), a quarter of the DRAM clock
+     - scheduler clock, a quarter of the DRAM clock: 850 MHz (1,176.5 ps) at the DDR5-6800 grade and 1,000 MHz (1,000 ps) at the DDR5-8000 grade
    * - ``mc_rst_n``
      - in
      - ck_mc domain reset, active low, asynchronous at the pin and synchronized inside
@@ -28,6 +28,8 @@ Clocks and resets
      - hclk domain reset, active low, released in step with ``hclk`` as AHB-Lite requires
 
 Each reset must be held low for at least 16 ``ck_mc`` cycles and 8 ``hclk`` cycles, whichever is longer. Both clocks must run during a reset.
+
+The block is one design at two speed grades, which differ only in the ``ck_mc`` period and in the share of it that the neighbours take at the mesh and sequencer ports (45% and 40% of the period at both grades). Every rate and latency in ``ck_mc`` cycles is the same at both. The bounds that count ``ck_mc`` cycles across the crossing to ``hclk`` are given for each grade where they are stated.
 
 A ck_mc reset alone is a channel reset. The block drops ``mesh_req_ready`` and every valid output no later than the fourth ``ck_mc`` edge after ``mc_rst_n`` falls, and from then on takes no transfer until the reset has ended. It flushes the queues, the retry lists, every count and the granted-tag record. The crosspoint must drop all tags outstanding on this channel with it. After release the ck_mc copies of the configuration are loaded again from the AHB registers, and only then does ``mesh_req_ready`` rise, within 64 ``ck_mc`` cycles of the release. The AHB registers keep their values.
 
@@ -404,13 +406,13 @@ Memory BIST
 
 BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1 and the block idle. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
 
-The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old, and a refusal shows in ERROR about one round trip after the write.
+The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old at the DDR5-6800 grade and 25 at the DDR5-8000 grade, and a refusal shows in ERROR about one round trip after the write.
 
-So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). That is the data phase of the next transfer, and ``ahb_hrdata`` is formed in the data phase from registered values, so a read straight after the write is already held. During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. At the clocks of func mode the wait ends at most 90 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 65 when no configuration transfer is under way at the write.
+So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). That is the data phase of the next transfer, and ``ahb_hrdata`` is formed in the data phase from registered values, so a read straight after the write is already held. During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. The wait ends at most 90 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase at the DDR5-6800 grade and 100 at the DDR5-8000 grade, and at most 65 and 75 when no configuration transfer is under way at the write.
 
 Polling BIST_DONE alone serves an accepted start. A refused start ends its wait with the previous values, which can include BIST_DONE = 1, so software reads ERROR.BIST_REFUSED when the poll ends, and gives the poll a time-out of 12,100 ``ck_mc`` cycles (the wait and the run). To avoid a refusal, ``bist_mode`` is set at least 4 ``ck_mc`` cycles before the write, since it passes a synchronizer, and after a ``ck_mc`` reset the start is written only once STATUS.CFG_BUSY reads 0. A start written earlier, while the crossing restarts, is dropped without an error, and the wait then ends with the reset state, in which BIST_DONE stays 0.
 
-``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. At the clocks of func mode that is at most 32 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase, and at most 9 when no configuration transfer is under way at the write. A tester that watches the pin waits 32 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
+``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. That is at most 32 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase at the DDR5-6800 grade and 35 at the DDR5-8000 grade, and at most 9 at both when no configuration transfer is under way at the write. A tester that watches the pin waits 32 or 35 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Specification of POTHOLE-MCS
 
 POTHOLE-MCS is the request scheduler of one DDR5 channel. The server die carries twelve of them, one per channel. Each block takes request headers from the mesh crosspoint, admits or refuses them against the reserved slots of their QoS class, owes a token to every refused requester, and sends column commands to the DDR5 command sequencer of its two 32-bit subchannels. When a slot frees, the block grants a token to the oldest waiting requester of the class with the highest aged priority, and that requester resends.
 
-We build it as one flat ASAP7 block at 850 MHz with about 50,000 cells, 16 SRAM macros, memory BIST on every macro and full scan. Each subchannel has a back end in one half of the strip, and the front end that admits and grants sits at the centre between them.
+We build it as one flat ASAP7 block with about 50,000 cells, 16 SRAM macros, memory BIST on every macro and full scan, and sign off one layout at two speed grades: DDR5-6800, with ``ck_mc`` at 850 MHz, and DDR5-8000, with ``ck_mc`` at 1,000 MHz (*Speed grades*). Each subchannel has a back end in one half of the strip, and the front end that admits and grants sits at the centre between them.
 
 What is seen at the ports and registers is given in *Interface of POTHOLE-MCS*. This document gives the structure behind those rules, its timing, its clocking and its floorplan. Where both documents speak of the same rule, the interface is the reference. The findings quoted here by item (for example R3-F4) are rows of *Design review of POTHOLE-MCS*.
 
@@ -543,7 +543,7 @@ The block has two clocks, and they are asynchronous.
      - pin
      - domain
    * - ``ck_mc``
-     - 1176.5 ps
+     - 1176.5 ps (DDR5-6800) or 1000 ps (DDR5-8000)
      - middle of the north edge
      - every unit except the AHB side of the crossing
    * - ``hclk``
@@ -590,7 +590,7 @@ Modes
      - 0
      - 0
      - 0
-     - 1176.5 ps
+     - 1176.5 or 1000 ps
      - 2500 ps
      - scheduling
    * - shift
@@ -604,11 +604,11 @@ Modes
      - 0
      - 0
      - 1
-     - 1176.5 ps
+     - 1176.5 or 1000 ps
      - 2500 ps
      - mesh port closed, March C- after an accepted start
 
-The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins. ``bist_mode`` passes a synchronizer into ``ck_mc``, and ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
+The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins, at the period of the speed grade that it is read for. ``bist_mode`` passes a synchronizer into ``ck_mc``, and ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
 
 Resets
 ~~~~~~
@@ -704,7 +704,7 @@ The copy of the status in ``hclk`` is refreshed by a free-running handshake, so 
 
 The second capture after the acknowledge always carries a status taken after the start was judged. The acknowledge reaches ``hclk`` only after ``ck_mc`` has captured the transfer, and ``bist_start`` and the refusal event follow in the next ``ck_mc`` cycle, busy and done one cycle later. The snapshot of the second capture is launched only after ``ck_mc`` has seen the acknowledge of the first capture and both handshake levels have returned to 0, which takes at least six ``ck_mc`` edges after the first capture. The first capture alone is not enough, because its snapshot may have been launched before the start arrived.
 
-A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves room for a count that takes one more cycle of alignment at a crossing.
+A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves room for a count that takes one more cycle of alignment at a crossing. At the DDR5-8000 grade the same counts give 33.0, 7.5, 98.0 and 72.5 cycles, stated as 35, 9, 100 and 75 (*Speed grades*).
 
 The ``hclk`` flops ``start_acked`` and ``start_landed`` were added as the first ECO of the layout of release 1.0. They are scan flops in a chain segment of ``hclk``.
 
@@ -780,7 +780,7 @@ The margin is 436 flops (4.5%). Every flop added later comes out of it. Lowering
 Timing budget
 -------------
 
-At the slow corner (SS, 0.63 V, 100 C) a ``ck_mc`` stage has this budget.
+At the slow corner (SS, 0.63 V, 100 C) a ``ck_mc`` stage of the DDR5-6800 grade has this budget. The DDR5-8000 grade's is given in *Speed grades*.
 
 .. list-table::
    :header-rows: 1
@@ -840,6 +840,173 @@ These were the estimated critical stages. Run p01 gives the measured column, at 
      - not among the 300 worst ``ck_mc`` paths, so slack above +150 ps
 
 The cell count target is about 50,000. SLVT cells may make at most 35% of the cells, and LVT is not limited. The synthesis of run p01 has 5.5% SLVT cells. The share after the placement repair, which swapped 4,300 cells between thresholds, has not been counted yet.
+
+Speed grades
+------------
+
+The block has two speed grades, as a binned part has, and one layout serves both. The DDR5-8000 grade runs the channel at 8000 MT/s, so the DRAM clock is 4,000 MHz and ``ck_mc``, a quarter of it, is 1,000 MHz. A BL16 burst still lasts two ``ck_mc`` cycles, so the rates and the cycle latencies of *Rates and latencies* stand at both grades, and so does every count of cycles that is set by ``ck_mc`` alone (the stamp tick of 16 cycles, the BIST run within 12,000 cycles, the bank-group hold). What a grade changes is the time that a ``ck_mc`` cycle gives each path, the share of it that the neighbours take at the ports, the power, and every bound that counts ``ck_mc`` cycles across the crossing to ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - DDR5-6800
+     - DDR5-8000
+   * - ``ck_mc``
+     - 850 MHz, 1,176.5 ps
+     - 1,000 MHz, 1,000 ps
+   * - mesh ports, each way (45% of the period)
+     - 530 ps
+     - 450 ps
+   * - sequencer ports, each way (40% of the period)
+     - 470 ps
+     - 400 ps
+   * - AHB-Lite ports, ``hclk`` at 400 MHz
+     - 1,250 ps
+     - 1,250 ps
+   * - macro power for the IR-drop analysis, 256x32 and 64x28
+     - 1.5 and 0.8 mW
+     - 1.77 and 0.95 mW
+   * - sign-off configuration
+     - ``signoff/pothole_mcs.toml``
+     - ``signoff/pothole_mcs_8000.toml``
+
+Everything else is common to both grades and is not relaxed for either: ``hclk`` at 400 MHz, scan shift at 100 MHz, uncertainty of 35 ps for setup and 8 ps for hold, SS at 0.63 V and 100 C for setup and FF for hold, SLVT at most 35% of the cells, static IR drop at most 3% per rail, the routing layers (signals up to M7), 16 chains of at most 600 flops, the outline of 340.2 x 68.04 um, the pin places and the pin orders of release 1.0.
+
+The DDR5-8000 grade is the tighter one on every path that ``ck_mc`` times: its period is shorter, and each port budget leaves the block less (515 ps against 611.5 ps on the mesh ports, 565 ps against 671.5 ps on the sequencer ports). The hold checks are the same at both grades, since they do not depend on the period. The layout flow therefore times the DDR5-8000 grade only, and the sign-off times the one layout at both. The constraints take the grade from ``SPEED_GRADE`` (6800 or 8000), which each sign-off mode sets; the flow's own reading of the constraints, with none set, is the DDR5-8000 grade.
+
+Where the 1,000 ps go
+~~~~~~~~~~~~~~~~~~~~~
+
+At SS a ``ck_mc`` stage of the DDR5-8000 grade has this budget, on the terms of *Timing budget*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,000
+   * - setup uncertainty
+     - -35.0
+   * - OCV, 5% of the remaining 965
+     - -48.3
+   * - scan flop clock to QN and setup (SDFHx1, LVT)
+     - -112
+   * - logic and wire
+     - 805
+
+That is 167 ps less than the 972 ps of the DDR5-6800 grade, 17% of a stage. No stage is added for it: the admission loop stays one cycle with its update seen by the next request, and every latency of *Rates and latencies* stays as it is (admission 3 cycles against 4, grant 4 against 5). The time comes from sizing and from SLVT cells instead. The block's cells are LVT, and SLVT may take 35% of them, where release 1.0 used 3.7%. No path is made multicycle.
+
+Each class of path has the 805 ps of logic and wire, less at the ports. The table gives the worst setup slack of each class at SS and its failing endpoints, from the project's class report (``make timing-classes``, the flow's extracted parasitics, func mode). Layout h01b of release 1.0 was made for the DDR5-6800 grade; timed at the DDR5-8000 grade's constraints it fails 625 of 19,008 endpoints in the sign-off, worst -79.2 ps from ``u_picker_s0.class_rank`` to ``group_key`` (run g00). The first layout made at the DDR5-8000 grade, from release 1.1's RTL with no change, was placed and repaired with ideal clocks and placement parasitics (run g01) and then routed (run g02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - path
+     - h01b at 1,000 ps, g00
+     - placed, g01
+     - routed, g02
+   * - admission loop (T1)
+     - ``u_admit`` counts, owed, held, granted and free; the header's decision updates the counts that the next request reads, in one cycle
+     - -70.1 ps, 368 failing
+     - +59.2 ps (from the retry-list heads)
+     - +70.9 ps
+   * - pickers (P0, P1)
+     - entry keys through three tree levels into ``group_key`` and ``group_position``, and the last levels into the pick
+     - -93.4 ps, 267 failing
+     - +57.6 ps
+     - +30.6 ps
+   * - grant and token return (F+2, F+3)
+     - slot-free events and free lists into the grant choice, ``mesh_gntN``
+     - +19.5 ps
+     - +49.0 ps (free-list vector)
+     - +110.4 ps
+   * - retry-list and header reads
+     - macro clock to read data (218 ps typical, derated by 10%) and the BIST collar's multiplexer, into the list heads, the wait counters and the P3 command
+     - +134.4 ps
+     - +62.9 ps (retry-list pointers)
+     - +179.3 ps
+   * - mesh inputs and outputs
+     - after the neighbour's 450 ps, which leaves 515 ps less OCV
+     - +85.6 and +259.1 ps
+     - met
+     - +92.5 and +290.3 ps
+   * - sequencer inputs and outputs
+     - after the neighbour's 400 ps, which leaves 565 ps less OCV
+     - +338.0 and +335.7 ps
+     - met
+     - +272.5 and +340.9 ps
+   * - crossings
+     - held configuration into ``ck_mc`` within one ``ck_mc`` period (1,000 ps) and held status into ``hclk`` within one ``hclk`` period
+     - +439.6 and +2,273.9 ps
+     - met
+     - +445.0 and +2,239.6 ps
+
+The sign-off times layout g02 at both corners in every mode with its own extraction: worst setup +39.7 ps at SS and worst hold +8.9 ps at FF at the DDR5-8000 grade, with no failing endpoint (run g02). The pickers keep the least slack, as they did at the DDR5-6800 grade. The admission loop, the worst class in h01b, gains the most, since its cones were sized for 1,176.5 ps there.
+
+Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay (about 220 ps at SS in layout h01b) is not taken from the block's share. What the block must keep is its port registers near the mean: within 5% of the period or 30 ps, which is 50 ps at the DDR5-8000 grade against 58.8 ps at the DDR5-6800 grade.
+
+Cells, clock tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and SLVT cells against the DDR5-8000 grade's constraints, and the placement and tree repairs swap cells to SLVT on the paths that still miss, with the slack margin of the flow (50 ps after placement and the tree). No region or cone is fixed to SLVT by hand: the cones that take it are the ones that the repairs find short of time. In run g02 the driving cells on the 100 worst setup paths of each class are SLVT in these shares: admission 64%, grant 57%, pickers 40%, mesh inputs 34%, macro reads 5%, sequencer ports and mesh outputs 0 to 1%. The first synthesis at the DDR5-8000 grade (run g01, QUEUE_DEPTH = 54) has 50,962 cells, 9,154 of them registers, and 7.8% SLVT; QUEUE_DEPTH stays 54, since no report gives a reason to change it. The routed layout has 11.6% of its standard cells in SLVT (6,766 of 58,196, fill and taps not counted; run g02). The share is checked on the final layout by the layout check against the 35% limit.
+
+The ``ck_mc`` tree is built as for release 1.0, without inverters, its skew bounded and its trunk buffered every 60 um; the chains are ordered along it after it is built. Its insertion delay does not enter the port budgets (above). Its skew enters every register-to-register path; in layout h01b it was 26 ps over all sinks at SS.
+
+Hold is checked at FF, where SLVT cells are faster still, so the short paths between neighbouring flops shrink and the tree and global-route repairs pad them with the flow's hold margin of 10 ps. In run g02 the repairs inserted 1,308 hold buffers at the tree and 441 at global route, the same 1,749 in all as layout h01b, and the sign-off's worst hold is +8.9 ps at FF.
+
+Power grid at the DDR5-8000 grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros draw 8 x 1.77 + 8 x 0.95 = 21.8 mW at 1,000 MHz against 18.4 mW at 850 MHz, and the logic's switching power grows with the clock in the same ratio, 1.18, with more leakage where cells are SLVT. Layout h01b drew 73.2 mW with a drop of 2.45% on VDD at the DDR5-6800 grade, so the same grid at 1.18 times the current would drop about 2.9%, inside the 3% limit but with little room. The sign-off's analysis of layout g02 at the DDR5-8000 grade gives 86.3 mW and a static drop of 2.87% on VDD and 2.65% on VSS (run g02), so the grid of *Power grid* is kept. The margin on VDD is 0.13 points, so any later change that adds power or takes straps must be judged against it.
+
+Crossings at the DDR5-8000 grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bound that counts ``ck_mc`` cycles across the crossing follows from phase counts of both clocks, and ``hclk`` is 2.5 ``ck_mc`` cycles at the DDR5-8000 grade against 2.125 at the DDR5-6800 grade. The counts are those of *Memory BIST* and *Clocks, resets and modes*; the interface states both grades' figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound (``ck_mc`` cycles)
+     - phase count
+     - DDR5-6800, computed and stated
+     - DDR5-8000, computed and stated
+   * - ``bist_done`` falls after the write of BIST_START
+     - 13 ``ck_mc`` + 8 ``hclk``
+     - 30.0, 32
+     - 33.0, 35
+   * - the same, no configuration transfer under way
+     - 5 ``ck_mc`` + 1 ``hclk``
+     - 7.1, 9
+     - 7.5, 9
+   * - the BIST wait ends after the write
+     - 28 ``ck_mc`` + 28 ``hclk``
+     - 87.5, 90
+     - 98.0, 100
+   * - the same, no configuration transfer under way
+     - 20 ``ck_mc`` + 21 ``hclk``
+     - 64.6, 65
+     - 72.5, 75
+   * - poll time-out for a BIST start: the wait and a run of 12,000 cycles
+     - 
+     - 12,100
+     - 12,100
+   * - a handshake round trip, which bounds the landing of a configuration transfer (stated: 64) and the age of the status read over AHB
+     - 2 x (3 ``ck_mc`` + 3 ``hclk``)
+     - 18.75; landing 19 measured, age 22 stated
+     - 21.0; landing within 64, age 25 stated
+
+The minimum reset of 8 ``hclk`` cycles (20 ns) stands, since it is the longer at both grades. The ``bist_mode`` set-up of 4 ``ck_mc`` cycles before a start is a synchronizer count in ``ck_mc`` and stands too.
+
+The bench of release 1.1 is locked while this grade is closed. It checks the BIST bounds with figures of its own in ``ck_mc`` cycles (88 for the wait and 31 for the fall of ``bist_done``), which are tighter than the DDR5-8000 grade's 100 and 35. Where a run of it at 1,000 ps fails on a figure that the DDR5-6800 grade's clock ratio sets, and not on the DDR5-8000 grade's bound, the item is listed as pending with its reason in the README and the pending list.
+
+Slot and layout
+~~~~~~~~~~~~~~~
+
+The block keeps its slot on the die: the outline, the pin places and both pin orders of release 1.0 stay, and the layout check compares the final layout's pins with the abstract of release 1.0. The macros stay in their slots, since the reads out of them keep the most slack of any ``ck_mc`` class (+179 ps in run g02) and no other class is short of room. The east 16 um of the strip are the mirror of the west end's control region, which the outline keeps. The placer puts only buffers and fill there, since no unit of subchannel 1 has a reason to move east of its retry lists, and every class meets its budget without it. The strip stays as spare rows for hold buffers and a later functional ECO, as the fill sites served ECO 1.
 
 Floorplan
 ---------
