@@ -4,8 +4,26 @@ if {![info exists timing_mode]} {
     set timing_mode flow
 }
 
+# SPEED GRADE
+# One layout serves the DDR5-6800 grade (ck_mc at 850 MHz) and the DDR5-8000
+# grade (1,000 MHz), so the layout flow times the faster one, which is the
+# tighter for every path. A sign-off mode names its grade in SPEED_GRADE
+# (Specification of POTHOLE-MCS, Speed grades).
+if {![info exists SPEED_GRADE]} {
+    if {[info exists ::env(SPEED_GRADE)]} {
+        set SPEED_GRADE $::env(SPEED_GRADE)
+    } else {
+        set SPEED_GRADE 8000
+    }
+}
+if {![dict exists {6800 . 8000 .} $SPEED_GRADE]} {
+    error "SPEED_GRADE is $SPEED_GRADE, not 6800 or 8000"
+}
+# ck_mc period, and the mesh and sequencer budgets: 45% and 40% of it.
+lassign [dict get {6800 {1176.5 530 470} 8000 {1000.0 450 400}} $SPEED_GRADE] grade_period mesh_budget seq_budget
+
 # CLOCKS
-set ck_mc_period [dict get {flow 1176.5 func 1176.5 mbist 1176.5 shift 10000.0} $timing_mode]
+set ck_mc_period [dict get [list flow $grade_period func $grade_period mbist $grade_period shift 10000.0] $timing_mode]
 set hclk_period [dict get {flow 2500.0 func 2500.0 mbist 2500.0 shift 10000.0} $timing_mode]
 create_clock -name ck_mc -period $ck_mc_period [get_ports ck_mc]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -48,17 +66,17 @@ set hclk_edge [at_mean_arrival hclk]
 # MESH CROSSPOINT
 set mesh_inputs [get_ports -filter "direction == input" mesh_*]
 set mesh_outputs [get_ports -filter "direction == output" mesh_*]
-set_input_delay {*}$ck_mc_edge -max 530 $mesh_inputs
+set_input_delay {*}$ck_mc_edge -max $mesh_budget $mesh_inputs
 set_input_delay {*}$ck_mc_edge -min 0 $mesh_inputs
-set_output_delay {*}$ck_mc_edge -max 530 $mesh_outputs
+set_output_delay {*}$ck_mc_edge -max $mesh_budget $mesh_outputs
 set_output_delay {*}$ck_mc_edge -min 0 $mesh_outputs
 
 # SEQUENCER
 set seq_inputs [get_ports -filter "direction == input" seq*]
 set seq_outputs [get_ports -filter "direction == output" seq*]
-set_input_delay {*}$ck_mc_edge -max 470 $seq_inputs
+set_input_delay {*}$ck_mc_edge -max $seq_budget $seq_inputs
 set_input_delay {*}$ck_mc_edge -min 0 $seq_inputs
-set_output_delay {*}$ck_mc_edge -max 470 $seq_outputs
+set_output_delay {*}$ck_mc_edge -max $seq_budget $seq_outputs
 set_output_delay {*}$ck_mc_edge -min 0 $seq_outputs
 
 # AHB-LITE

@@ -254,3 +254,32 @@ picture: $(FLOW_BUILD)/3_place.def
 
 picture-final: $(FLOW_BUILD)/final.def
 	$(call flow_picture,$<,$(FLOW_PICTURE_FINAL))
+
+# Where SLVT sits: a copy of the final DEF with only the macros and the SLVT
+# logic cells placed, drawn as the whole layout is.
+FLOW_PICTURE_SLVT ?= doc/images/pothole_mcs_slvt.png
+.PHONY: picture-slvt
+picture-slvt: $(FLOW_BUILD)/final.def scripts/slvt_def.py
+	$(FLOW_PYTHON) scripts/slvt_def.py $< $(FLOW_BUILD)/slvt_only.def
+	$(call flow_picture,$(FLOW_BUILD)/slvt_only.def,$(FLOW_PICTURE_SLVT))
+
+# PATH CLASSES
+# Worst slack of each path class of the specification's budget table, with
+# the flow's extracted parasitics, at each speed grade.
+.PHONY: timing-classes
+timing-classes: $(FLOW_BUILD)/final.def
+	for grade in 8000 6800; do \
+	  $(FLOW_PYTHON) scripts/path_classes.py --def $< --spef $(FLOW_BUILD)/final.spef --platform $(FLOW_PLATFORM) \
+	    --grade $$grade --out $(FLOW_BUILD)/classes > $(FLOW_BUILD)/classes_$$grade.txt || exit 1; \
+	  cat $(FLOW_BUILD)/classes_$$grade.txt; \
+	done
+
+# RELEASE 1.0'S SLOT
+# The frozen check of the sign-off starts from the outline, rows, pins and
+# macros of release 1.0's final layout. The committed file was written by
+# make release-pins RELEASE_DEF=PATH from the final DEF that make final
+# builds in a checkout of commit 0531334.
+.PHONY: release-pins
+release-pins:
+	@test -n "$(RELEASE_DEF)" || { echo "RELEASE_DEF names no DEF"; exit 1; }
+	$(FLOW_PYTHON) scripts/release_pins.py $(RELEASE_DEF) --release 1.0 > views/release_1_0/pothole_mcs_pins.def

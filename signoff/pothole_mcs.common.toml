@@ -19,6 +19,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make views
+# writes from the layout being signed off.
 [[rebuilt]]
 committed = "views/pothole_mcs.lef"
 built = "build/views/pothole_mcs.lef"
@@ -105,6 +108,11 @@ workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make views
-# writes from the layout being signed off.
+# FROZEN
+# The block keeps the slot of release 1.0 on the die: its outline, ports,
+# pins and pin order. The start holds the outline, rows, pins and macros of
+# release 1.0's final layout (Specification of POTHOLE-MCS, Speed grades).
+[frozen]
+start = "views/release_1_0/pothole_mcs_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block keeps its slot on the die and its neighbours' pin places from release 1.0"
