@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # Built from the final layout in VIEWS_FLOW: GDS, DEF, LEF abstract, netlist,
-# parasitics, one SDC a mode and one Liberty model a corner.
+# parasitics, one SDC a mode and speed grade (shift mode has one for both)
+# and one Liberty model a corner.
 VIEWS_FLOW ?= $(FLOW_BUILD)
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)/work
@@ -8,7 +9,7 @@ VIEWS_READ ?= $(VIEWS_DIR)/read
 VIEWS_THREADS ?= 2
 VIEWS_COMMITTED ?= views
 VIEWS_CORNERS := SS TT FF
-VIEWS_MODES := func shift mbist
+VIEWS_MODES := func_6800 mbist_6800 func_8000 mbist_8000 shift
 
 VIEWS_ODB := $(VIEWS_FLOW)/6_final.odb
 VIEWS_DEF := $(VIEWS_FLOW)/final.def
@@ -93,13 +94,18 @@ $(VIEWS_WORK)/liberty/%.lib: $(VIEWS_NLDM)/%.lib
 
 # SDC OF EACH MODE
 # The SDC carries the checksum of the DEF, so the DEF is in its key.
+# A view's name is the mode and the grade, and the constraints read the grade
+# from SPEED_GRADE.
+views_mode = $(firstword $(subst _, ,$(1)))
+views_grade = $(or $(word 2,$(subst _, ,$(1))),8000)
 VIEWS_SDC_KEYS := $(foreach mode,$(VIEWS_MODES),$(call content_key,$(VIEWS_KEYS)/sdc_$(mode),$(VIEWS_DIR)/pothole_mcs.v \
-  $(VIEWS_WORK)/extracted.spef $(VIEWS_DEF) constraints/$(mode).sdc constraints/pothole_mcs.sdc flow/views/mode_sdc.tcl \
+  $(VIEWS_WORK)/extracted.spef $(VIEWS_DEF) constraints/$(call views_mode,$(mode)).sdc constraints/pothole_mcs.sdc flow/views/mode_sdc.tcl \
   $(VIEWS_SEQ_LIBS),$(VIEWS_THREADS)))
 
 $(VIEWS_DIR)/pothole_mcs_%.sdc: $(VIEWS_KEYS)/sdc_%.key
 	VIEWS_LIBS_SS='$(call views_libs,SS)' VIEWS_LIBS_TT='$(call views_libs,TT)' VIEWS_LIBS_FF='$(call views_libs,FF)' \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_SPEF=$(VIEWS_WORK)/extracted.spef VIEWS_MODE=$* \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/pothole_mcs.v VIEWS_SPEF=$(VIEWS_WORK)/extracted.spef VIEWS_MODE=$(call views_mode,$*) \
+	  SPEED_GRADE=$(call views_grade,$*) \
 	  VIEWS_CONSTRAINTS=constraints VIEWS_SDC=$@ VIEWS_DEF=$(realpath $(VIEWS_DEF)) \
 	  VIEWS_DEF_MD5=$$(md5sum < $(VIEWS_DEF) | cut -c1-32) \
 	  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views/mode_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
@@ -108,9 +114,10 @@ $(VIEWS_DIR)/pothole_mcs_%.sdc: $(VIEWS_KEYS)/sdc_%.key
 
 # TIMING MODELS
 # The driving cell at the clock port would go into every arc, so the model
-# is written from the functional SDC without it.
-$(VIEWS_WORK)/model.sdc: $(call content_key,$(VIEWS_KEYS)/model_sdc,$(VIEWS_DIR)/pothole_mcs_func.sdc)
-	grep -v '^set_driving_cell' $(VIEWS_DIR)/pothole_mcs_func.sdc > $@
+# is written from the functional SDC without it. The arcs do not depend on
+# the period, and the DDR5-8000 grade's SDC is the one the layout was made to.
+$(VIEWS_WORK)/model.sdc: $(call content_key,$(VIEWS_KEYS)/model_sdc,$(VIEWS_DIR)/pothole_mcs_func_8000.sdc)
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/pothole_mcs_func_8000.sdc > $@
 
 VIEWS_LIB_KEYS := $(foreach corner,$(VIEWS_CORNERS),$(call content_key,$(VIEWS_KEYS)/liberty_$(corner),$(VIEWS_ODB) \
   $(VIEWS_WORK)/extracted.spef $(VIEWS_WORK)/model.sdc tools/views_liberty.tcl $(VIEWS_SEQ_LIBS), \
@@ -243,15 +250,15 @@ $(VIEWS_READ)/netlist.ok: $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_WORK)/router.v $(VI
 VIEWS_FAULT := $(VIEWS_READ)/fault
 VIEWS_FAULT_CASES := $(addprefix tests/cases/views_,misspelled_port.sed swap_clock_to_output.py renamed_pin.sed drop_net.awk cut_net.sed drop_macro.py)
 
-views-read-fault: $(VIEWS_DIR)/pothole_mcs_func.sdc $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_SEQ_LIBS) $(VIEWS_READ)/wrapper.v \
+views-read-fault: $(VIEWS_DIR)/pothole_mcs_func_8000.sdc $(VIEWS_DIR)/pothole_mcs.v $(VIEWS_SEQ_LIBS) $(VIEWS_READ)/wrapper.v \
     $(VIEWS_READ)/model_SS.ok $(VIEWS_READ)/model_TT.ok $(VIEWS_DIR)/pothole_mcs.lef $(VIEWS_DIR)/pothole_mcs_SS.spef \
     $(VIEWS_WORK)/router.v $(VIEWS_DIR)/pothole_mcs.gds $(VIEWS_FAULT_CASES)
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
-	sed -f tests/cases/views_misspelled_port.sed $< > $(VIEWS_FAULT)/pothole_mcs_func.sdc
-	! cmp -s $< $(VIEWS_FAULT)/pothole_mcs_func.sdc
+	sed -f tests/cases/views_misspelled_port.sed $< > $(VIEWS_FAULT)/pothole_mcs_func_8000.sdc
+	! cmp -s $< $(VIEWS_FAULT)/pothole_mcs_func_8000.sdc
 	-VIEWS_READ_LIBS='$(call views_libs,SS)' VIEWS_READ_NETLIST=$(VIEWS_DIR)/pothole_mcs.v \
-	  VIEWS_READ_SDC=$(VIEWS_FAULT)/pothole_mcs_func.sdc \
+	  VIEWS_READ_SDC=$(VIEWS_FAULT)/pothole_mcs_func_8000.sdc \
 	  sta -no_init -no_splash -threads 1 -exit flow/views/read_sdc.tcl > $(VIEWS_FAULT)/sdc_func.log 2>&1
 	$(call views_warnings,$(VIEWS_FAULT)/sdc_func.log,$(VIEWS_KIT_ALLOWED)) | grep mesh_req_vaild \
 	  || { echo "views-read-fault: the misspelled port went unnoticed"; exit 1; }
