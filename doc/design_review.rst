@@ -359,3 +359,48 @@ Firmware asked to poll STATUS.BIST_DONE alone, so STATUS and BIST_RESULT now rea
      - low
      - The hold wins over the reset values of STATUS, and the register table says that a start taken in ``hclk`` is ignored in ``ck_mc`` during a run while its wait ends with the run's state.
      - ``bist_reset`` (a start after ``hresetn``), ``bist_cases`` (a start during a run)
+
+Speed grades
+------------
+
+The DDR5-8000 grade runs ``ck_mc`` at 1,000 MHz on the same layout as the DDR5-6800 grade. Its section of the specification (*Speed grades*) was reviewed before the constraints and the layout changed, by a reviewer who saw only the requirements, the specification and the two grades' locked limits (items G1 to G6). The reviewer worked each path class's budget against the period, the ports after the neighbours' shares, the IR drop at the scaled power, the latencies, every crossing bound at the new clock ratio, hold at FF and the scan shift. The stage budget, the port budgets, the IR drop (86.2 mW by scaling against 86.3 mW measured, 2.89% against 2.87%), the latencies and rates, the BIST bounds of 35, 9, 100 and 75 cycles, the poll time-out, the configuration landing, the reset minimum, the ``bist_mode`` set-up, the SLVT share, hold and the scan shift passed as the specification gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The age of the status read over AHB was bounded by one handshake round trip (22 and 25 cycles), but two captures can be 8 ``ck_mc`` + 8 ``hclk`` cycles apart, and the copy was taken one crossing before it lands: 9 ``ck_mc`` + 11 ``hclk`` cycles, 32.4 at the DDR5-6800 grade and 36.5 at the DDR5-8000 grade.
+     - medium
+     - The specification derives the age from that count, and the interface states 33 and 37 cycles. The 22 cycles of the crossing unit's bench are a measurement, not the bound.
+     - no run measures the age; the stale-read checks of the BIST tests judge what software reads (``bist_phase``, ``bist_cfg_phase``), at both grades
+   * - G2
+     - The locked bench checks the BIST wait against 88 cycles and the fall of ``bist_done`` against 31, from the DDR5-6800 grade's counts. At 1,000 ps the counts allow 98.0 and 33.0, so a correct design can fail the bench in the worst alignment, and the DDR5-8000 grade's own figures are checked by no run.
+     - medium
+     - The specification says so. Per-grade figures need a new bench once the lock is lifted. A failure of these checks at 1,000 ps is listed as pending with its reason.
+     - the bench at 1,000 ps measures at most 70 cycles for the wait and 7 for the fall (run g03), inside both grades' figures; per-grade checks open
+   * - G3
+     - The wait with no transfer under way counts 64.6 cycles at the DDR5-6800 grade and is stated as 65, which leaves 0.4 of a cycle, not the one cycle of alignment that the specification claimed for every bound.
+     - low
+     - The specification gives each bound's margin (2.0, 1.9, 2.5 and 0.4 cycles). The stated 65 stands, since it is the interface of releases 1.0 and 1.1.
+     - none beyond the bench's check of the wait against 88 cycles
+   * - G4
+     - The 805 ps of logic and wire leave out the clock skew and the OCV on the clock paths that launch and capture do not share, where the DDR5-6800 grade designed to 950 of its 972 ps.
+     - low
+     - The specification sets a design target of 780 ps.
+     - the sign-off's setup slack at both grades on the final layout
+   * - G5
+     - Figures elsewhere in the specification assumed 850 MHz: the DRAM clock and peak data rate, the round trip in ns and cycles, the reset table, the status after ``hresetn``, tCCD_L in cycles and the bank group's repeat, and the macro currents of the power grid; and *Speed grades* counted the bank-group hold among the counts set by ``ck_mc`` alone.
+     - low
+     - Each figure is given for both grades. A bank group repeats every 12 cycles at the DDR5-8000 grade against 11, and six of eight groups still carry the peak.
+     - the picks run at both grades (``rowhit_issue_per_kcycle`` 500, run g03); the rest are documents only
+   * - G6
+     - The constraints fell back to the DDR5-8000 grade when ``SPEED_GRADE`` was not set, so a DDR5-6800 run that forgot it would time the wrong grade without a message.
+     - low
+     - The constraints stop with an error unless ``SPEED_GRADE`` is 6800 or 8000. The top Makefile sets 8000 for synthesis, the layout and the project's checks, and each sign-off mode sets its own.
+     - ``make check-grade-constraints`` (no grade and a wrong grade must both stop the constraints)

@@ -406,7 +406,7 @@ Memory BIST
 
 BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1 and the block idle. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
 
-The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 22 ``ck_mc`` cycles old at the DDR5-6800 grade and 25 at the DDR5-8000 grade, and a refusal shows in ERROR about one round trip after the write.
+The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 33 ``ck_mc`` cycles old at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and a refusal shows in ERROR about one round trip after the write.
 
 So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). That is the data phase of the next transfer, and ``ahb_hrdata`` is formed in the data phase from registered values, so a read straight after the write is already held. During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. The wait ends at most 90 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase at the DDR5-6800 grade and 100 at the DDR5-8000 grade, and at most 65 and 75 when no configuration transfer is under way at the write.
 

@@ -19,13 +19,13 @@ The rates follow from the channel. We take one request per cycle and issue one c
      - value
      - derivation
    * - DRAM transfer rate
-     - 6800 MT/s
+     - 6800 MT/s, or 8000 MT/s at the DDR5-8000 grade
      - DDR5 channel
    * - DRAM clock
-     - 3400 MHz
+     - 3400 MHz, or 4000 MHz
      - two transfers per clock
    * - ``ck_mc``
-     - 850 MHz (1176.5 ps)
+     - 850 MHz (1176.5 ps), or 1000 MHz (1000 ps)
      - a quarter of the DRAM clock
    * - BL16 burst on 32 bits
      - 8 DRAM clocks, 2 ``ck_mc`` cycles
@@ -34,8 +34,8 @@ The rates follow from the channel. We take one request per cycle and issue one c
      - 64 bytes
      - 16 transfers of 4 bytes
    * - peak data per subchannel
-     - 27.2 GB/s
-     - 64 bytes every 2 cycles at 850 MHz
+     - 27.2 GB/s, or 32.0 GB/s
+     - 64 bytes every 2 cycles
    * - column commands per subchannel
      - one every 2 cycles
      - each burst holds the bus for 2 cycles
@@ -394,9 +394,9 @@ The ready bits are registered a cycle ahead because P0 is the thinnest stage. A 
 Bank-group hold
 ~~~~~~~~~~~~~~~
 
-``seqN_bank_ready`` reaches the keys two cycles late, and DDR5 holds a bank group for tCCD_L (about 4.3 ``ck_mc`` cycles) after a column command. So the bank group of a committed pick is held out of the keys from that pick until the P0 of cycle F+3, where F is the cycle in which its command is taken. From that P0 the keys see ``seqN_bank_ready`` of cycle F+1, which shows the command, as *Interface of POTHOLE-MCS*, section "Bank ready and events" requires of the sequencer. A row-hit stream then cannot pile onto one bank group (item 6).
+``seqN_bank_ready`` reaches the keys two cycles late, and DDR5 holds a bank group for tCCD_L (about 4.3 ``ck_mc`` cycles at the DDR5-6800 grade and 5.0 at the DDR5-8000 grade) after a column command. So the bank group of a committed pick is held out of the keys from that pick until the P0 of cycle F+3, where F is the cycle in which its command is taken. From that P0 the keys see ``seqN_bank_ready`` of cycle F+1, which shows the command, as *Interface of POTHOLE-MCS*, section "Bank ready and events" requires of the sequencer. A row-hit stream then cannot pile onto one bank group (item 6).
 
-The hold alone spaces two picks of one bank group by at least 7 cycles: P0 in cycle c, command taken at F = c+4 at the earliest, next P0 at F+3. With tCCD_L the group reads not ready on the pins in cycles F+1 to F+4, which the keys see two cycles later, so in practice a group repeats every 11 cycles. The peak of one pick every two cycles therefore needs ready entries in at least six of the eight bank groups. A backlogged queue with requests spread over the banks has them. The picks run measures ``rowhit_issue_per_kcycle`` 500 for a row-hit stream to one bank group with ready entries in other groups.
+The hold alone spaces two picks of one bank group by at least 7 cycles: P0 in cycle c, command taken at F = c+4 at the earliest, next P0 at F+3. With tCCD_L the group reads not ready on the pins in cycles F+1 to F+4, which the keys see two cycles later, so in practice a group repeats every 11 cycles, or 12 at the DDR5-8000 grade. The peak of one pick every two cycles therefore needs ready entries in at least six of the eight bank groups at either grade. A backlogged queue with requests spread over the banks has them. The picks run measures ``rowhit_issue_per_kcycle`` 500 for a row-hit stream to one bank group with ready entries in other groups.
 
 Memory port schedules
 ---------------------
@@ -553,9 +553,9 @@ The block has two clocks, and they are asynchronous.
 
 The ``ck_mc`` tree has its root at the centre of the strip and is balanced to both halves and to the west end. There are no generated or divided clocks. Clock gates (``mcs_clock_gate``, with ``scan_en`` as test enable) sit only on the bank, row and class flops of each entry, which load at allocation alone. That is one gate per entry, 108 at QUEUE_DEPTH = 54.
 
-Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles. The held data is constrained between the clocks by a maximum delay of one period of the receiving clock and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
+Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles at the DDR5-6800 grade and 21 ns or 21 cycles at the DDR5-8000 grade. A status copy read over AHB was taken in ``ck_mc`` at most 9 ``ck_mc`` + 11 ``hclk`` cycles before (its own crossing and the whole round trip of 8 ``ck_mc`` + 8 ``hclk`` to the next capture), which is 32.4 ``ck_mc`` cycles at the DDR5-6800 grade and 36.5 at the DDR5-8000 grade. The held data is constrained between the clocks by a maximum delay of one period of the receiving clock and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
 
-The crossing unit's own testbench measured these times, all within the interface's 64 ``ck_mc`` cycles.
+The crossing unit's own testbench measured these times at the DDR5-6800 grade, all within the interface's 64 ``ck_mc`` cycles. The age of the status is the one measured in that bench, not the bound above.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +640,7 @@ A reset of each domain alone has these effects.
      - kept until the reset values land
    * - BIST results, BIST_CYCLES, ACCEPT_COUNT, RETRY_COUNT
      - cleared, and read so after the next status transfer
-     - kept in ``ck_mc``, and read 0 over AHB until the first status transfer (about 10 ``ck_mc`` cycles)
+     - kept in ``ck_mc``, and read 0 over AHB until the first status transfer (about 10 ``ck_mc`` cycles, 11 at the DDR5-8000 grade)
    * - configuration crossing
      - both sides restart, and the register values are loaded into ``ck_mc`` before ``mesh_req_ready`` rises
      - both sides restart, and the reset values are loaded into ``ck_mc``
@@ -683,13 +683,13 @@ The minimum length of each reset follows from what it must clear. All control fl
      - 2
      - 2
    * - needed
-     - 6 (7.1 ns)
+     - 6 (7.1 ns, or 6.0 ns at the DDR5-8000 grade)
      - 6 (15.0 ns)
    * - specified
-     - 16 (18.8 ns)
+     - 16 (18.8 ns, or 16.0 ns)
      - 8 (20.0 ns)
 
-A reset alone must cover the longer of the two columns, 15 ns. The specified 8 ``hclk`` cycles (20 ns) add two ``hclk`` cycles for the skew of the reset distribution and the slew at the pin. The 16 ``ck_mc`` cycles keep the rule safe when ``hclk`` runs faster than ``ck_mc``, as a tester may run it. In func and mbist the 8 ``hclk`` cycles are the longer, so each reset must be held low for at least 20 ns with both clocks running. The same minimum holds for both resets together. The resets and reset_sweep runs apply the resets at this length, alone and together, and in each cycle of a configuration transfer.
+A reset alone must cover the longer of the two columns, 15 ns. The specified 8 ``hclk`` cycles (20 ns) add two ``hclk`` cycles for the skew of the reset distribution and the slew at the pin. The 16 ``ck_mc`` cycles keep the rule safe when ``hclk`` runs faster than ``ck_mc``, as a tester may run it. In func and mbist the 8 ``hclk`` cycles are the longer at both speed grades, so each reset must be held low for at least 20 ns with both clocks running. The same minimum holds for both resets together. The resets and reset_sweep runs apply the resets at this length, alone and together, and in each cycle of a configuration transfer.
 
 Memory BIST
 -----------
@@ -704,7 +704,7 @@ The copy of the status in ``hclk`` is refreshed by a free-running handshake, so 
 
 The second capture after the acknowledge always carries a status taken after the start was judged. The acknowledge reaches ``hclk`` only after ``ck_mc`` has captured the transfer, and ``bist_start`` and the refusal event follow in the next ``ck_mc`` cycle, busy and done one cycle later. The snapshot of the second capture is launched only after ``ck_mc`` has seen the acknowledge of the first capture and both handshake levels have returned to 0, which takes at least six ``ck_mc`` edges after the first capture. The first capture alone is not enough, because its snapshot may have been launched before the start arrived.
 
-A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves room for a count that takes one more cycle of alignment at a crossing. At the DDR5-8000 grade the same counts give 33.0, 7.5, 98.0 and 72.5 cycles, stated as 35, 9, 100 and 75 (*Speed grades*).
+A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves 2.0, 1.9 and 2.5 cycles for a count that takes more alignment at a crossing, and only 0.4 of a cycle on the wait with no transfer under way. At the DDR5-8000 grade the same counts give 33.0, 7.5, 98.0 and 72.5 cycles, stated as 35, 9, 100 and 75 (*Speed grades*).
 
 The ``hclk`` flops ``start_acked`` and ``start_landed`` were added as the first ECO of the layout of release 1.0. They are scan flops in a chain segment of ``hclk``.
 
@@ -844,7 +844,7 @@ The cell count target is about 50,000. SLVT cells may make at most 35% of the ce
 Speed grades
 ------------
 
-The block has two speed grades, as a binned part has, and one layout serves both. The DDR5-8000 grade runs the channel at 8000 MT/s, so the DRAM clock is 4,000 MHz and ``ck_mc``, a quarter of it, is 1,000 MHz. A BL16 burst still lasts two ``ck_mc`` cycles, so the rates and the cycle latencies of *Rates and latencies* stand at both grades, and so does every count of cycles that is set by ``ck_mc`` alone (the stamp tick of 16 cycles, the BIST run within 12,000 cycles, the bank-group hold). What a grade changes is the time that a ``ck_mc`` cycle gives each path, the share of it that the neighbours take at the ports, the power, and every bound that counts ``ck_mc`` cycles across the crossing to ``hclk``.
+The block has two speed grades, as a binned part has, and one layout serves both. The DDR5-8000 grade runs the channel at 8000 MT/s, so the DRAM clock is 4,000 MHz and ``ck_mc``, a quarter of it, is 1,000 MHz. A BL16 burst still lasts two ``ck_mc`` cycles, so the rates and the cycle latencies of *Rates and latencies* stand at both grades, and so does every count of cycles that is set by ``ck_mc`` alone (the stamp tick of 16 cycles, the BIST run within 12,000 cycles, the bank-group hold of the picks). What a grade changes is the time that a ``ck_mc`` cycle gives each path, the spacing of a bank group's commands in cycles (*Bank-group hold*), the share of it that the neighbours take at the ports, the power, and every bound that counts ``ck_mc`` cycles across the crossing to ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -896,9 +896,9 @@ At SS a ``ck_mc`` stage of the DDR5-8000 grade has this budget, on the terms of 
    * - logic and wire
      - 805
 
-That is 167 ps less than the 972 ps of the DDR5-6800 grade, 17% of a stage. No stage is added for it: the admission loop stays one cycle with its update seen by the next request, and every latency of *Rates and latencies* stays as it is (admission 3 cycles against 4, grant 4 against 5). The time comes from sizing and from SLVT cells instead. The block's cells are LVT, and SLVT may take 35% of them, where release 1.0 used 3.7%. No path is made multicycle.
+We design each stage to 780 ps of logic and wire, which leaves about 25 ps for the clock skew between launch and capture (26 ps over all sinks of layout h01b, less between neighbours) and the OCV on the clock paths that they do not share. That is 167 ps less than the 972 ps of the DDR5-6800 grade, 17% of a stage. No stage is added for it: the admission loop stays one cycle with its update seen by the next request, and every latency of *Rates and latencies* stays as it is (admission 3 cycles against 4, grant 4 against 5). The time comes from sizing and from SLVT cells instead. The block's cells are LVT, and SLVT may take 35% of them, where release 1.0 used 3.7%. No path is made multicycle.
 
-Each class of path has the 805 ps of logic and wire, less at the ports. The table gives the worst setup slack of each class at SS and its failing endpoints, from the project's class report (``make timing-classes``, the flow's extracted parasitics, func mode). Layout h01b of release 1.0 was made for the DDR5-6800 grade; timed at the DDR5-8000 grade's constraints it fails 625 of 19,008 endpoints in the sign-off, worst -79.2 ps from ``u_picker_s0.class_rank`` to ``group_key`` (run g00). The first layout made at the DDR5-8000 grade, from release 1.1's RTL with no change, was placed and repaired with ideal clocks and placement parasitics (run g01) and then routed (run g02).
+Each class of path has the 805 ps of logic and wire, and a design target of 780 ps, less at the ports. The table gives the worst setup slack of each class at SS and its failing endpoints, from the project's class report (``make timing-classes``, the flow's extracted parasitics, func mode). Layout h01b of release 1.0 was made for the DDR5-6800 grade; timed at the DDR5-8000 grade's constraints it fails 625 of 19,008 endpoints in the sign-off, worst -79.2 ps from ``u_picker_s0.class_rank`` to ``group_key`` (run g00). The first layout made at the DDR5-8000 grade, from release 1.1's RTL with no change, was placed and repaired with ideal clocks and placement parasitics (run g01) and then routed (run g02).
 
 .. list-table::
    :header-rows: 1
@@ -994,14 +994,18 @@ Every bound that counts ``ck_mc`` cycles across the crossing follows from phase 
      - 
      - 12,100
      - 12,100
-   * - a handshake round trip, which bounds the landing of a configuration transfer (stated: 64) and the age of the status read over AHB
-     - 2 x (3 ``ck_mc`` + 3 ``hclk``)
-     - 18.75; landing 19 measured, age 22 stated
-     - 21.0; landing within 64, age 25 stated
+   * - a configuration transfer lands after the register write, behind one already under way
+     - 11 ``ck_mc`` + 8 ``hclk``
+     - 28.0, 64
+     - 31.0, 64
+   * - age of the status read over AHB
+     - 9 ``ck_mc`` + 11 ``hclk``
+     - 32.4, 33
+     - 36.5, 37
 
 The minimum reset of 8 ``hclk`` cycles (20 ns) stands, since it is the longer at both grades. The ``bist_mode`` set-up of 4 ``ck_mc`` cycles before a start is a synchronizer count in ``ck_mc`` and stands too.
 
-The bench of release 1.1 is locked while this grade is closed. It checks the BIST bounds with figures of its own in ``ck_mc`` cycles (88 for the wait and 31 for the fall of ``bist_done``), which are tighter than the DDR5-8000 grade's 100 and 35. Where a run of it at 1,000 ps fails on a figure that the DDR5-6800 grade's clock ratio sets, and not on the DDR5-8000 grade's bound, the item is listed as pending with its reason in the README and the pending list.
+The bench of release 1.1 is locked while this grade is closed. It checks the BIST bounds with figures of its own in ``ck_mc`` cycles (88 for the wait and 31 for the fall of ``bist_done``), set from the DDR5-6800 grade's counts. At 1,000 ps the counts above allow 98.0 and 33.0 cycles in the worst alignment of the two clocks, so a correct design can fail those checks there, and the DDR5-8000 grade's own figures (35, 9, 100, 75 and the status age) are not checked by any run. Its runs at 1,000 ps measured at most 70 cycles for the wait and 7 for the fall (run g03). Per-grade figures need a new bench after the lock. Where a run of it at 1,000 ps fails on a figure that the DDR5-6800 grade's clock ratio sets, and not on the DDR5-8000 grade's bound, the item is listed as pending with its reason in the README and the pending list.
 
 Slot and layout
 ~~~~~~~~~~~~~~~
@@ -1195,7 +1199,7 @@ The grid above is the one built in run p01 at commit 7085580. The static IR drop
    * - M1 and M2 rails and the via stacks to M5
      - 7.9
 
-The macros take 1.5 mW per 256x32 and 0.8 mW per 64x28, which is 18.4 mW for the 16, or 29.2 mA at 0.63 V. A retry list draws 2.4 mA and a header column of four slices 5.1 mA in 24 um, which is the densest load on the straps. A hand estimate of the grid at 5 uW/um2 of logic power plus these macro loads gives a worst drop of 6.5 mV (1.0%) against the 18.9 mV budget. It is an estimate only. The static IR analysis of the placed design has not been run.
+The macros take 1.5 mW per 256x32 and 0.8 mW per 64x28, which is 18.4 mW for the 16, or 29.2 mA at 0.63 V. A retry list draws 2.4 mA and a header column of four slices 5.1 mA in 24 um, which is the densest load on the straps. At the DDR5-8000 grade the macros take 1.77 and 0.95 mW, 21.8 mW or 34.5 mA for the 16, a retry list 2.8 mA and a header column 6.0 mA. A hand estimate of the grid at 5 uW/um2 of logic power plus these macro loads gives a worst drop of 6.5 mV (1.0%) against the 18.9 mV budget. It was an estimate only. The sign-off's static analysis of the routed layouts gives 2.45% on VDD for layout h01b at the DDR5-6800 grade (run w12) and 2.87% for the first layout made at the DDR5-8000 grade (run g02), so the logic's share is far larger than the hand estimate took.
 
 Sizing
 ------
