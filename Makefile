@@ -43,7 +43,25 @@ include scripts/exceptions.mk
 CONFIG := signoff/pothole_mcs.toml
 CONFIG_8000 := signoff/pothole_mcs_8000.toml
 
-.PHONY: ci check-function check-function-8000 check-early signoff signoff-run signoff-run-8000 design-8000 check-design-8000
+.PHONY: ci check-function check-function-8000 check-early signoff signoff-run signoff-run-8000 design-8000 check-design-8000 \
+  check-grade-constraints
+
+# Synthesis, the layout and the project's checks of the layout are made at
+# the DDR5-8000 grade, the tighter one. The constraints stop unless the
+# grade is set.
+SPEED_GRADE ?= 8000
+export SPEED_GRADE
+
+# Without a grade, or with one that does not exist, the constraints must stop.
+check-grade-constraints:
+	mkdir -p build/grade_fault
+	for grade in 6800 8000; do \
+	  SPEED_GRADE=$$grade tclsh scripts/grade_constraints.tcl constraints/func.sdc || exit 1; \
+	done
+	! env -u SPEED_GRADE tclsh scripts/grade_constraints.tcl constraints/func.sdc > build/grade_fault/unset.log 2>&1
+	grep -q 'SPEED_GRADE is not set' build/grade_fault/unset.log
+	! SPEED_GRADE=7000 tclsh scripts/grade_constraints.tcl constraints/func.sdc > build/grade_fault/wrong.log 2>&1
+	grep -q 'SPEED_GRADE is 7000, not 6800 or 8000' build/grade_fault/wrong.log
 
 # The DDR5-8000 grade's design description is design.json at that grade's
 # period, written by a script and committed. The check fails on a copy
@@ -75,7 +93,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
-  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault check-design-8000 check-function-8000
+  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault check-design-8000 check-grade-constraints check-function-8000
 
 ci:
 	@pass=0; fail=0; \

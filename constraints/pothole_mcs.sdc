@@ -6,15 +6,15 @@ if {![info exists timing_mode]} {
 
 # SPEED GRADE
 # One layout serves the DDR5-6800 grade (ck_mc at 850 MHz) and the DDR5-8000
-# grade (1,000 MHz), so the layout flow times the faster one, which is the
-# tighter for every path. A sign-off mode names its grade in SPEED_GRADE
-# (Specification of POTHOLE-MCS, Speed grades).
+# grade (1,000 MHz). The layout is made at the faster one, which is the
+# tighter for every path, and signed off at both. Every reader names the
+# grade in SPEED_GRADE, a variable or the environment (Specification of
+# POTHOLE-MCS, Speed grades).
 if {![info exists SPEED_GRADE]} {
-    if {[info exists ::env(SPEED_GRADE)]} {
-        set SPEED_GRADE $::env(SPEED_GRADE)
-    } else {
-        set SPEED_GRADE 8000
+    if {![info exists ::env(SPEED_GRADE)]} {
+        error "SPEED_GRADE is not set: 6800 or 8000"
     }
+    set SPEED_GRADE $::env(SPEED_GRADE)
 }
 if {![dict exists {6800 . 8000 .} $SPEED_GRADE]} {
     error "SPEED_GRADE is $SPEED_GRADE, not 6800 or 8000"
