@@ -71,3 +71,11 @@ y02,2026-12-25,5d9cf36 (bench of twelve runs),ECO 1 function checks with record,
 ci06,2026-12-25,5d9cf36,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"18 of 18 checks passed, both configurations' function checks included","1545 s"
 w15,2026-12-25,0a3c2b8 (layouts h01b and ECO 1),make signoff from a clean checkout on both configurations,54,56395,9154,0,0,8.5,0,0,11636,"h01b: setup +97.33 ps, hold +8.70 ps, record 25 figures compared; ECO 1: setup +97.33 ps, hold +8.47 ps, cells added 40, nets rerouted 76, record 29 of 29","SIGNOFF PASS pothole_mcs (30) and pothole_mcs_eco1 (31); project checks 22 of 22 and 9 of 9; h01b final DEF byte-equal to release 1.0; 95 min at 4 threads and 10 jobs"
 w16,2026-12-25,0a3c2b8 (ECO 1 layout of w15),whole sign-off of the ECO configuration with the release bars and make eco1-views,54,56395,9154,0,0,8.5,0,0,11636,"as w15","SIGNOFF PASS under --release: 31 checks, lock, rebuilt 4 of 4 and record 29 of 29 compared; 25 min at 8 jobs; make eco1-views exit 0 (nothing to redo)"
+g00,2026-12-25,6b6926f (layout h01b),sign-off slack and class report of layout h01b at the DDR5-8000 grade's constraints,54,56355,9152,-79.2,-19890,4.4,,,,"625 of 19008 endpoints miss, worst u_picker_s0.class_rank to group_key; classes: admission -70.1 ps (368), pickers -93.4 ps (267), grant +19.5, macro reads +134.4, mesh inputs +85.6","signoff --only slack on pothole_mcs_8000; make timing-classes on the flow's parasitics"
+g01,2026-12-25,6b6926f with ECO 1 merged and the constraints at 1000 ps,trial synthesis and placement at the DDR5-8000 grade,54,50962,9154,49.0,0,,,,,"synthesis 7.8% SLVT, estimate 23 ps short of 1000 ps; placed with ideal clocks: free list +49.0, pickers +57.6, retry heads to admission +59.2 ps","scratch copy; RTL unchanged"
+g02,2026-12-25,as g01,trial layout at the DDR5-8000 grade to GDS and its sign-off at that grade,54,58196,9154,39.7,0,8.9,0,0,23147,"flow final report setup +24.29 ps, hold +7.91 ps; sign-off slack 54 of 54, clocks 24 of 24, electrical 19 of 19, power 86.25 mW, IR 2.87% VDD and 2.65% VSS; SLVT 11.6%; hold buffers 79 + 1308 + 441; frozen 4 of 4 against release 1.0's outline and pins","signoff --only slack,clocks,electrical,power,ir; 8 threads"
+g03,2026-12-25,60b6f3d (merged RTL and bench),function checks at both grades,54,,,,,,,,,"1176.5 ps: lock 3 of 3, design 14 of 14, bench 16 of 16; 1000 ps: bench 15 of 16, storm run fails on the bench's own age-burst stimulus check (stamp bit 5 of lists (0,1) and (1,1)); bist wait 70 and done fall 7 cycles at 1000 ps","signoff --only lock,design,bench on both configurations"
+g05,2026-12-25,e7a6601 (flow and constraints of the release),layout of release 2.0 by make final views at 8 threads,54,58196,9154,24.29,0,7.91,0,0,23147,"final DEF byte-equal to g02 (sha256 79496a83...); LEF abstract byte-equal to release 1.0; Liberty at SS, TT and FF committed in 8c593c6","flow final report figures"
+g06,2026-12-25,8c593c6 (bench of w17),storm run alone at both periods and six seeds,54,,,,,,,,,"stimulus check at 1000 ps: seeds 4, 5, 7, 9 fail (2, 2, 12, 4 bits), 6 and 8 pass; at 1176.5 ps: seeds 4 to 7 pass, 8 and 9 fail (16, 8 bits); every check of the design passes in each","the sign-off's bench binary, run by hand"
+w17,2026-12-25,8c593c6 (layout g05),whole sign-off of the DDR5-8000 grade with record,54,58196,9154,39.7,0,8.9,0,0,23147,"26 passed; open bench (storm stimulus check); coverage, mutants and gatesim fail on that run only; power 86.25 mW, IR 2.87% VDD; frozen 4 of 4; wrote 27 figures of pothole_mcs_8000","SIGNOFF FAIL before the pending rows for coverage, mutants and gatesim; 25 min at 12 jobs"
+w18,2026-12-25,8c593c6 (layout g05),whole sign-off of the DDR5-6800 grade with record,54,58196,9154,186.7,0,8.9,0,0,23147,"30 passed; setup +186.7 ps, hold +8.9 ps, power 73.60 mW, IR 2.45% VDD; mutants 2 of 2 with survivors 17, 25, 98; wrote 27 figures of pothole_mcs","SIGNOFF PASS; 29 min at 12 jobs"
