@@ -109,10 +109,11 @@ ci:
 # the whole sign-off run at each speed grade, and the project's own checks
 # of the final layout. It runs outside CI, and each check runs even when an
 # earlier one fails. The two sign-off runs take a lock in turn, so only one
-# runs at a time, and the project's checks run beside them into
-# build/signoff_checks.log, which is printed after them.
-SIGNOFF_RUNS := signoff-run signoff-run-8000
-SIGNOFF_CHECKS := count-exceptions views-read views-read-fault check-layout check-own-faults check-clocks check-clocks-fault \
+# runs at a time. The exception count and the view reads use the first run's
+# netlist and parasitics, so they follow it in its list. The other checks run
+# beside that list into build/signoff_checks.log, which is printed after it.
+SIGNOFF_RUNS := signoff-run count-exceptions views-read views-read-fault signoff-run-8000
+SIGNOFF_CHECKS := check-layout check-own-faults check-clocks check-clocks-fault \
   check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault \
   model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
 
@@ -139,10 +140,10 @@ signoff_list = pass=0; fail=0; \
 
 signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	@{ $(call signoff_list,$(SIGNOFF_CHECKS),project checks) ; } > build/signoff_checks.log 2>&1 & checks=$$!; \
-	{ $(call signoff_list,$(SIGNOFF_RUNS),sign-off runs) ; }; runs=$$?; \
+	{ $(call signoff_list,$(SIGNOFF_RUNS),sign-off runs and the checks on their results) ; }; runs=$$?; \
 	wait $$checks; own=$$?; \
 	cat build/signoff_checks.log; \
-	echo "sign-off runs exit $$runs, project checks exit $$own"; \
+	echo "sign-off list exit $$runs, project checks exit $$own"; \
 	test $$runs -eq 0 && test $$own -eq 0
 
 # SCAN HOPS THROUGH THE LOCKUP LATCHES
