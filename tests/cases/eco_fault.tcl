@@ -61,12 +61,16 @@ puts "plant: input [string map {\n {, }} [string trim $text]]"
 # At the endpoints of the worst hold paths at the fast corner, the chain of
 # single-load buffers ahead of the data pin is bypassed and taken out, and a
 # register that launches the path takes the SLVT cell of the same footprint.
+# Hold buffers leave their paths well above the worst, so the search runs
+# over 4,000 endpoints: on the DDR5-8000 grade's layout the worst 400 had no
+# buffer ahead of them.
 global_route -start_incremental
 set touched {}
 with_output_to_variable text {
-  report_checks -path_delay min -scenes fast -path_group ck_mc -format end -group_path_count 400 -endpoint_path_count 1 -digits 2
+  report_checks -path_delay min -scenes fast -path_group ck_mc -format end -group_path_count 4000 -endpoint_path_count 1 -digits 2
 }
 set bypassed 0
+set unbuffered 0
 foreach line [split $text \n] {
   if {$bypassed == 6 || ![regexp {^(\S+)/(\S+) \(} $line -> name pin]} {
     continue
@@ -84,6 +88,7 @@ foreach line [split $text \n] {
     set net [[$cell findITerm A] getNet]
   }
   if {[llength $chain] == 0} {
+    incr unbuffered
     continue
   }
   $load disconnect
@@ -143,6 +148,7 @@ foreach net $touched {
 }
 global_route -end_incremental
 detailed_route -verbose 1
+puts "plant: $unbuffered hold endpoints passed over with no buffer ahead"
 puts "plant: $bypassed hold endpoints bypassed, [llength $downsized] cells downsized, [llength $touched] nets routed again"
 
 plant_extract
