@@ -3,13 +3,13 @@ Integration notes for POTHOLE-MCS
 
 POTHOLE-MCS is the request scheduler of one DDR5 channel, and the server die carries twelve of them. Each is one flat ASAP7 block with 16 SRAM macros, 340.2 x 68.04 um (23,147 um2), the outline frozen with the RTL. The mesh crosspoint column sits against its north edge, the DDR5 command sequencer of its two subchannels against its south edge, and the fabric's AHB-Lite, scan and BIST pins reach its west end.
 
-These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. Figures of the layout are those of the released layout h01b (flow of commit 6dd5333, RTL of commit 7c1a1ca), and each table or sentence names the run that measured it:
+These notes give what the chip must provide around the block and what it receives. The ports, header and command formats and registers are specified in *Interface of POTHOLE-MCS*, and the clocking and budgets in *Specification of POTHOLE-MCS*. The block has two speed grades on one layout: DDR5-6800, with ``ck_mc`` at 850 MHz, and DDR5-8000, with ``ck_mc`` at 1,000 MHz. Figures of the layout are those of layout g05 of release 2.0, and each table or sentence names the run that measured it:
 
-- run w13, ``make signoff`` from a clean checkout of commit 0531334, which rebuilt h01b with a byte-equal final DEF, for the mean clock arrival of its sign-off run, ``make check-clocks``, the exception count, the scan chains and the reads of the views
-- run w12, the sign-off run that wrote the record of h01b, for power, IR drop and the BIST bench
-- runs w08 and v01, on the earlier layouts f22 and f16, where a figure was not measured again on h01b
+- runs w17 and w18, the whole sign-off runs of the DDR5-8000 and DDR5-6800 grades that wrote their records, for the mean clock arrival, power, IR drop and the bench
+- run w19, ``make signoff`` from a clean checkout of the release commit, which rebuilt g05 byte for byte, for ``make check-clocks``, the exception count, the scan chains and the reads of the views
+- runs w08, w13 and v01, on the earlier layouts f22, h01b and f16, where a figure was not measured again on g05
 
-Run w13 passed its whole sign-off run (SIGNOFF PASS, record compared) and the project's checks; the README gives the release runs.
+The README gives the release runs and what each grade's sign-off passed.
 
 Requirements on the mesh crosspoint
 -----------------------------------
@@ -167,13 +167,13 @@ Each budget is the delay outside the block, counted from the mean arrival of the
    * - ``mesh_*`` inputs and outputs
      - ``ck_mc``
      - func, mbist
-     - 530
+     - 530 (DDR5-6800) or 450 (DDR5-8000)
      - 0
      - specification's locked limits and the constraints
    * - ``seq*`` inputs and outputs
      - ``ck_mc``
      - func, mbist
-     - 470
+     - 470 (DDR5-6800) or 400 (DDR5-8000)
      - 0
      - specification's locked limits and the constraints
    * - ``ahb_*`` and ``hresetn``
@@ -185,7 +185,7 @@ Each budget is the delay outside the block, counted from the mean arrival of the
    * - ``scan_in``, ``scan_out``
      - ``ck_mc`` and ``hclk``
      - every mode
-     - a fifth of the ``ck_mc`` period (235.3 ps in func, 2,000 ps in shift)
+     - a fifth of the ``ck_mc`` period (235.3 or 200 ps in func, 2,000 ps in shift)
      - 0
      - constraints and the sign-off configuration's default port entry
    * - ``mc_rst_n``, ``bist_sel``
@@ -197,7 +197,7 @@ Each budget is the delay outside the block, counted from the mean arrival of the
    * - ``bist_done``, ``bist_fail``
      - ``ck_mc``
      - every mode
-     - half the ``ck_mc`` period (588 ps in func)
+     - half the ``ck_mc`` period (588 or 500 ps in func)
      - 0
      - constraints
    * - every port in shift mode
@@ -220,7 +220,7 @@ Clocks
      - shift
      - pin
    * - ``ck_mc``
-     - 850 MHz (1,176.5 ps), a quarter of the DRAM clock
+     - 850 MHz (1,176.5 ps) at the DDR5-6800 grade, 1,000 MHz (1,000 ps) at the DDR5-8000 grade, a quarter of the DRAM clock
      - 100 MHz
      - middle of the north edge
    * - ``hclk``
@@ -244,47 +244,47 @@ The block carries its own clock trees, with the ``ck_mc`` root at the centre of 
      - TT
      - FF
    * - ``ck_mc`` mean arrival at the registers, from the pin (ps)
-     - w13, sign-off run
-     - 218.2
-     - 164.3
-     - 134.0
+     - w17, sign-off run
+     - 243.9
+     - 183.4
+     - 149.1
    * - ``hclk`` mean arrival at the registers (ps)
-     - w13, sign-off run
-     - 70.4
-     - 53.4
-     - 43.9
+     - w17, sign-off run
+     - 74.7
+     - 56.3
+     - 45.8
    * - ``ck_mc`` port registers off the mean, worst (ps)
-     - w13, sign-off run
-     - 8.7 of 399
-     - 8.6
-     - 9.2
+     - w17, sign-off run
+     - 6.5 of 400
+     - 6.9
+     - 7.1
    * - ``hclk`` port registers off the mean, worst (ps)
-     - w13, sign-off run
-     - 1.7 of 278
-     - 2.1
-     - 2.3
+     - w17, sign-off run
+     - 1.0 of 280
+     - 0.9
+     - 1.0
    * - ``ck_mc`` port registers off the mean of all sinks, worst, func and mbist (ps)
-     - w13, ``make check-clocks``
-     - 9.6 of 401
-     - 8.5
-     - 9.4
+     - w19, ``make check-clocks``
+     - 8.2 of 402
+     - 6.9
+     - 7.1
    * - ``ck_mc`` insertion delay, min / mean / max over 8,908 sinks (ps)
-     - w13, ``make check-clocks``
-     - 193.2 / 235.2 / 251.8
-     - 145.0 / 176.6 / 191.2
-     - 117.7 / 143.6 / 157.6
-   * - ``hclk`` insertion delay, min / mean / max over 278 sinks (ps)
-     - w13, ``make check-clocks``
-     - 63.4 / 77.8 / 79.6
-     - 47.7 / 58.7 / 61.0
-     - 38.9 / 48.1 / 50.6
+     - w19, ``make check-clocks``
+     - 215.9 / 261.3 / 275.7
+     - 162.6 / 196.0 / 206.4
+     - 131.3 / 158.9 / 167.4
+   * - ``hclk`` insertion delay, min / mean / max over 280 sinks (ps)
+     - w19, ``make check-clocks``
+     - 67.7 / 81.2 / 82.6
+     - 51.0 / 61.1 / 62.3
+     - 41.4 / 49.5 / 50.6
    * - clock-pin slew at every pin of the tree, worst (ps)
-     - w13, ``make check-clocks``
-     - 51.1
-     - 42.8 (limit 60)
-     - 39.8
+     - w19, ``make check-clocks``
+     - 50.3
+     - 38.2 (limit 60)
+     - 33.4
 
-The two means of ``ck_mc`` differ by 17.0 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (run w13) is the one that the port budgets count from, and the SDC views written from h01b carry the mean arrivals in their headers. The spread of ``ck_mc`` over all sinks (skew 26.0 ps at SS, w13 ``make check-clocks``) is internal to the block and is timed by its sign-off. In shift mode ``make check-clocks`` counts 2,398 ``ck_mc`` port registers, which sit within 9.6, 9.3 and 10.1 ps of the mean at SS, TT and FF.
+The figures are the same at both grades, since the tree does not depend on the period. The two means of ``ck_mc`` differ by 17.4 ps at SS because the two reports average different sets of sinks. We did not reconcile them. For the chip's tree the sign-off figure (run w17) is the one that the port budgets count from, and the SDC views written from g05 carry the mean arrivals in their headers. The spread of ``ck_mc`` over all sinks (skew 26.1 ps at SS, w19 ``make check-clocks``) is internal to the block and is timed by its sign-off. In shift mode ``make check-clocks`` counts 2,401 ``ck_mc`` port registers, which sit within 9.6, 7.0 and 7.3 ps of the mean at SS, TT and FF. The insertion delay is 25.7 ps longer at SS than in layout h01b of release 1.0, and the chip's tree must allow for it.
 
 Resets
 ------
@@ -309,7 +309,7 @@ The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` re
 Timing exceptions
 -----------------
 
-The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of the sign-off run of w13 on h01b. The target counts each exception in every mode and checks the sum against the sign-off's figure.
+The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the crossings between the clocks. Each one covers the endpoints below, counted by ``make count-exceptions`` with OpenSTA on the final netlist and SS parasitics of the DDR5-6800 grade's sign-off run in w19 on g05. The paths are the same at both grades. The target counts each exception in every mode and checks the sum against the sign-off's figure.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +370,9 @@ The constraints hold nine exceptions, all on the resets, ``bist_sel`` and the cr
      - 4,563
      - 453
 
-The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of runs w12 and w13, and ``make count-exceptions`` of w13 found these counts on h01b, as w08 did on f22. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
+The sum over the modes is 5,469. The configuration crossing from ``hclk`` to ``ck_mc`` covers one endpoint more in each mode than on f16 (101 in run w04, where the sum was 5,463). The sum equals the excepted-endpoint figure of runs w17 and w18 at both grades, and ``make count-exceptions`` of w19 found these counts on g05, as w13 did on h01b and w08 on f22. The chip must not time these paths at its own level either, and it must keep ``bist_sel`` static while ``bist_fail`` is read.
 
-The sign-off counts 12 exceptions (runs w08 and w12). Its timing help counts case analysis as an exception too, and the constraints hold three ``set_case_analysis`` commands besides the nine path exceptions: the mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, which each mode holds at its own values (section *Modes*). The nine and the three make the 12. We read this from the help text and the constraints; the sign-off report gives the count only, not the list.
+The sign-off counts 12 exceptions (runs w17 and w18, as w08 and w12 did). Its timing help counts case analysis as an exception too, and the constraints hold three ``set_case_analysis`` commands besides the nine path exceptions: the mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, which each mode holds at its own values (section *Modes*). The nine and the three make the 12. We read this from the help text and the constraints; the sign-off report gives the count only, not the list.
 
 Power and IR drop
 -----------------
@@ -381,23 +381,31 @@ Power and IR drop
    :header-rows: 1
 
    * - figure
-     - run w12 (h01b), or w08 (f22) where marked
-   * - power on the workload (func, TT, 4,704 ns of bench activity)
-     - 73.2 mW (73.18 mW; f22: 73.23 mW)
-   * - of it in the 16 macros, from their typical views and 1.5 mW and 0.8 mW each
-     - 57.2 mW (w08)
+     - DDR5-8000, run w17
+     - DDR5-6800, run w18
+   * - power on the workload (func, TT, 4,000 and 4,704 ns of bench activity)
+     - 86.25 mW
+     - 73.60 mW
+   * - of it in the 16 macros, from their typical views and the grade's power per macro (1.77 and 0.95 mW, or 1.5 and 0.8 mW)
+     - 67.0 mW
+     - 57.2 mW
    * - leakage
-     - 2.2 mW (w08)
+     - 2.2 mW
+     - 2.2 mW
    * - clock network
-     - 3.4 mW (w08)
-   * - static IR drop, VDD
-     - 17.1 mV (2.45% of 0.63 V) at header slice 0 of subchannel 1
-   * - static IR drop, VSS
-     - 15.8 mV (2.26%) at header slice 2 of subchannel 1
-   * - budget per rail
-     - 18.9 mV (3%)
+     - 4.2 mW
+     - 3.6 mW
+   * - static IR drop, VDD, at header slice 0 of subchannel 1
+     - 20.1 mV (2.87% of 0.7 V)
+     - 17.2 mV (2.45%)
+   * - static IR drop, VSS, at header slice 2 of subchannel 1
+     - 18.6 mV (2.65%)
+     - 15.9 mV (2.27%)
+   * - limit per rail
+     - 3%
+     - 3%
 
-The drop is measured inside the block from ideal supplies on its 16 VDD and 16 VSS pin shapes on M9. The chip's grid adds its own drop to the block's, so the chip must deliver each supply to those pins within its share of the chip budget less the block's 17.1 mV on VDD and 15.8 mV on VSS. The macro figures are estimates, because the kit gives the macros typical views only, and the activity comes from a run without cell delays, so glitch power is left out.
+The drop is measured inside the block from ideal supplies on its 16 VDD and 16 VSS pin shapes on M9, and the sign-off gives it as a share of 0.7 V. The chip's grid adds its own drop to the block's, so the chip must deliver each supply to those pins within its share of the chip budget less the block's drop at the grade it runs, 20.1 mV on VDD and 18.6 mV on VSS at the DDR5-8000 grade. The macro figures are estimates, because the kit gives the macros typical views only, and the activity comes from a run without cell delays, so glitch power is left out.
 
 Memory BIST
 -----------
@@ -469,22 +477,28 @@ The block has 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift
    :header-rows: 1
 
    * - chains
-     - flops each (h01b, run w13)
+     - flops each (g05, run w19)
      - lockup latches
    * - 0
-     - 571
-     - 1, where the chain crosses from ``ck_mc`` to ``hclk``
-   * - 1
      - 573
      - 1, where the chain crosses from ``ck_mc`` to ``hclk``
-   * - 2 to 15
+   * - 1
+     - 572
+     - 1, where the chain crosses from ``ck_mc`` to ``hclk``
+   * - 2
+     - 571
+     - 0
+   * - 3 to 13
      - 572
      - 0
+   * - 14 and 15
+     - 573
+     - 0
    * - all 16
-     - 9,152 (limit 600 a chain)
+     - 9,154 (limit 600 a chain)
      - 2
 
-The figures are those of the chain description that run w13 traced in the final DEF of h01b, on which ``make check-layout`` of w13 passed its chain checks. The reorder of run h01 keeps each chain's flops, so the lengths equal those of f22 (run w08). On f16 only chain 0 crossed between the clocks, with one lockup latch.
+The figures are those of the chain description that run w19 traced in the final DEF of g05, on which ``make check-layout`` and ``make scan-shift`` of w19 passed. The chains of release 1.0 held 571 to 573 flops on h01b (run w13), and release 1.1 added two ``hclk`` flops to chain 0.
 
 The chain description is written by ``make scan-description`` into ``build/flow/scan_description.txt``. It lists, for each chain, its scan-in and scan-out pins, its length and lockup latches, and every flop in shift order with its clock, edge, nearest clock gate and inversion, together with the port values held during the shift.
 
@@ -505,7 +519,7 @@ The three mode pins are static in each mode and are set by the tester or the chi
      - 0
      - 0
      - 0
-     - ``ck_mc`` 850 MHz, ``hclk`` 400 MHz
+     - ``ck_mc`` 850 or 1,000 MHz, ``hclk`` 400 MHz
    * - shift
      - 1
      - 1
@@ -515,12 +529,12 @@ The three mode pins are static in each mode and are set by the tester or the chi
      - 0
      - 0
      - 1
-     - ``ck_mc`` 850 MHz, ``hclk`` 400 MHz
+     - ``ck_mc`` 850 or 1,000 MHz, ``hclk`` 400 MHz
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off run. The LEF abstract and the three Liberty models are also committed in ``views/``, written from h01b, and the sign-off's rebuilt check compares them with the built ones. In runs w12 and w13 it found them equal to those built from h01b (4 of 4 items). The Liberty models are written from the functional constraints without the clock port's driving cell, one corner per session. The SDC of each mode sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make signoff`` builds them before the sign-off runs. The LEF abstract and the three Liberty models are also committed in ``views/``, written from g05, and the sign-off's rebuilt check compares them with the built ones (4 of 4 items in runs w17 and w18). The Liberty models are written from the functional constraints of the DDR5-8000 grade without the clock port's driving cell, one corner per session; their arcs do not depend on the period. The SDC of each mode and grade sources no other file and carries the clock arrival and port budgets of the layout it was written from, named in its header. The SPEF files repeat the sign-off's extraction, which has one rules model, so the three corners hold the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +551,8 @@ Hand-off views
      - the final scan- and BIST-inserted netlist, written from the DEF in the same way as the sign-off writes its own netlist of the layout, so the two files are equal
    * - SPEF, SS, TT and FF
      - the parasitics of the routed layout at each corner
-   * - SDC, func, shift and mbist
-     - one constraint set per mode
+   * - SDC, func and mbist at each grade, and shift
+     - one constraint set for each mode and grade
    * - chain description
      - as in Scan above
    * - DEF
@@ -557,11 +571,11 @@ Reading the views
 - the GDS in KLayout, for its top cell, outline and the 16 macro instances
 - the netlist against the router's netlist of the database (the same design) and against the sign-off's netlist of the layout (the same file)
 
-``make views-read-fault`` shows each read failing on a bad copy of its view. Run v01 read the views of f16 this way: every read passed, and each of the six bad copies failed. Run w08 repeated both targets on the views of f22 as part of ``make signoff``. Each of the six bad copies failed again, but ``make views-read`` stopped at the SS SPEF: a full adder of f22 leaves an output pin unconnected, and the read script failed on its own query for that pin's net. Commit ec91cdf counts such a pin as a driver without a load, and ``make views-read`` (15 reads) and ``make views-read-fault`` then passed on the views of f22 in the same checkout. In run w13 both targets passed on the views of h01b (15 reads, all six faults seen). The points below come from v01 unless a figure names w08 or w13.
+``make views-read-fault`` shows each read failing on a bad copy of its view. Run v01 read the views of f16 this way: every read passed, and each of the six bad copies failed. Run w08 repeated both targets on the views of f22 as part of ``make signoff``. Each of the six bad copies failed again, but ``make views-read`` stopped at the SS SPEF: a full adder of f22 leaves an output pin unconnected, and the read script failed on its own query for that pin's net. Commit ec91cdf counts such a pin as a driver without a load, and ``make views-read`` (15 reads) and ``make views-read-fault`` then passed on the views of f22 in the same checkout. In run w13 both targets passed on the views of h01b (15 reads, all six faults seen), and in run w19 on the views of g05 (17 reads, with one SDC for each mode and grade, all six faults seen). The points below come from v01 unless a figure names w08, w13 or w19.
 
 - Load one Liberty model per timing session. With several corners in one session the block's pins come from the first model read and its delays from the last, so the fast corner can take the slow values. Read one per session, the FF clock-to-output arc is below the SS arc at every one of the 229 outputs (0.543 to 0.626 of it on f16).
 - 46 of the 541 signal pins carry no arc in the models: the two tied outputs ``ahb_hreadyout`` and ``ahb_hresp``, the three mode pins ``test_mode``, ``scan_en`` and ``bist_mode``, held by case analysis in the functional constraints that the models are written from, and 41 inputs that nothing reads (``mesh_req_hdr[111:73]``, ``ahb_htrans[0]``, ``ahb_hwdata[31]``). The models give no timing for shift and mbist, which the chip must time on the netlist, the SPEF and the SDC of the mode.
-- The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin. On the h01b models in run w13, setup is then met with 177 ps or more at SS, but hold at the inputs reads up to 174.5 ps short (``scan_in[10]`` at SS, and 17.8 ps at ``ahb_hwdata[8]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 218.2 ps at SS by the sign-off run of w13). On the f22 models in run w08 the figures were 189 ps and 167.4 ps. Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
+- The wrapper times the ports with the neighbours' registers clocked by the same edge as the block's clock pin, at the DDR5-6800 grade's period and budgets. On the g05 models in run w19, hold at the inputs reads up to 181.2 ps short at SS (``scan_in[11]``), with a mean insertion of 243.9 ps, and setup is met. On the h01b models in run w13, setup is then met with 177 ps or more at SS, but hold at the inputs reads up to 174.5 ps short (``scan_in[10]`` at SS, and 17.8 ps at ``ahb_hwdata[8]`` on ``hclk``), because the model's hold arcs include the block's clock insertion (a mean of 218.2 ps at SS by the sign-off run of w13). On the f22 models in run w08 the figures were 189 ps and 167.4 ps. Run v01 read 194 ps on f16, with a mean insertion of 246 ps (run w04). The chip's tree must therefore deliver the clock to the block's pin that much earlier than to the neighbouring registers, as *Clock latency* above asks, or the chip must time the block with its latency. The read reports these slacks and does not judge them.
 - The SPEF has no entry for drivers whose nets carry no wire and no load: on f16 (v01) the 41 unread inputs and 20 carry outputs of full adders that drive nothing, and on f22 and h01b the same 41 inputs and 17 cell outputs. Every net with a load was annotated on f16.
 - The LEF was read by the router alone, and its pins were not placed at a chip top or routed to. The GDS read found the macros as empty cells and did not merge them or run any deck.
 
@@ -589,7 +603,7 @@ To take again:
    * - SPEF, SS, TT and FF
      - the parasitics of those nets
    * - Liberty, SS, TT and FF
-     - the arcs of the AHB read data, which pass one more gate, and small shifts elsewhere from the ``hclk`` leaf that gained two sinks. The committed copies are in ``views/eco1/``.
+     - the arcs of the AHB read data, which pass one more gate, and small shifts elsewhere from the ``hclk`` leaf that gained two sinks. The copies committed with release 1.1 are in ``views/eco1/`` of commit 0a3c2b8.
    * - SDC, func, shift and mbist
      - the ``hclk`` mean arrival moves by about 0.3 ps, and the reference pin of the AHB budgets may differ
    * - chain description
@@ -597,4 +611,33 @@ To take again:
 
 Software takes the new rule of *Interface of POTHOLE-MCS*, Memory BIST: after a write of BIST_START it may poll STATUS.BIST_DONE alone, it reads ERROR.BIST_REFUSED when the poll ends, and it gives the poll a time-out of 12,100 ``ck_mc`` cycles. A tester that watches the ``bist_done`` pin waits 32 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
 
-``make eco1-views`` writes the views of the ECO layout into ``build/eco1/views/`` as ``make views`` does for release 1.0, and ``make signoff`` builds and signs off both layouts.
+In a checkout of commit 0a3c2b8, ``make eco1-views`` writes the views of the ECO layout into ``build/eco1/views/`` as ``make views`` does for release 1.0, and ``make signoff`` builds and signs off both layouts.
+
+Release 2.0
+-----------
+
+Release 2.0 is one new layout (g05) in the same slot, signed off at the DDR5-6800 grade and at the DDR5-8000 grade, with the function of release 1.1: ECO 1 is now part of the RTL. The layout was made at the DDR5-8000 grade, with ``ck_mc`` at 1,000 MHz, and the cells on the short paths are faster (11.6% SLVT against 3.7%), so every view of the layout is new apart from the abstract.
+
+Unchanged from release 1.0 and 1.1, and kept by the sign-off's frozen check against the outline, rows, pins and macros of release 1.0's final layout (4 of 4 items in runs w17 and w18):
+
+- the outline, every pin, its layer, shape and place, and both pin orders; the LEF abstract is byte-equal to that of release 1.0
+- the macros' places and orientations
+- the ports' behaviour at the pins, ``bist_done`` and ``bist_fail`` included, and the register map; the bounds that count ``ck_mc`` cycles across the crossing are stated for both grades in *Interface of POTHOLE-MCS*
+
+To take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what changed
+   * - GDS, DEF, netlist, SPEF
+     - a new placement, tree and routing of the same RTL, 58,196 standard cells (56,395 in release 1.1)
+   * - Liberty, SS, TT and FF
+     - every arc; the committed copies in ``views/`` are those of g05
+   * - SDC
+     - one file for each mode and grade: ``pothole_mcs_func_6800.sdc``, ``_mbist_6800.sdc``, ``_func_8000.sdc``, ``_mbist_8000.sdc`` and ``_shift.sdc``, with the new clock arrival (``ck_mc`` 243.9 ps at SS against 218.2 ps)
+   * - chain description
+     - the chains are stitched and ordered again on the new placement and tree, so test patterns must be generated again from it
+
+The chip takes the grade's port budgets (*Port budgets*), its power and IR drop (*Power and IR drop*) and, at the DDR5-8000 grade, the longer BIST bounds: a tester that watches ``bist_done`` waits 35 ``ck_mc`` cycles after the write of BIST_START, and software keeps the poll time-out of 12,100 cycles.

@@ -944,7 +944,7 @@ Each class of path has the 805 ps of logic and wire, and a design target of 780 
      - met
      - +445.0 and +2,239.6 ps
 
-The sign-off times layout g02 at both corners in every mode with its own extraction: worst setup +39.7 ps at SS and worst hold +8.9 ps at FF at the DDR5-8000 grade, with no failing endpoint (run g02). The pickers keep the least slack, as they did at the DDR5-6800 grade. The admission loop, the worst class in h01b, gains the most, since its cones were sized for 1,176.5 ps there.
+The release layout g05, built by make from the committed constraints, is byte-equal to g02. The sign-off times it at both corners in every mode with its own extraction: worst setup +39.7 ps at SS and worst hold +8.9 ps at FF at the DDR5-8000 grade, with no failing endpoint (runs g02 and w17). The pickers keep the least slack, as they did at the DDR5-6800 grade. The admission loop, the worst class in h01b, gains the most, since its cones were sized for 1,176.5 ps there.
 
 Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay (about 220 ps at SS in layout h01b) is not taken from the block's share. What the block must keep is its port registers near the mean: within 5% of the period or 30 ps, which is 50 ps at the DDR5-8000 grade against 58.8 ps at the DDR5-6800 grade.
 
@@ -960,7 +960,7 @@ Hold is checked at FF, where SLVT cells are faster still, so the short paths bet
 Power grid at the DDR5-8000 grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros draw 8 x 1.77 + 8 x 0.95 = 21.8 mW at 1,000 MHz against 18.4 mW at 850 MHz, and the logic's switching power grows with the clock in the same ratio, 1.18, with more leakage where cells are SLVT. Layout h01b drew 73.2 mW with a drop of 2.45% on VDD at the DDR5-6800 grade, so the same grid at 1.18 times the current would drop about 2.9%, inside the 3% limit but with little room. The sign-off's analysis of layout g02 at the DDR5-8000 grade gives 86.3 mW and a static drop of 2.87% on VDD and 2.65% on VSS (run g02), so the grid of *Power grid* is kept. The margin on VDD is 0.13 points, so any later change that adds power or takes straps must be judged against it.
+The macros draw 8 x 1.77 + 8 x 0.95 = 21.8 mW at 1,000 MHz against 18.4 mW at 850 MHz, and the logic's switching power grows with the clock in the same ratio, 1.18, with more leakage where cells are SLVT. Layout h01b drew 73.2 mW with a drop of 2.45% on VDD at the DDR5-6800 grade, so the same grid at 1.18 times the current would drop about 2.9%, inside the 3% limit but with little room. The sign-off's analysis of layout g02 at the DDR5-8000 grade gives 86.3 mW and a static drop of 2.87% on VDD and 2.65% on VSS of the typical corner's 0.7 V (run g02), so the grid of *Power grid* is kept. The margin on VDD is 0.13 points (0.9 mV), so any later change that adds power or takes straps must be judged against it. Against the stricter 18.9 mV that *Power grid* first took from the slow corner's 0.63 V, the 20.1 mV on VDD is 1.2 mV over.
 
 Crossings at the DDR5-8000 grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1010,7 +1010,7 @@ The bench of release 1.1 is locked while this grade is closed. It checks the BIS
 Slot and layout
 ~~~~~~~~~~~~~~~
 
-The block keeps its slot on the die: the outline, the pin places and both pin orders of release 1.0 stay, and the layout check compares the final layout's pins with the abstract of release 1.0. The macros stay in their slots, since the reads out of them keep the most slack of any ``ck_mc`` class (+179 ps in run g02) and no other class is short of room. The east 16 um of the strip are the mirror of the west end's control region, which the outline keeps. The placer puts only buffers and fill there, since no unit of subchannel 1 has a reason to move east of its retry lists, and every class meets its budget without it. The strip stays as spare rows for hold buffers and a later functional ECO, as the fill sites served ECO 1.
+The block keeps its slot on the die: the outline, the pin places and both pin orders of release 1.0 stay, and the sign-off's frozen check compares the final layout's outline, ports, pins and pin order with those of release 1.0's final layout, from a copy of its outline, rows, pins and macros in ``views/release_1_0/``. The LEF abstract of the new layout is byte-equal to release 1.0's. The macros stay in their slots, since the reads out of them keep the most slack of any ``ck_mc`` class (+179 ps in run g02) and no other class is short of room. The east 16 um of the strip are the mirror of the west end's control region, which the outline keeps. The placer puts only buffers and fill there, since no unit of subchannel 1 has a reason to move east of its retry lists, and every class meets its budget without it. The strip stays as spare rows for hold buffers and a later functional ECO, as the fill sites served ECO 1.
 
 Floorplan
 ---------
@@ -1185,7 +1185,7 @@ Signals route on M2 to M7. The grid of ``flow/pdn.tcl`` uses these layers.
 
 The via arrays between M6 and M7 are given a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the default arrays break the kit's cut spacing.
 
-The grid above is the one built in run p01 at commit 7085580. The static IR drop must stay within 3% of 0.63 V on each rail, which is 18.9 mV for VDD and 18.9 mV for VSS, measured from the supply pins on M9. The block is flat, so the whole 3% belongs to it. We share it out between the grid levels.
+The grid above is the one built in run p01 at commit 7085580. The static IR drop must stay within 3% of the supply on each rail, measured from the supply pins on M9. The sign-off measures it at the typical corner, whose supply is 0.7 V, so the limit is 21.0 mV. This plan first took 3% of the slow corner's 0.63 V, 18.9 mV for VDD and for VSS, and shares that stricter figure out below. Layout h01b met it at the DDR5-6800 grade (17.1 mV), and the first layout made at the DDR5-8000 grade does not (20.1 mV on VDD, run g02), though it meets the limit that the sign-off applies. The block is flat, so the whole 3% belongs to it. We share it out between the grid levels.
 
 .. list-table::
    :header-rows: 1
