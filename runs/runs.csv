@@ -79,3 +79,8 @@ g05,2026-12-25,e7a6601 (flow and constraints of the release),layout of release 2
 g06,2026-12-25,8c593c6 (bench of w17),storm run alone at both periods and six seeds,54,,,,,,,,,"stimulus check at 1000 ps: seeds 4, 5, 7, 9 fail (2, 2, 12, 4 bits), 6 and 8 pass; at 1176.5 ps: seeds 4 to 7 pass, 8 and 9 fail (16, 8 bits); every check of the design passes in each","the sign-off's bench binary, run by hand"
 w17,2026-12-25,8c593c6 (layout g05),whole sign-off of the DDR5-8000 grade with record,54,58196,9154,39.7,0,8.9,0,0,23147,"26 passed; open bench (storm stimulus check); coverage, mutants and gatesim fail on that run only; power 86.25 mW, IR 2.87% VDD; frozen 4 of 4; wrote 27 figures of pothole_mcs_8000","SIGNOFF FAIL before the pending rows for coverage, mutants and gatesim; 25 min at 12 jobs"
 w18,2026-12-25,8c593c6 (layout g05),whole sign-off of the DDR5-6800 grade with record,54,58196,9154,186.7,0,8.9,0,0,23147,"30 passed; setup +186.7 ps, hold +8.9 ps, power 73.60 mW, IR 2.45% VDD; mutants 2 of 2 with survivors 17, 25, 98; wrote 27 figures of pothole_mcs","SIGNOFF PASS; 29 min at 12 jobs"
+w19,2026-12-25,9a5b532,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF OPEN 27, open bench, coverage, mutants, gatesim (tb/pending), record 29 of 29; exception count, view reads 17 and their faults passed; project checks 16 of 18 (eco-fault planted no hold miss, check-clocks-fault tripped the port-register rule, not slew); final DEF byte-equal to g05","101 min at 8 threads and 10 jobs; a second make started by hand in the same checkout rewrote the stage keys and the list rebuilt floorplan to placement byte-equal (runs/w19_release_2_0.rst)"
+w20,2026-12-25,9a5b532 (checkout of w19),whole sign-off of the DDR5-6800 grade under the release bars,54,58196,9154,186.7,0,8.9,0,0,23147,"lock 3 of 3, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 30 min at 10 jobs"
+w21,2026-12-25,2fe6947 and 69a4259 fault cases on the layout of w19,make eco-fault and make check-clocks-fault with the mended cases,54,,,,,,,,,"eco-fault: 3 hold and 14 setup misses planted, none after the stage; clock fault: leaf with 64 sinks as BUFx2 gives 161.3 ps clock slew at TT","both pass; in a copy of w19's build"
+ci07,2026-12-25,9a5b532,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"20 of 20 checks passed, both grades' function checks, the grade design description and the grade check of the constraints included","1348 s"
+w22,2026-12-25,69a4259,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF OPEN 27, open bench, coverage, mutants, gatesim (tb/pending), record 29 of 29; exception count 5469, view reads 17 and all six faults; project checks 18 of 18; final DEF byte-equal to g05","make exit 0 after 6492 s at 8 threads and 10 jobs; waited for w20's lock"
