@@ -34,8 +34,14 @@ foreach clock {ck_mc hclk} {
   puts $out "#   $clock: [join $means {, }]"
   puts "mean arrival $clock: [join $means {, }]"
 }
+# The timer writes the derates of library cells in the order of its own
+# tables, which changes from run to run, so they go out sorted in place.
 set text [open $body]
-puts -nonewline $out [read $text]
+set lines [split [read $text] "\n"]
 close $text
+set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+set sorted [lsort [lmap place $places { lindex $lines $place }]]
+foreach place $places line $sorted { lset lines $place $line }
+puts -nonewline $out [join $lines "\n"]
 close $out
 file delete $body
