@@ -33,8 +33,15 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/pothole_mcs,.gds .def .lef .v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pothole_mcs_$(corner).spef $(VIEWS_DIR)/pothole_mcs_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pothole_mcs_$(mode).sdc)
 
-.PHONY: views views-commit views-read
-views: $(VIEWS_FILES) $(VIEWS_DIR)/scan_description.stamp
+.PHONY: views views-files views-commit views-read
+VIEWS_JOBS ?= 5
+
+# The views are written side by side, each by its own tool session, so the
+# five SDC files and the three models take one session's time, not eight.
+views:
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
+
+views-files: $(VIEWS_FILES) $(VIEWS_DIR)/scan_description.stamp
 
 # LAYOUT AS SIGNED OFF
 $(VIEWS_DIR)/pothole_mcs.gds: $(call content_key,$(VIEWS_KEYS)/gds,$(VIEWS_GDS))
