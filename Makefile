@@ -86,6 +86,27 @@ check-function:
 check-function-8000:
 	signoff run $(CONFIG_8000) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/function_8000
 
+# BENCH CASES OUTSIDE CI
+# The bench is built here with the sign-off's simulator options and run by
+# hand. storm-seeds checks the start rule of the age bursts by enumeration
+# and runs the storm test with seeds 1 to 16 at both grades' periods.
+# bench-faults builds the bench on planted late BIST and status timings and
+# on the age bursts' old start rule, and passes only if each is caught with
+# its own message and the design as it is passes every run.
+BENCH_CASES := build/bench_cases
+
+.PHONY: storm-seeds bench-faults age-rule-fault
+
+storm-seeds:
+	$(PYTHON) scripts/age_burst_bits.py
+	scripts/storm_seeds.sh $(BENCH_CASES)/storm_seeds $(THREADS)
+
+bench-faults:
+	$(PYTHON) scripts/bench_faults.py --out $(BENCH_CASES)/faults --unplanted --jobs $(THREADS)
+
+age-rule-fault:
+	$(PYTHON) scripts/bench_faults.py --out $(BENCH_CASES)/faults --only age_rule_old --jobs $(THREADS)
+
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff_ci/early

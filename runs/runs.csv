@@ -84,3 +84,6 @@ w20,2026-12-25,9a5b532 (checkout of w19),whole sign-off of the DDR5-6800 grade u
 w21,2026-12-25,2fe6947 and 69a4259 fault cases on the layout of w19,make eco-fault and make check-clocks-fault with the mended cases,54,,,,,,,,,"eco-fault: 3 hold and 14 setup misses planted, none after the stage; clock fault: leaf with 64 sinks as BUFx2 gives 161.3 ps clock slew at TT","both pass; in a copy of w19's build"
 ci07,2026-12-25,9a5b532,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"20 of 20 checks passed, both grades' function checks, the grade design description and the grade check of the constraints included","1348 s"
 w22,2026-12-25,69a4259,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF OPEN 27, open bench, coverage, mutants, gatesim (tb/pending), record 29 of 29; exception count 5469, view reads 17 and all six faults; project checks 18 of 18; final DEF byte-equal to g05","make exit 0 after 6492 s at 8 threads and 10 jobs; waited for w20's lock"
+b02,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,storm run with seeds 1 to 16 at 1.1765 and 1.000 ns (make storm-seeds),54,,,,,,,,,"new start rule of the age bursts: 32 of 32 pass, 0 of 256 word bits at one value in each, 64 to 2240 cycles added; old rule in a patched copy: 19 of 32 fail on the stimulus check alone","runs/b02_bench_at_both_grades.rst"
+b03,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,planted late BIST and status timings (make bench-faults),54,,,,,,,,,"design as it is 12 of 12 at both periods; bist_start 2 and 12 cycles late, end of the wait 10 and 16 hclk late, status copy 6 hclk late and the old age-burst rule all caught with their bounds' messages; release 1.1's bench passes the late status copy","416 s at 4 threads"
+b04,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,signoff run --only lock design bench coverage mutants at both grades,54,,,,,,,,,"pothole_mcs: bench 16 of 16, lines 99.741% branches 98.476%, mutants 28 of 30 and 19 of 20; pothole_mcs_8000: bench 16 of 16, lines 99.482% branches 97.866%, mutants 28 of 30 and 19 of 20; survivors 17 25 98 at both","10 min each at 4 jobs; header store forwarding not reached at 1.000 ns"
