@@ -378,17 +378,17 @@ The DDR5-8000 grade runs ``ck_mc`` at 1,000 MHz on the same layout as the DDR5-6
      - The age of the status read over AHB was bounded by one handshake round trip (22 and 25 cycles), but two captures can be 8 ``ck_mc`` + 8 ``hclk`` cycles apart, and the copy was taken one crossing before it lands: 9 ``ck_mc`` + 11 ``hclk`` cycles, 32.4 at the DDR5-6800 grade and 36.5 at the DDR5-8000 grade.
      - medium
      - The specification derives the age from that count, and the interface states 33 and 37 cycles. The 22 cycles of the crossing unit's bench are a measurement, not the bound.
-     - no run measures the age; the stale-read checks of the BIST tests judge what software reads (``bist_phase``, ``bist_cfg_phase``), at both grades
+     - the bench holds every read of STATUS and the counters to 33 cycles at 1,176.5 ps and 37 at 1,000 ps, and the BIST fields after the rise of ``bist_done`` to the same (every run at both grades); a status copy six ``hclk`` cycles late fails it at both (``make bench-faults``, run b03)
    * - G2
      - The locked bench checks the BIST wait against 88 cycles and the fall of ``bist_done`` against 31, from the DDR5-6800 grade's counts. At 1,000 ps the counts allow 98.0 and 33.0, so a correct design can fail the bench in the worst alignment, and the DDR5-8000 grade's own figures are checked by no run.
      - medium
      - The specification says so. Per-grade figures need a new bench once the lock is lifted. A failure of these checks at 1,000 ps is listed as pending with its reason.
-     - the bench at 1,000 ps measures at most 70 cycles for the wait and 7 for the fall (run g03), inside both grades' figures; per-grade checks open
+     - the bench takes each bound from its phase count at the run's periods: 31, 8 and 88 cycles at 1,176.5 ps, 33, 8 and 98 at 1,000 ps (``mbist`` runs at both grades); late starts and late ends of the wait fail them at both (``make bench-faults``, run b03)
    * - G3
      - The wait with no transfer under way counts 64.6 cycles at the DDR5-6800 grade and is stated as 65, which leaves 0.4 of a cycle, not the one cycle of alignment that the specification claimed for every bound.
      - low
      - The specification gives each bound's margin (2.0, 1.9, 2.5 and 0.4 cycles). The stated 65 stands, since it is the interface of releases 1.0 and 1.1.
-     - none beyond the bench's check of the wait against 88 cycles
+     - the bench checks the wait with no transfer under way against 65 cycles at 1,176.5 ps and 73 at 1,000 ps (``bist_cases``); ten ``hclk`` cycles more fail it at both (run b03)
    * - G4
      - The 805 ps of logic and wire leave out the clock skew and the OCV on the clock paths that launch and capture do not share, where the DDR5-6800 grade designed to 950 of its 972 ps.
      - low
@@ -404,3 +404,33 @@ The DDR5-8000 grade runs ``ck_mc`` at 1,000 MHz on the same layout as the DDR5-6
      - low
      - The constraints stop with an error unless ``SPEED_GRADE`` is 6800 or 8000. The top Makefile sets 8000 for synthesis, the layout and the project's checks, and each sign-off mode sets its own.
      - ``make check-grade-constraints`` (no grade and a wrong grade must both stop the constraints)
+
+Bench at both speed grades
+--------------------------
+
+The bench was changed so that it judges each grade from the period it runs at: the age bursts of the storm run set every word bit of the retry lists by construction, and the BIST bounds and the status age come from the specification's phase counts at the run's periods (run record b02). A reviewer who saw only the requirements, the specification, the interface and the bench's diff against release 1.1's looked for a check that the change weakened and for a grade whose figure no run judges. The phase counts, the rounding at both periods (the measured period of 1,176 ps included), the edge counting, the classification of starts with no transfer under way, the status age of the BIST fields, the window of STATUS.CFG_BUSY, the order of the branches, the choice between the two fall bounds, the start rule of the age bursts over all its 128 start choices, the grant order it leaves to be judged, the longer wait before each round (the storm run with seed 4 takes 65,683 of its 120,000 cycles at 1,000 ps, run b02), the renamed settle times and the poll limits passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The hold of STATUS after the release of ``mc_rst_n`` was judged against the derived wait bound, 98 cycles at 1,000 ps, where release 1.1's bench allowed 88. The specification's count of 28 ``ck_mc`` + 28 ``hclk`` starts at a BIST_START write, not at a reset, so no count backs the looser figure.
+     - low
+     - The bench keeps 88 cycles for this hold at both grades.
+     - the second ``mbist`` run (``bist_reset``): at most 16 and 19 cycles measured at the two grades (run b06)
+   * - B2
+     - The bounds with no configuration transfer under way are judged only on starts that the bench finds quiet (64 cycles since the last configuration write, start or reset). A change of timing could leave a bound with no sample, and no run would fail.
+     - low
+     - Each BIST test names the bounds it is written to judge, and fails if one of them judged no sample.
+     - both ``mbist`` runs at both grades; with the quiet rule patched to find no start quiet, ``bist_cases`` fails at both (``make bench-faults``, run b06)
+   * - B3
+     - The windows of STATUS.IDLE, ACCEPT_COUNT and RETRY_COUNT are now 35 and 39 cycles, where the interface promised only 64 cycles for every status copy. A design that met the interface's text could fail the bench. The two cycles above the bound rest on the bench model's lag behind the block, and the messages gave only the bound.
+     - low
+     - The interface states the age of 9 ``ck_mc`` + 11 ``hclk`` cycles that *Specification of POTHOLE-MCS* derives for every status copy (33 and 37 cycles), and keeps 64 cycles for the events in ERROR. The messages give the window.
+     - every run at both grades (the windows); a status copy six ``hclk`` cycles late fails at both (run b03)

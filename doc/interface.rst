@@ -380,7 +380,7 @@ Register map
 
 The PRIO reset value gives PRIO = 12, 8, 4, 0 for classes 0 to 3 and SHIFT = 2 for every class, so class 0 ranks highest.
 
-Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has. All fields of one transfer take effect in the same cycle. STATUS, ERROR, BIST_RESULT, BIST_CYCLES and the counters show ck_mc state that is at most 64 ``ck_mc`` cycles old. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set.
+Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has. All fields of one transfer take effect in the same cycle. STATUS, BIST_RESULT, BIST_CYCLES and the counters are one copy of ck_mc state, taken at most 33 ``ck_mc`` cycles before the read at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and ERROR shows a ck_mc event within 64 ``ck_mc`` cycles. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set.
 
 IDLE is 1 when every occ, held and owed count is zero, no entry is valid, and no header or command is on its way through the block.
 

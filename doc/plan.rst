@@ -555,7 +555,7 @@ The ``ck_mc`` tree has its root at the centre of the strip and is balanced to bo
 
 Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles at the DDR5-6800 grade and 21 ns or 21 cycles at the DDR5-8000 grade. A status copy read over AHB was taken in ``ck_mc`` at most 9 ``ck_mc`` + 11 ``hclk`` cycles before (its own crossing and the whole round trip of 8 ``ck_mc`` + 8 ``hclk`` to the next capture), which is 32.4 ``ck_mc`` cycles at the DDR5-6800 grade and 36.5 at the DDR5-8000 grade. The held data is constrained between the clocks by a maximum delay of one period of the receiving clock and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
 
-The crossing unit's own testbench measured these times at the DDR5-6800 grade, all within the interface's 64 ``ck_mc`` cycles. The age of the status is the one measured in that bench, not the bound above.
+The crossing unit's own testbench measured these times at the DDR5-6800 grade, all within the interface's 64 ``ck_mc`` cycles. The block's bench holds every read of IDLE and the counters to the age above at the period it runs at (*Speed grades*).
 
 .. list-table::
    :header-rows: 1
@@ -1005,7 +1005,7 @@ Every bound that counts ``ck_mc`` cycles across the crossing follows from phase 
 
 The minimum reset of 8 ``hclk`` cycles (20 ns) stands, since it is the longer at both grades. The ``bist_mode`` set-up of 4 ``ck_mc`` cycles before a start is a synchronizer count in ``ck_mc`` and stands too.
 
-The bench of release 1.1 is locked while this grade is closed. It checks the BIST bounds with figures of its own in ``ck_mc`` cycles (88 for the wait and 31 for the fall of ``bist_done``), set from the DDR5-6800 grade's counts. At 1,000 ps the counts above allow 98.0 and 33.0 cycles in the worst alignment of the two clocks, so a correct design can fail those checks there, and the DDR5-8000 grade's own figures (35, 9, 100, 75 and the status age) are not checked by any run. Its runs at 1,000 ps measured at most 70 cycles for the wait and 7 for the fall (run g03). Per-grade figures need a new bench after the lock. Where a run of it at 1,000 ps fails on a figure that the DDR5-6800 grade's clock ratio sets, and not on the DDR5-8000 grade's bound, the item is listed as pending with its reason in the README and the pending list.
+The bench judges each grade from the period it runs at. It takes each bound above from its phase count at the measured ``ck_mc`` and ``hclk`` periods, rounded up to whole ``ck_mc`` edges, which gives 31, 8, 88 and 65 cycles and a status age of 33 at the DDR5-6800 grade and 33, 8, 98 and 73 cycles and 37 at the DDR5-8000 grade. Each is the stated figure or tighter. The bench of release 1.1 checked 31, 8 and 88 cycles and a status window of 64 cycles at both grades, so at the DDR5-6800 grade no bound is looser than before, and at the DDR5-8000 grade only the wait's 98 is above the old 88, which a correct design could exceed at that period. The bench counts a read at the ``hclk`` edge that ends its data phase, one ``hclk`` cycle after the registers it shows were loaded. That cycle is left out of the rounding because in simulation every synchronizer on these paths passes within two receiving cycles, where the counts allow three, so a bench that modelled metastability would need the stated figures instead. Its runs measured at most 21 and 24 cycles for the fall of ``bist_done``, 58 and 70 for the wait, and a status age of 25 and 29, at the two grades (run b03). Each bound fails on a planted late start, late end of the wait or late status copy at both grades (``make bench-faults``).
 
 Slot and layout
 ~~~~~~~~~~~~~~~

@@ -315,6 +315,10 @@ both. ``make age-rule-fault`` is the storm case alone.
      - storm, seed 4
      - not run (passes by chance)
      - ``bench: the age bursts left word bits of a retry list at one value``
+   * - no start counted as written with no transfer under way (the bench's rule patched, run b06)
+     - first mbist run
+     - ``bench: test bist_cases judged nothing against the wait of a refused start with no transfer under way``
+     - the same
 
 The faults are edits of ``rtl/mcs_cfg_cdc.sv`` in a copy in the build folder,
 listed in ``tests/cases/bench_faults.py``. The whole target took 416 s at four
@@ -385,6 +389,15 @@ Hunks of ``git diff 60b6f3d -- tb/``, in file order.
    * - run start
      - ``cfg_write_cycle`` cleared
      - initial value
+   * - ``RESET_WAIT_BOUND``, ``hold_judge``
+     - the hold of STATUS after the release of ``mc_rst_n`` is judged against 88 cycles at both grades
+     - review item B1: the derived wait bound had raised it to 98 at 1,000 ps, and the specification gives this hold no phase count of its own
+   * - ``bound_samples``, ``bound_due``, ``print_wait_figures``, the BIST tests
+     - each BIST test names the bounds it is written to judge, and fails if one of them judged no sample
+     - review item B2: the idle bounds are judged only on starts that the bench finds quiet, so a change of timing could leave them unjudged without a failure
+   * - ``status_checks``
+     - the messages of the status windows give the window beside the bound
+     - review item B3
 
 Sign-off function runs
 ----------------------

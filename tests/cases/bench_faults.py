@@ -79,6 +79,13 @@ FAULTS = {
         "expect": {"1.1765": r"model not so within 33 cycles",
                    "1": r"model not so within 37 cycles"},
     },
+    "no_quiet_start": {
+        "edits": [(TB, "op_quiet[id % AHB_SLOTS] = mc_up && !mc_in_reset",
+                   "op_quiet[id % AHB_SLOTS] = 0 && mc_up && !mc_in_reset")],
+        "runs": MBIST_FIRST,
+        "expect": {"1.1765": r"bench: test bist_cases judged nothing against the wait of a refused start with no transfer under way",
+                   "1": r"bench: test bist_cases judged nothing against the wait of a refused start with no transfer under way"},
+    },
     "age_rule_old": {
         "edits": [(TB, "start_wait = (start_stamps[round] - at) & (start_spans[round] - 1);",
                    "start_wait = (start_stamps[round] - at) & 3;")],
