@@ -446,7 +446,153 @@ not write a test that reaches the path at 1,000 ps. This is open.
 Not run
 -------
 
-- A test that reaches the header store's forwarding path at 1,000 ps (above).
-- Gate-level simulation of the new bench, at either grade.
-- The whole sign-off and the release bars.
+- A test that reaches the header store's forwarding path at 1,000 ps (above; added in run b05 below).
+- Gate-level simulation of the new bench, at either grade (run in the whole sign-off runs of release 2.0).
+- The whole sign-off and the release bars (the same).
 - Release 1.1's bench on the late ``bist_start`` and the late end of the wait.
+
+Forwarding of a buffered header (run b05)
+-----------------------------------------
+
+A pick whose entry's header is still in the write buffer takes the header from
+the buffer. In ``rtl/mcs_header_store.sv`` that is the match of a slot and its
+word (lines 130 and 131) and the load of the hold register from ``match_word``
+(line 149). The header must still be buffered in the cycle after the pick's
+read. The buffer writes its oldest header in every cycle without a read, and
+reads come at most every second cycle, so a header can only last that long if
+it reaches T3 behind another buffered header in the cycle before a read, and
+its entry wins the P0 of its T4 cycle. The twelve runs have no step built for
+this. At 1,176.5 ps the ``resets``, ``storm`` and ``tokens`` runs reach it twice
+each when their traffic happens to line up with the picks. At 1,000 ps the
+directed steps fall on other cycles relative to the picks, and no run reaches
+it. We did not trace which step moves.
+
+We added one step, ``buffered_pick``, at the end of the ``picks`` test, after
+every existing step, so the stimulus and the checks before it are unchanged.
+
+- Subchannel 0 is blocked and takes 24 requests of class 1, four in each of the
+  bank groups 0 to 5. Once unblocked it picks one of them every second cycle.
+- After four commands, the bench takes four headers on consecutive cycles from
+  cycle ``t``. ``t`` is odd cycles after the last command, so the first header
+  reaches T3 in a read cycle. The first three are of class 3 in bank group 6,
+  and the fourth (h3) is of class 0 in bank group 7.
+- Class 0 ranks above the backlog, so h3 is picked at its first P0. The class 3
+  headers wait behind the backlog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - T3
+     - read
+     - buffer at end
+   * - t+3
+     - h0
+     - backlog
+     - h0
+   * - t+4
+     - h1
+     -
+     - h1
+   * - t+5
+     - h2
+     - backlog
+     - h1, h2
+   * - t+6
+     - h3
+     -
+     - h2, h3
+   * - t+7
+     -
+     - backlog
+     - h2, h3
+   * - t+8
+     -
+     -
+     - h3
+   * - t+9
+     -
+     - h3
+     - h3
+   * - t+10
+     -
+     -
+     - none, h3 forwarded and dropped
+
+The buffer is not visible at the ports, so the bench checks the schedule that
+leads to it. The four headers must be taken in cycles ``t`` to ``t+3``. Commands
+must be taken in cycles ``t+5``, ``t+7`` and ``t+9``, which are the backlog's reads
+at ``t+3``, ``t+5`` and ``t+7``, because the port takes a command in every cycle
+here. h3's command must be taken in cycle ``t+11``. Its header fields are
+compared with the request as for every command. The coverage report is the
+evidence that the forwarding path ran. In a copy of the bench with ``t`` one
+cycle later, the check fails at both periods::
+
+    NOTE buffered pick: headers taken from cycle 15882, commands at +5 +7 +9 000, tag 51 at 15894
+    ERROR cycle 15902 (15902.000 ns): bench: the pick of tag 51 did not meet its header in the write buffer (taken from cycle 15882, its command in cycle 15894)
+
+The bench as changed prints this at 1,000 ps::
+
+    NOTE buffered pick: headers taken from cycle 15881, commands at +5 +7 +9 111, tag 51 at 15892
+
+.. list-table::
+   :header-rows: 1
+
+   * - hunk of ``tb/pothole_mcs_tb.sv``
+     - change
+   * - ``test_picks``
+     - calls ``buffered_pick`` before ``read_all_status``
+   * - ``buffered_pick``
+     - new task, the step and its check above
+
+The step adds 148 cycles and 28 headers to the ``picks`` run at 1,000 ps
+(15,994 cycles against 15,846). The figures after come from
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4`` at each
+grade on the work tree with the change. The DDR5-6800 figures before are those
+of run b04. The DDR5-8000 figures before come from ``--only
+lock,design,bench,coverage`` on the work tree without the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - lines before
+     - branches before
+     - lines after
+     - branches after
+   * - DDR5-6800
+     - 99.741% (770 of 772)
+     - 98.476% (323 of 328)
+     - 99.741% (770 of 772)
+     - 98.476% (323 of 328)
+   * - DDR5-8000
+     - 99.482% (768 of 772)
+     - 97.866% (321 of 328)
+     - 99.741% (770 of 772)
+     - 98.476% (323 of 328)
+
+Lines 130 and 149 of the header store are reached at both grades. What is
+left is the same at both grades: the case items ``3'b110`` and ``3'b111`` of
+``rtl/mcs_admit.sv`` (lines 153 and 154) and the else arm of the index guard
+in ``rtl/mcs_entry_array.sv`` (lines 116 to 118).
+
+The same runs catch 28 of 30 and 19 of 20 mutants at both grades, with
+survivors 17, 25 and 98, as in release 1.1 and run b04 (638 s of mutants at
+1,000 ps and 557 s at 1,176.5 ps, four jobs). The three survivors are in the
+back-end idle logic and a retry list, which ``make mutant-proofs`` proves
+unobservable (run w19). We did not run those proofs again.
+
+Not run in b05:
+
+- Gate-level simulation of the changed bench, at either grade.
+- The DDR5-6800 coverage without the change. Its figures are those of run b04.
+- The whole sign-off and the release bars.
+
+Known weaknesses of the step:
+
+- The check sees only the port schedule. It relies on the fixed latencies of
+  the pipeline (T3 three cycles after the take, the read two cycles before the
+  command while the port takes every cycle) to place h3 in the buffer.
+- h3 wins by class rank under the reset value of PRIO. The starve counts are not
+  cleared first, so an earlier step that left class 3 near its cap could move
+  the pick. The check would then fail. It would not pass silently.

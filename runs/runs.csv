@@ -87,4 +87,5 @@ w22,2026-12-25,69a4259,make signoff from a clean checkout at both grades,54,5819
 b02,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,storm run with seeds 1 to 16 at 1.1765 and 1.000 ns (make storm-seeds),54,,,,,,,,,"new start rule of the age bursts: 32 of 32 pass, 0 of 256 word bits at one value in each, 64 to 2240 cycles added; old rule in a patched copy: 19 of 32 fail on the stimulus check alone","runs/b02_bench_at_both_grades.rst"
 b03,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,planted late BIST and status timings (make bench-faults),54,,,,,,,,,"design as it is 12 of 12 at both periods; bist_start 2 and 12 cycles late, end of the wait 10 and 16 hclk late, status copy 6 hclk late and the old age-burst rule all caught with their bounds' messages; release 1.1's bench passes the late status copy","416 s at 4 threads"
 b04,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,signoff run --only lock design bench coverage mutants at both grades,54,,,,,,,,,"pothole_mcs: bench 16 of 16, lines 99.741% branches 98.476%, mutants 28 of 30 and 19 of 20; pothole_mcs_8000: bench 16 of 16, lines 99.482% branches 97.866%, mutants 28 of 30 and 19 of 20; survivors 17 25 98 at both","10 min each at 4 jobs; header store forwarding not reached at 1.000 ns"
+b05,2026-12-25,fd14bfa with the bench change of b05 uncommitted,signoff run --only lock design bench coverage mutants at both grades with the buffered pick step in the picks test,54,,,,,,,,,"pothole_mcs_8000: lines 99.741% branches 98.476% (99.482% and 97.866% before), mutants 28 of 30 and 19 of 20; pothole_mcs: lines 99.741% branches 98.476% as in b04, mutants 28 of 30 and 19 of 20; survivors 17 25 98 at both; header store forwarding reached at both periods","runs/b02_bench_at_both_grades.rst; bench 16 of 16 at both; a copy with the burst one cycle late fails the step's check at both periods"
 b06,2026-12-25,fd14bfa with the review fixes B1 to B3 uncommitted,both mbist runs at 1.1765 and 1.000 ns and the quiet-start fault case (bench_faults.py --only no_quiet_start),54,,,,,,,,,"4 of 4 runs pass with every bound that a BIST test names judged at least once; quiet refused starts 29 and 38 in the first run, falls of bist_done on the idle bound 27 and 11 in the two runs, STATUS held at most 22 and 26 cycles after bist_done rose (bounds 33 and 37), reset hold at most 16 and 19 cycles (bound 88); with no start counted quiet bist_cases fails at both periods","89 s for the fault case at 2 jobs"
