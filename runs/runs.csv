@@ -89,3 +89,9 @@ b03,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,planted late BIS
 b04,2026-12-25,c9c60f2 with the bench change of b02 uncommitted,signoff run --only lock design bench coverage mutants at both grades,54,,,,,,,,,"pothole_mcs: bench 16 of 16, lines 99.741% branches 98.476%, mutants 28 of 30 and 19 of 20; pothole_mcs_8000: bench 16 of 16, lines 99.482% branches 97.866%, mutants 28 of 30 and 19 of 20; survivors 17 25 98 at both","10 min each at 4 jobs; header store forwarding not reached at 1.000 ns"
 b05,2026-12-25,fd14bfa with the bench change of b05 uncommitted,signoff run --only lock design bench coverage mutants at both grades with the buffered pick step in the picks test,54,,,,,,,,,"pothole_mcs_8000: lines 99.741% branches 98.476% (99.482% and 97.866% before), mutants 28 of 30 and 19 of 20; pothole_mcs: lines 99.741% branches 98.476% as in b04, mutants 28 of 30 and 19 of 20; survivors 17 25 98 at both; header store forwarding reached at both periods","runs/b02_bench_at_both_grades.rst; bench 16 of 16 at both; a copy with the burst one cycle late fails the step's check at both periods"
 b06,2026-12-25,fd14bfa with the review fixes B1 to B3 uncommitted,both mbist runs at 1.1765 and 1.000 ns and the quiet-start fault case (bench_faults.py --only no_quiet_start),54,,,,,,,,,"4 of 4 runs pass with every bound that a BIST test names judged at least once; quiet refused starts 29 and 38 in the first run, falls of bist_done on the idle bound 27 and 11 in the two runs, STATUS held at most 22 and 26 cycles after bist_done rose (bounds 33 and 37), reset hold at most 16 and 19 cycles (bound 88); with no start counted quiet bist_cases fails at both periods","89 s for the fault case at 2 jobs"
+pre,2026-12-25,046637e,make final views from a clean checkout at 8 threads,54,58196,9154,,,,0,0,23147,"final DEF sha256 79496a83..., byte-equal to g05; the five SDC views written side by side","684 s"
+w23,2026-12-25,fd14bfa (checkout of pre),whole sign-off of the DDR5-8000 grade with the new bench,54,58196,9154,39.7,0,8.9,0,0,23147,"bench 16 of 16, coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2, record 29 of 29","SIGNOFF PASS, 31 passed; 34 min at 8 jobs"
+w24,2026-12-25,229f80c (checkout of pre),whole sign-off of the DDR5-8000 grade under the release bars,54,58196,9154,39.7,0,8.9,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29; lines 99.741% branches 98.476%; mutants 28 of 30 and 19 of 20; gatesim 24 of 24","SIGNOFF PASS, 31 passed; 41 min at 7 jobs"
+w25,2026-12-25,229f80c (checkout of pre),whole sign-off of the DDR5-6800 grade under the release bars,54,58196,9154,186.7,0,8.9,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29; lines 99.741% branches 98.476%; mutants 28 of 30 and 19 of 20; gatesim 24 of 24","SIGNOFF PASS, 31 passed; 33 min at 7 jobs after 22 min waiting for the lock"
+ci08,2026-12-25,229f80c,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"20 of 20 checks passed","1716 s, beside w24 and w26"
+w26,2026-12-25,229f80c,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF PASS 31 (record 29 of 29); exception count 5469, view reads 17 and all six faults; project checks 18 of 18; final DEF byte-equal to g05","make exit 0 after 7753 s at 8 threads and 10 jobs; about an hour of it waiting for the lock of w24 and w25"

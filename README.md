@@ -10,7 +10,7 @@ The picture shows the routed block of run g05, the layout of release 2.0 (drawn 
 
 The second picture shows only the macros and the 6,766 SLVT cells of the same layout (drawn by `make picture-slvt`), with the supply pins on M9. The SLVT cells sit where the repairs found paths short of time at 1,000 ps: the admission and grant logic at the centre and the entry arrays and pickers of both halves.
 
-**Release 2.0** is one layout (run g05) in release 1.0's slot with release 1.1's function, made at the DDR5-8000 grade with release 1.1's RTL unchanged. At the DDR5-6800 grade it is signed off: SIGNOFF PASS in `make signoff` from a clean checkout of commit 69a4259 with the project's 18 checks passing (run w22; run w19 on 9a5b532 before two fault cases were mended) and under the release bars (run w20). At the DDR5-8000 grade it meets every timing, layout, power and IR target of the locked limits and stands SIGNOFF OPEN: one run of the locked bench stops on the bench's own stimulus check at 1,000 ps, and the five items that follow from it are listed in `tb/pending` (*Open*). Release 2.0 is therefore not signed off at the DDR5-8000 grade.
+**Release 2.0** is one layout (run g05) in release 1.0's slot with release 1.1's function, made at the DDR5-8000 grade with release 1.1's RTL unchanged, and signed off at both grades. `make signoff` from a clean checkout of commit 229f80c gives SIGNOFF PASS with `signoff/pothole_mcs.toml` (DDR5-6800) and with `signoff/pothole_mcs_8000.toml` (DDR5-8000), with the project's 18 checks passing and the final DEF byte-equal to g05 (run w26), and both pass the release bars (runs w24 and w25). The bench now judges each grade from the `ck_mc` period it runs at (*Release 2.0* below).
 
 ## Release 2.0
 
@@ -20,23 +20,24 @@ What changed since release 1.1:
 - The DDR5-8000 grade: *Specification of POTHOLE-MCS*, Speed grades, says where the 1,000 ps go in each path class, how SLVT cells and the tree serve the shorter period, what the grid carries at the scaled macro power, and the crossing bounds at the new clock ratio. *Interface of POTHOLE-MCS* gives both grades' figures. A reviewer who saw only the requirements, the specification and the grade's limits found G1 to G6 before the constraints changed (*Design review of POTHOLE-MCS*, Speed grades).
 - The constraints read the grade from `SPEED_GRADE` (6800 or 8000) and stop without it. The layout is made at the DDR5-8000 grade, the tighter for every path. `signoff/pothole_mcs_8000.toml` signs off that grade with its locked limits and `design_8000.json` (the design description at 1.000 ns, written by `scripts/grade_design.py`); `signoff/pothole_mcs.toml` signs off the DDR5-6800 grade with its locked limits, unchanged. Both take their shared settings from `signoff/pothole_mcs.common.toml`.
 - A new layout (run g05) from the same RTL, with no new stage: layout h01b of release 1.0, timed at 1,000 ps, missed by 79.2 ps on 625 endpoints in the pickers and the admission loop (run g00); the new one meets 1,000 ps by sizing and SLVT cells (11.6% of the cells against 3.7%). The outline, the pins and both pin orders of release 1.0 stay, and the sign-off's frozen check compares them with release 1.0's final layout (`views/release_1_0/`). The LEF abstract came out byte-equal to release 1.0's.
-- The views hold one SDC for each mode and grade; the Liberty models are new.
-- The bench of release 1.1 is locked while the grade is closed (`signoff lock`). At 1,000 ps its storm run stops on the bench's own check of its stimulus, not on a check of the design, and the checks that need every run to pass stop with it. `tb/pending` lists the five items with their reason (*Open* below).
+- The bench judges each grade from its period (run record `runs/b02_bench_at_both_grades.rst`). The storm run's age bursts start on chosen stamps, so that every word bit of every retry list takes both values by construction at either period; release 1.1's bench met that goal by chance of the seed and the clock ratio and failed its own stimulus check at 1,000 ps. The BIST bounds, the wait with no transfer under way and the status age come from the specification's phase counts at the run's periods: 31, 8, 88 and 65 cycles and a status age of 33 at 1,176.5 ps, 33, 8, 98 and 73 and 37 at 1,000 ps. The picks test adds a pick whose header is still in the write buffer, which no run had reached at 1,000 ps. A reviewer who saw only the requirements, the specification, the interface and the bench's diff found B1 to B3, all fixed (*Design review of POTHOLE-MCS*, Bench at both speed grades). The interface now states the 33 and 37 cycles for every status copy.
+- The views hold one SDC for each mode and grade, written side by side; the Liberty models are new.
 
-In clean checkouts of the release commits (69a4259 is the last that changes code; the commits after it change only documents and run records):
+In clean checkouts of the release commits (229f80c is the last that changes code; the commits after it change only documents and run records):
 
 | run | command | verdict |
 |---|---|---|
-| w19 | `make signoff THREADS=8 SIGNOFF_JOBS=10` on commit 9a5b532 | pothole_mcs: SIGNOFF PASS, 31 passed (record 29 of 29); pothole_mcs_8000: SIGNOFF OPEN, 27 passed, open bench, coverage, mutants, gatesim; project checks 16 of 18 (on this layout the fault cases of `eco-fault` and `check-clocks-fault` did not plant the fault that they check for, mended in 2fe6947 and 69a4259); final DEF byte-equal to g05; 101 min |
-| w20 | `signoff run signoff/pothole_mcs.toml --release` in the checkout of w19 | SIGNOFF PASS under the release bars, 31 passed (lock, rebuilt 4 of 4 and record 29 of 29 compared); 30 min at 10 jobs |
-| w21 | `make eco-fault`, `make check-clocks-fault` with the mended cases on the layout of w19 | both pass: 3 hold and 14 setup misses planted and repaired; 161.3 ps of clock slew caught |
-| w22 | `make signoff THREADS=8 SIGNOFF_JOBS=10` on commit 69a4259 | pothole_mcs: SIGNOFF PASS, 31 passed (record 29 of 29); pothole_mcs_8000: SIGNOFF OPEN, 27 passed, open bench, coverage, mutants, gatesim (the five rows of `tb/pending`), record 29 of 29; the exception count and the view reads 3 of 3; project checks 18 of 18; final DEF byte-equal to g05; make exit 0; 108 min |
+| w23 | `make signoff-run-8000 THREADS=8 SIGNOFF_JOBS=8` on commit fd14bfa, on the layout of a fresh `make final views` (run pre, byte-equal to g05) | pothole_mcs_8000: SIGNOFF PASS, 31 passed (bench 16 of 16, coverage, mutants and gate-level simulation 24 of 24, record 29 of 29); 34 min |
+| w24 | `signoff run signoff/pothole_mcs_8000.toml --release -j 7` on commit 229f80c, in the checkout of w23 | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 41 min |
+| w25 | `signoff run signoff/pothole_mcs.toml --release -j 7` on commit 229f80c, in the same checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 33 min after 22 min waiting for the lock |
+| w26 | `make signoff THREADS=8 SIGNOFF_JOBS=10` on commit 229f80c | pothole_mcs: SIGNOFF PASS, 31 passed (record 29 of 29); pothole_mcs_8000: SIGNOFF PASS, 31 passed (record 29 of 29); the exception count (5,469 endpoints) and the view reads (17 reads, six faults seen) 3 of 3; project checks 18 of 18; final DEF byte-equal to g05; make exit 0 after 129 min, of which about an hour waiting for w24's and w25's lock |
+| ci08 | `.ci/run` on commit 229f80c in a fresh clone with an empty home | 20 of 20 checks passed in 1,716 s |
 
-The records were written by runs w17 (`signoff run signoff/pothole_mcs_8000.toml --record`) and w18 (`signoff run signoff/pothole_mcs.toml --record`) on layout g05 at commit 8c593c6, and the CI command passed 20 of 20 checks in 1,348 s on commit 9a5b532 in a fresh clone with an empty home (run ci07); the later code commits change only two fault cases that CI does not run. Record: `runs/w19_release_2_0.rst`; the trial runs that decided the approach are in `runs/g02_speed_grade_trial.rst`.
+No figure of the records moved (w24 and w25 against the rows that w17 and w18 wrote, apart from rounded digits), so the records were not written again. Record: `runs/w23_release_2_0_both_grades.rst`; the bench's runs are in `runs/b02_bench_at_both_grades.rst`, the earlier runs of this release (w17 to w22, where the DDR5-8000 grade stood open on release 1.1's bench) in `runs/w19_release_2_0.rst`, and the trial runs that decided the approach in `runs/g02_speed_grade_trial.rst`.
 
 ## Targets and results of release 2.0 at the DDR5-8000 grade
 
-Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` with record, layout g05) and are compared again by runs w19 and w22, `make signoff` from clean checkouts, which rebuilt the layout byte for byte; the project's checks are those of w19, and all 18 passed again in w22.
+Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` with record, layout g05) and are compared again, within 2%, by the release run w24 and by w26, `make signoff` from a clean checkout, which rebuilt the layout byte for byte; the bench, coverage, mutant and gate-level figures are those of w24, and the project's checks those of w19, all 18 passing again in w26.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
@@ -48,20 +49,20 @@ Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` wit
 | SLVT share | at most 35% | 11.6% of the standard cells (6,766 of 58,196; 8.6% of their area) | w19, `make check-layout` | met |
 | ingress and issue rate, admission and grant latency | at least 1,000 per 1,000 cycles; at most 4 and 5 cycles | 1,000 and 1,000; 3 and 4 | w17 | met |
 | MBIST | all 16 macros in at most 12,000 cycles | 16 passed in 5,131 cycles; the planted fault in macro 10 is reported | w17 | met |
-| BIST status at 1,000 ps | `bist_done` falls within 35 cycles (9 idle), the wait ends within 100 (75 idle), no stale read | at most 7 and 70 cycles measured; 0 stale reads in 13,079 judged; the bench checks 31 and 88, the DDR5-6800 grade's figures (review item G2) | w17 | met as measured; the grade's own figures have no check |
-| bench | the twelve runs of release 1.1 | 11 of 12 pass; the storm run stops on the bench's own check of its stimulus, which leaves stamp bit 5 of two lists at one value at 1,000 ps (run g06) | w17 | open, `tb/pending` |
-| coverage, mutants, gate-level simulation | as at the DDR5-6800 grade | not judged: each needs every run to pass; gate-level simulation passes the other eleven runs on both netlists from four starts (22 of 24) | w17 | open, `tb/pending` |
+| BIST status at 1,000 ps | `bist_done` falls within 35 cycles (9 idle), the wait ends within 100 (75 idle), status copies at most 37 cycles old, no stale read | the bench checks 33 (8 idle), 98 (73 idle) and 37 cycles, from the phase counts at the run's periods; at most 24 (7 idle), 70 (58 idle) and 29 measured; 0 stale reads in 13,079 judged; each bound fails on a planted late start, wait or status copy (`make bench-faults`) | w24, b03 | met |
+| bench | twelve runs | 16 of 16 items; the storm run's age bursts set all 256 word bits of the retry lists both ways by construction (seeds 1 to 16 pass at both periods, `make storm-seeds`) | w24, b02 | met |
+| coverage, mutants, gate-level simulation | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught; every run on both netlists | 99.741% of lines and 98.476% of branches, as at the DDR5-6800 grade (no exclusions); 28 of 30 and 19 of 20 caught, survivors 17, 25 and 98 as at the DDR5-6800 grade; gate-level simulation 24 of 24 | w24 | met |
 | equivalence, structure, crossings | sign-off logic checks | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 11 of 11 | w17 | met |
 | outline, pins and pin orders of release 1.0 | kept | frozen 4 of 4 against release 1.0's final layout (ports, pins, pin order, outline); LEF abstract byte-equal to release 1.0's | w17, g05 | met |
 | die area, cells | at most 23,150 um2; about 50,000 cells | 23,147 um2; 50,946 cells at synthesis (50,840 logic cells), 9,154 registers, QUEUE_DEPTH = 54; 58,196 placed standard cells | w17 | met |
 | router markers, DRC, LVS, antennas | none | 0 router violations, DRC 3 of 3 (0 violations), LVS 7 of 7 (no LVS deck in the kit: metal traced to pins), no antenna rules in the kit | w17 | met |
 | timing exceptions | each with a reason, none blanket | 12 counted, 5,469 excepted endpoints; `make count-exceptions` finds the same sum | w17, w19 | met |
-| record | within 2% of `runs/signoff.csv` | written by w17; 29 of 29 compared | w17, w19, w22 | met |
-| release bars | `signoff run --release`, nothing open | not run: `tb/pending` holds five rows for this grade, and an open item fails the release bars | | open |
+| record | within 2% of `runs/signoff.csv` | written by w17; 29 of 29 compared, no figure moved | w17, w24, w26 | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 passed (lock, rebuilt and record compared) | w24 | met |
 
 ## Targets and results of release 2.0 at the DDR5-6800 grade
 
-Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with record, layout g05) and runs w19 and w22.
+Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with record, layout g05), compared again by the release run w25 and by w26; the bench, coverage and mutant figures are those of w25, and the project's checks those of w19 and w26.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
@@ -69,16 +70,16 @@ Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with rec
 | slew, capacitance, fanout, port buffers; clock tree and port registers | as for release 1.0 | 19 of 19 and 24 of 24 items | w18, w19 | met |
 | power, static IR drop | at most 3% per rail, with 1.5 mW per 256x32 and 0.8 mW per 64x28 | 73.60 mW on the workload (57.2 mW in the macros); 2.45% (17.2 mV) on VDD, 2.27% on VSS | w18 | met |
 | ingress and issue rate, admission and grant latency | at least 1,000 per 1,000 cycles; at most 4 and 5 cycles | 1,000 and 1,000; 3 and 4 | w18 | met |
-| MBIST and the BIST status | all 16 macros in at most 12,000 cycles; `bist_done` within 32 cycles (9 idle), wait within 90 (65 idle), no stale read | 16 passed in 5,131 cycles; at most 7 and 58 cycles measured (the bench checks 31 and 88); 0 stale reads in 14,683 judged | w18 | met |
-| bench, coverage, mutants, gate-level simulation | twelve runs; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | bench 16 of 16; 99.7% of lines and 98.5% of branches (no exclusions); 28 of 30 and 19 of 20 caught, survivors 17, 25 and 98 proved unobservable again on this RTL (`make mutant-proofs`, `make mutant-proofs-deep`); gate-level simulation 24 of 24 | w18, w19 | met |
+| MBIST and the BIST status | all 16 macros in at most 12,000 cycles; `bist_done` within 32 cycles (9 idle), wait within 90 (65 idle), status copies at most 33 cycles old, no stale read | 16 passed in 5,131 cycles; the bench checks 31 (8 idle), 88 (65 idle) and 33 cycles; at most 21 (7 idle), 58 (49 idle) and 25 measured; 0 stale reads in 14,683 judged | w18, b03 | met |
+| bench, coverage, mutants, gate-level simulation | twelve runs; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | bench 16 of 16; 99.741% of lines and 98.476% of branches (no exclusions); 28 of 30 and 19 of 20 caught, survivors 17, 25 and 98 proved unobservable again on this RTL (`make mutant-proofs`, `make mutant-proofs-deep`); gate-level simulation 24 of 24 | w25, w26 | met |
 | equivalence, structure, crossings, frozen | as above | 6 of 6, 6 of 6, 7 of 7, 11 of 11, 4 of 4 | w18 | met |
 | scan chains | 16 of at most 600 flops, lockups between clocks | 16 chains of 571 to 573 flops, 2 lockup latches; every flop at its position after a load in the shift simulation of the final netlist; hops through the latches meet setup and hold in shift without the crossing exceptions (hold 20.4 ps into the latches at FF) | w19 (`make check-layout`, `make scan-shift`, `make check-lockup-hops`) | met |
 | no control output unknown after reset | four-state simulation | none unknown, on RTL and netlist | w19, `make xcheck` | met |
 | reference model against the RTL | cycle by cycle at the ports | 0 mismatches on workload, two random runs and a directed run | w19, `make model-compare` | met |
-| hand-off views | each read by the tool that takes it; each bad copy fails | 17 reads passed; all six faults seen | w19, `make views-read`, `make views-read-fault` | met |
-| post-route ECO stage | repairs later misses, changes a clean layout not at all | g05: nothing to repair, routed database passed on unchanged; planted 14 setup and 3 hold misses all repaired | g05; w21, w22 | met (w19's fault case planted no hold miss, mended in 2fe6947) |
-| record | within 2% of `runs/signoff.csv` | written by w18; 29 of 29 compared | w18, w19, w22 | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 passed (lock, rebuilt and record compared) | w20 | met |
+| hand-off views | each read by the tool that takes it; each bad copy fails | 17 reads passed; all six faults seen; the five SDC views written side by side, equal in content to those written one after another | w26, `make views-read`, `make views-read-fault` | met |
+| post-route ECO stage | repairs later misses, changes a clean layout not at all | g05: nothing to repair, routed database passed on unchanged; planted setup and hold misses all repaired | g05; w21, w26 | met |
+| record | within 2% of `runs/signoff.csv` | written by w18; 29 of 29 compared, no figure moved | w18, w25, w26 | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 passed (lock, rebuilt and record compared) | w25 | met |
 
 Power at the two grades on the same workload (TT, func): 86.25 mW at 1,000 MHz (macros 67.0 mW, clock 4.2 mW, leakage 2.2 mW) against 73.60 mW at 850 MHz (macros 57.2 mW, clock 3.6 mW, leakage 2.2 mW); layout h01b drew 73.18 mW at 850 MHz.
 
@@ -110,26 +111,23 @@ The hand-off views are built, not committed, by `make views` into `build/views/`
 
 ## Open
 
-Release 2.0 is not signed off at the DDR5-8000 grade. These items are open there, each in `tb/pending` with its reason:
-
-- The locked bench's storm run (`test=storm,seed=4`) stops at 1,000 ps on the bench's own check of its stimulus: its age bursts leave stamp bit 5 of the retry-list entries of lists (0, 1) and (1, 1) at one value. No check of the design fails in the run, and it passes at 1,176.5 ps. Run g06 shows the check passing or failing with the seed at either period (at 1,000 ps seeds 6 and 8 pass; at 1,176.5 ps seeds 8 and 9 fail). Coverage and the mutant draw need every run to pass, and gate-level simulation runs the same stimulus on both netlists, so all three stop with it at that grade (the other eleven runs pass on both netlists). The same RTL and bench pass all of them at the DDR5-6800 grade. The bench is locked while the grade is closed, so neither the bench nor the run's seed was changed.
-- The BIST bounds of the DDR5-8000 grade (35, 9, 100 and 75 cycles, and the status age of 37) are checked by no run: the locked bench checks 31 and 88 cycles, which the grade's counts allow to be exceeded in the worst alignment of the clocks (review item G2). At 1,000 ps it measured at most 7 and 70. A per-grade bench needs the lock lifted.
-- The release bars were not run for this grade, since an open item fails them.
-
-Limits of the checks and margins that we found and left:
+Nothing is open at either grade: both sign-off configurations pass with no pending list. Limits of the checks and margins that we found and left:
 
 - Static IR drop at the DDR5-8000 grade: 20.1 mV on VDD, 2.87% of the typical corner's 0.7 V that the sign-off applies, 0.9 mV to spare. The specification first read the limit as 3% of the slow corner's 0.63 V (18.9 mV), which this drop exceeds by 1.2 mV; *Specification of POTHOLE-MCS*, Power grid and Speed grades, gives both readings.
 - Setup at the DDR5-8000 grade keeps +39.7 ps in the pickers, against the 25 ps that the design target of 780 ps leaves for skew. Hold keeps +8.9 ps at FF at both grades.
 - `make timing-classes` reads the flow's parasitics, not the sign-off's extraction: on g05 the worst `ck_mc` path is +30.6 ps there and +39.7 ps in the sign-off.
 - Equivalence: the deep case `first_and2` is decided only with 43 input bits held at 0 (run e02); with every input free it has no answer after 1,902 s.
 - Bench: the four stamp-bit-1 faults of lists (0, 1) and (1, 1) are caught only because `list_ages` starts its rounds on chosen stamps (run m07). No run brings a head wait to 255. Two points of the specification stay open in the bench: whether a refusal into a list that was just emptied takes the 255 of the last head popped, and the round-robin pointer's value after reset.
-- The mutant proofs of 17 and 98 assume resets of at least two cycles and leave the mesh, sequencer and retry-list inputs free of protocol rules (run m05); they passed again on this RTL in w19.
+- The mutant proofs of 17 and 98 assume resets of at least two cycles and leave the mesh, sequencer and retry-list inputs free of protocol rules (run m05); they passed again on this RTL in w19 and w26.
 - The reference model matches the RTL edge by edge on four runs, but a saturated head wait that decides a grant and a write-buffer drop from its second place were never decisive in them (run m04).
 - The post-route ECO stage makes one repair round (run x01).
 - The tree-aware scan order lengthens the scan wire (run h01). CI's equivalence and scan checks run on the placed design, before the reorder; `make signoff` checks the final order.
 - `make check-lockup-hops` assumes no skew between the tester's two clocks (run s02).
 - The Liberty models time hold at the block's pins including its clock insertion, so a wrapper that clocks the neighbours at the block's pin reads hold up to 181.2 ps short at SS on g05 (run w19; 174.5 ps on h01b). The chip's tree must allow for the block's latency (`doc/integration.rst`).
-- The chain description, the views' reads and the run-time copies of the flop libraries still follow dates, and each make hashes the stage inputs again. The five SDC views take about five minutes each under load, one after another.
+- The chain description, the views' reads and the run-time copies of the flop libraries still follow dates, and each make hashes the stage inputs again. The SDC views are compared with earlier ones line for line, not byte for byte: the timer writes the macros' derates in an order of its own, which the views now sort, and each view names the path of the DEF it was written from.
+- The bench's crossing bounds round the phase counts up to whole `ck_mc` edges and leave out the `hclk` cycle between the registers a read shows and the edge at which the bench counts it. That rests on every synchronizer passing within two receiving cycles in simulation, where the counts allow three, so it is an argument from the simulation and not a proof; a bench that modelled metastability would need the stated figures (run b02). At the DDR5-8000 grade the wait bound of 98 cycles is looser than release 1.1's 88, which a correct design could exceed at 1,000 ps, and the hold of STATUS after the release of `mc_rst_n` keeps release 1.1's 88 cycles at both grades with no phase count of its own in the specification (review item B1).
+- A start counts as written with no configuration transfer under way by the bench's own rule (64 cycles since the last configuration write, start or reset), not by what the crossing shows; each BIST test fails if a bound it names judged no sample (review item B2).
+- The pick from the write buffer in the picks test relies on the pipeline's fixed timing and on class 0 winning at the reset priorities; a change there makes its own check fail rather than pass (run b05). What no run reaches is the same at both grades: the occupancy updates of `rtl/mcs_admit.sv` for a new request accepted in the cycle of a grant to the same class (with and without a release there), and the else arm of the entry array's guard on the picked index.
 - The BIST status rules of release 1.1: for an accepted start the end of the wait is not visible at the ports, so the wait bound is checked on refused starts only; after `hresetn` the previous run's results can show if the reset dropped the start (specified); the twelve bench runs took 20 s quiet and up to 38 s at a load of 14, against 40 s (run b01).
 
 ## Using the repository
@@ -154,10 +152,12 @@ Limits of the checks and margins that we found and left:
 | `make mutant-proofs`, `make mutant-proofs-fault` | the formal proof that mutant 25 changes no output of its retry list, and the fault cases of all mutant proofs |
 | `make mutant-proofs-deep` | the idle and occupancy proofs that mutants 17 and 98 change no output (in `make signoff`, not in CI) |
 | `make count-exceptions` | the endpoints of each timing exception per mode, counted on the sign-off run's netlist and parasitics, against that run's excepted-endpoint figure |
-| `make views` | the hand-off views of the final layout into `build/views/` |
+| `make views` | the hand-off views of the final layout into `build/views/`, written side by side (`VIEWS_JOBS`, 5 by default) |
 | `make views-read`, `make views-read-fault` | each hand-off view read by the tool that would consume it, and a planted bad copy of each that must fail its read |
 | `make model-compare`, `make model-compare-fault` | the reference model against the RTL, edge by edge at the ports on four traced runs, and four planted model faults that must fail it |
 | `make design-8000`, `make check-design-8000` | write `design_8000.json` from `design.json`, and check the committed one against it (with a fault case) |
+| `make storm-seeds` | the age bursts' start rule checked on every start it allows, and the storm run with seeds 1 to 16 at both grades' periods (outside CI, about 75 s) |
+| `make bench-faults`, `make age-rule-fault` | the bench built on planted late BIST starts, late ends of the wait, a late status copy, a quiet-start rule that finds no start, and the age bursts' old start rule, each of which must fail with its bound's message while the design as it is passes all twelve runs at both periods (outside CI, about 7 minutes at 4 threads); and the old start rule alone |
 | `make check-grade-constraints` | the constraints read at both grades, and stopped without a grade or with a wrong one |
 | `make release-pins RELEASE_DEF=PATH` | write the outline, rows, pins and macros of release 1.0's final DEF to `views/release_1_0/` for the frozen check |
 | `make model` | the Murphi models (outside CI) |
