@@ -7,13 +7,13 @@ thing, the back-end idle flag of subchannel 1, and one (25) changes a head slot
 of the retry list of subchannel 0, class 0. No test was added and the RTL and the
 draw were left as they are.
 
-=======  =======  ==========================================================  ===================================
-Mutant   Draw     Change                                                      Verdict
-=======  =======  ==========================================================  ===================================
+=======  =======  ============================================================  ======================================
+Mutant   Draw     Change                                                        Verdict
+=======  =======  ============================================================  ======================================
 17       all      ``u_cmd_out_s1.entries_waiting`` stuck at 0                   open, no proof and no test
-25       all      ``landing | word_in_if[p]`` inverted in ``head_if``, s0c0    unobservable, proved (PDR, unbounded)
-98       control  ``!entries_waiting`` stuck at 1 in ``u_cmd_out_s1.be_idle``  open, no proof and no test
-=======  =======  ==========================================================  ===================================
+25       all      ``landing | word_in_if[p]`` inverted in ``head_if``, s0c0     unobservable, proved (PDR, unbounded)
+98       control  ``!entries_waiting`` stuck at 1 in ``u_cmd_out_s1.be_idle``   open, no proof and no test
+=======  =======  ============================================================  ======================================
 
 Mutant 25
 ---------
