@@ -37,7 +37,7 @@ No figure of the records moved (w24 and w25 against the rows that w17 and w18 wr
 
 ## Targets and results of release 2.0 at the DDR5-8000 grade
 
-Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` with record, layout g05) and are compared again, within 2%, by the release run w24 and by w26, `make signoff` from a clean checkout, which rebuilt the layout byte for byte; the bench, coverage, mutant and gate-level figures are those of w24, and the project's checks those of w19, all 18 passing again in w26.
+Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` with record, layout g05) and are compared again, within 2%, by the release run w24 and by w26, `make signoff` from a clean checkout, both on commit 229f80c; w26 rebuilt the layout byte for byte; the bench, coverage, mutant and gate-level figures are those of w24, and the project's checks those of w19, all 18 passing again in w26.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` wit
 
 ## Targets and results of release 2.0 at the DDR5-6800 grade
 
-Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with record, layout g05), compared again by the release run w25 and by w26; the bench, coverage and mutant figures are those of w25, and the project's checks those of w19 and w26.
+Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with record, layout g05), compared again by the release run w25 and by w26, both on commit 229f80c; the bench, coverage and mutant figures are those of w25, and the project's checks those of w19 and w26.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
