@@ -49,36 +49,52 @@ IDLE_PORT := .entries_waiting (|entry_waiting_s1),
 GATED_FIELDS := always_ff @(posedge alloc_clk) begin
 ENABLED_FIELDS := always_ff @(posedge clk) if (written[i] || scan_en) begin
 
+# The folder idle_NAME holds the proof of mutant NAME; idle_m98_unassumed holds the
+# fault case of mutant 98, apart from the proof, so that no two tasks share a folder.
 $(MUTANT_PROOF_DIR)/idle_%/idle.sby: $(IDLE_RTL) $(IDLE_FORMAL)
 	rm -rf $(@D) && mkdir -p $(@D)/mutants
 	ln -s $(CURDIR)/rtl $(@D)/rtl
 	ln -s $(CURDIR)/formal $(@D)/formal
 	test "$$(grep -c -F '$(IDLE_PORT)' rtl/pothole_mcs.sv)" = 1 \
 	  || { echo "entries_waiting connection of subchannel 1 not found once"; exit 1; }
-	$(PYTHON) formal/mutate.py $* rtl/mcs_cmd_out.sv $(@D)/mutants/mcs_cmd_out_mutant.sv
+	$(PYTHON) formal/mutate.py $(firstword $(subst _, ,$*)) rtl/mcs_cmd_out.sv $(@D)/mutants/mcs_cmd_out_mutant.sv
 	cp formal/idle.sby $@
 
-$(MUTANT_PROOF_DIR)/occupancy/occupancy.sby: $(OCCUPANCY_RTL) $(OCCUPANCY_FORMAL)
-	rm -rf $(@D) && mkdir -p $(@D)/generated
-	ln -s $(CURDIR)/rtl $(@D)/rtl
-	ln -s $(CURDIR)/formal $(@D)/formal
+# SBY keeps one status database for each .sby file in its folder, which every task opens
+# as it starts, so two tasks of one file must not run side by side in one folder. The
+# generated sources are written once; each task then gets a folder and a copy of the .sby
+# file of its own, and must end on its own PASS or FAIL line.
+OCCUPANCY_DIR := $(MUTANT_PROOF_DIR)/occupancy
+OCCUPANCY_GENERATED := $(OCCUPANCY_DIR)/generated/mcs_entry_array_enabled.sv $(OCCUPANCY_DIR)/generated/mcs_admit_mutant.sv
+
+$(OCCUPANCY_GENERATED) &: $(OCCUPANCY_RTL) $(OCCUPANCY_FORMAL)
+	rm -rf $(OCCUPANCY_DIR) && mkdir -p $(OCCUPANCY_DIR)/generated
 	test "$$(grep -c -F '$(GATED_FIELDS)' rtl/mcs_entry_array.sv)" = 1 \
 	  || { echo "gated entry fields not found once"; exit 1; }
-	sed -e 's/$(GATED_FIELDS)/$(ENABLED_FIELDS)/' rtl/mcs_entry_array.sv > $(@D)/generated/mcs_entry_array_enabled.sv
-	$(PYTHON) formal/mutate.py accept_uncounted rtl/mcs_admit.sv $(@D)/generated/mcs_admit_mutant.sv
+	sed -e 's/$(GATED_FIELDS)/$(ENABLED_FIELDS)/' rtl/mcs_entry_array.sv > $(OCCUPANCY_DIR)/generated/mcs_entry_array_enabled.sv
+	$(PYTHON) formal/mutate.py accept_uncounted rtl/mcs_admit.sv $(OCCUPANCY_DIR)/generated/mcs_admit_mutant.sv
+
+$(OCCUPANCY_DIR)/%/occupancy.sby: $(OCCUPANCY_GENERATED)
+	rm -rf $(@D) && mkdir -p $(@D)
+	ln -s $(CURDIR)/rtl $(@D)/rtl
+	ln -s $(CURDIR)/formal $(@D)/formal
+	ln -s ../generated $(@D)/generated
 	cp formal/occupancy.sby $@
 
-# Each task is a target of its own, so that make -j runs them side by side.
-occupancy-task-%: $(MUTANT_PROOF_DIR)/occupancy/occupancy.sby
-	cd $(MUTANT_PROOF_DIR)/occupancy && $(SBY) -f occupancy.sby $* > $*.log 2>&1 || true
-	grep -q '^PASS' $(MUTANT_PROOF_DIR)/occupancy/occupancy_$*/status \
-	  || { tail -5 $(MUTANT_PROOF_DIR)/occupancy/$*.log; echo "occupancy task $* did not pass"; exit 1; }
+# Each task is a target of its own, so that make -j runs them side by side. A task that
+# cannot start writes no status file and fails the check; it is not run again.
+occupancy-task-%: $(OCCUPANCY_DIR)/%/occupancy.sby
+	rm -rf $(OCCUPANCY_DIR)/$*/occupancy_$*
+	cd $(OCCUPANCY_DIR)/$* && $(SBY) -f occupancy.sby $* > $*.log 2>&1 || true
+	grep -q '^PASS' $(OCCUPANCY_DIR)/$*/occupancy_$*/status \
+	  || { tail -5 $(OCCUPANCY_DIR)/$*/$*.log; echo "occupancy task $* did not pass"; exit 1; }
 
 mutant-proof-occupancy: $(addprefix occupancy-task-,$(OCCUPANCY_TASKS))
 
 # Mutants 17 and 98 are unobservable only if both the idle proof and every occupancy
 # task pass. The class and vector tasks take 7 to 18 minutes each.
 mutant-proof-m17 mutant-proof-m98: mutant-proof-%: $(MUTANT_PROOF_DIR)/idle_%/idle.sby mutant-proof-occupancy
+	rm -rf $(MUTANT_PROOF_DIR)/idle_$*/idle_$*
 	cd $(MUTANT_PROOF_DIR)/idle_$* && $(SBY) -f idle.sby $*
 	grep -q '^PASS' $(MUTANT_PROOF_DIR)/idle_$*/idle_$*/status
 
@@ -92,17 +108,17 @@ mutant-proofs-deep:
 # The idle proof of mutant 98 without the front-end guarantee, and the occupancy proof
 # on an admission that leaves an accepted request out of occ, must both fail.
 mutant-proofs-fault: $(addprefix $(MUTANT_PROOF_DIR)/,$(addsuffix /retry_list.sby,$(MUTANT_FAULTS))) \
-                     $(MUTANT_PROOF_DIR)/idle_m98/idle.sby $(MUTANT_PROOF_DIR)/occupancy/occupancy.sby
+                     $(MUTANT_PROOF_DIR)/idle_m98_unassumed/idle.sby $(OCCUPANCY_DIR)/accept_uncounted/occupancy.sby
 	for mutant in $(MUTANT_FAULTS); do \
 	  (cd $(MUTANT_PROOF_DIR)/$$mutant && $(SBY) -f retry_list.sby $$mutant); \
 	  grep -q '^FAIL' $(MUTANT_PROOF_DIR)/$$mutant/retry_list_$$mutant/status \
 	    || { echo "proof of $$mutant did not fail"; exit 1; }; \
 	done
-	-cd $(MUTANT_PROOF_DIR)/idle_m98 && $(SBY) -f idle.sby m98_unassumed
-	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/idle_m98/idle_m98_unassumed/status \
+	-cd $(MUTANT_PROOF_DIR)/idle_m98_unassumed && $(SBY) -f idle.sby m98_unassumed
+	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/idle_m98_unassumed/idle_m98_unassumed/status \
 	  || { echo "idle proof without the guarantee did not fail"; exit 1; }
-	-cd $(MUTANT_PROOF_DIR)/occupancy && $(SBY) -f occupancy.sby accept_uncounted
-	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/occupancy/occupancy_accept_uncounted/status \
+	-cd $(OCCUPANCY_DIR)/accept_uncounted && $(SBY) -f occupancy.sby accept_uncounted
+	grep -q '^FAIL' $(OCCUPANCY_DIR)/accept_uncounted/occupancy_accept_uncounted/status \
 	  || { echo "occupancy proof of the uncounted accept did not fail"; exit 1; }
 
 .PHONY: mutant-proofs mutant-proofs-deep mutant-proofs-fault mutant-proof-occupancy mutant-proof-m25 mutant-proof-m17 mutant-proof-m98
