@@ -133,7 +133,7 @@ ci:
 # runs at a time. The exception count and the view reads use the first run's
 # netlist and parasitics, so they follow it in its list. The other checks run
 # beside that list into build/signoff_checks.log, which is printed after it.
-SIGNOFF_RUNS := signoff-run count-exceptions views-read views-read-fault signoff-run-8000
+SIGNOFF_RUNS := signoff-run count-exceptions views-read views-read-fault signoff-run-8000 power-report power-report-fault
 SIGNOFF_CHECKS := check-layout check-own-faults check-clocks check-clocks-fault \
   check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault \
   model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep
@@ -166,6 +166,33 @@ signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
 	cat build/signoff_checks.log; \
 	echo "sign-off list exit $$runs, project checks exit $$own"; \
 	test $$runs -eq 0 && test $$own -eq 0
+
+# POWER REPORT
+# Power by group, unit, register bank and macro, and the drop at each macro,
+# read from each sign-off run's own power and IR output. The fault case drops
+# one macro from a copy of the instance table, which the sum must catch.
+POWER_REPORT_DIR := build/power_report
+POWER_REPORT_CONFIGS := pothole_mcs pothole_mcs_8000
+
+.PHONY: power-report power-report-fault
+power-report: scripts/power_report.py
+	mkdir -p $(POWER_REPORT_DIR)
+	for name in $(POWER_REPORT_CONFIGS); do \
+	  $(PYTHON) scripts/power_report.py --run build/signoff/$$name --limits signoff/$$name.limits.toml \
+	    > $(POWER_REPORT_DIR)/$$name.txt || exit 1; \
+	  head -20 $(POWER_REPORT_DIR)/$$name.txt; \
+	done
+
+power-report-fault: scripts/power_report.py
+	rm -rf $(POWER_REPORT_DIR)/fault && mkdir -p $(POWER_REPORT_DIR)/fault/power
+	for item in report.json activity ir; do ln -s $(CURDIR)/build/signoff/pothole_mcs_8000/$$item $(POWER_REPORT_DIR)/fault/$$item; done
+	cp build/signoff/pothole_mcs_8000/power/macro*.lib $(POWER_REPORT_DIR)/fault/power/
+	awk -F'\t' '$$2 ~ /^fakeram7_256x32/ && !dropped { dropped = 1; next } { print }' \
+	  build/signoff/pothole_mcs_8000/power/instances.tsv > $(POWER_REPORT_DIR)/fault/power/instances.tsv
+	! cmp -s build/signoff/pothole_mcs_8000/power/instances.tsv $(POWER_REPORT_DIR)/fault/power/instances.tsv
+	! $(PYTHON) scripts/power_report.py --run $(POWER_REPORT_DIR)/fault --limits signoff/pothole_mcs_8000.limits.toml \
+	  > $(POWER_REPORT_DIR)/fault/report.txt 2> $(POWER_REPORT_DIR)/fault/error.txt
+	grep 'instances add up to' $(POWER_REPORT_DIR)/fault/error.txt
 
 # SCAN HOPS THROUGH THE LOCKUP LATCHES
 # Shift mode on the netlist of the views and the final parasitics, one timer
