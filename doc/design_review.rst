@@ -434,3 +434,68 @@ The bench was changed so that it judges each grade from the period it runs at: t
      - low
      - The interface states the age of 9 ``ck_mc`` + 11 ``hclk`` cycles that *Specification of POTHOLE-MCS* derives for every status copy (33 and 37 cycles), and keeps 64 cycles for the events in ERROR. The messages give the window.
      - every run at both grades (the windows); a status copy six ``hclk`` cycles late fails at both (run b03)
+
+Power recovery
+--------------
+
+Release 2.1 keeps release 2.0's function and lowers its power with clock gates on the macros, the open-row tables, the retry lists and the configuration crossing, and strengthens the grid over the two header columns (*Specification of POTHOLE-MCS*, Power recovery). The plan of the change was reviewed by a reviewer who had no part in it and saw only the requirements and the plan, and it carried that reviewer's fixes (P1 to P5). The specification's section was then reviewed before the RTL changed, by a second reviewer who saw only the requirements, the specification and the change (P6 to P10). That reviewer worked the push, pop, refill, wait counter and BIST input of a gated list, the write into the head at the T1 edge, the pointer compare, both resets alone and together, the change from func to mbist and back, shift and capture, hold at the gate enables, the slew at the macro pins, the read data of a stopped macro, the crossing's copies under each reset and the power arithmetic, and found them to hold except as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Class 0 of subchannel 0 holds three refused requests in its head flops when ``mc_rst_n`` alone pulses for its minimum length. Nothing loads the list, so a gate on its enable alone stays shut and the head-valid flops keep 1 while the counts in ``mcs_admit`` reset to 0. The arbiter then grants a tag that the crosspoint has dropped, ``held`` never returns to 0 and every BIST start is refused.
+     - high
+     - A gate is open while its domain's reset is asserted.
+     - the directed reset checks of the gated units (``make gate-reset``), with every list holding head, pair and macro entries; the four-state check after reset over every register behind a new gate (``make xcheck``); each fails with the reset term taken out of the enable
+   * - P2
+     - The list heads load in the cycle in which owed rises and pop in the grant cycle, both decided in the single-cycle admission loop. Behind a gate the enable meets the gate's setup at its own clock pin, ahead of the flops by the gate's delay (60 to 170 ps at SS), so the loop, which missed by 71 ps on layout h01b at 1,000 ps, would lose 55 to 200 ps more.
+     - high
+     - Enables out of the admission loop or the pickers stay mux enables. A bank or macro whose enable cannot be timed stays ungated.
+     - the report of each gate's enable slack at both grades (``make timing-classes``, class gate enables) and the sign-off's setup at SS
+   * - P3
+     - The macro clock pin is 25 fF. ICGx1 at SS drives it in about 185 ps with about 355 ps of slew, over the library's 320 ps and the project's clock slew limit, on all 16 macros.
+     - medium
+     - The tree buffers the gate's output to the slew limit and balances at the macro clock pins. The enable is timed at the gate.
+     - the project's clock slew check at every pin of the tree (``make check-clocks``) and hold at the macro pins at FF in the sign-off
+   * - P4
+     - The bound for the power outside the macros was written beside release 2.0's figures (19.25 and 16.43 mW), which a release with no reduction meets if read as the bound.
+     - medium
+     - The targets table gives the bounds themselves (17.3 and 14.8 mW) and release 2.0's figures apart.
+     - the release's targets table against the sign-off's figures
+   * - P5
+     - The worst drop of release 2.0 at the DDR5-8000 grade is 20.1 mV at a header slice, and the header slices are read or written in every cycle, so gating the macro clocks leaves that node where it is and the 18.9 mV target unmet.
+     - medium
+     - The straps and vias that feed the two header columns are strengthened, with M8, M9 and the supply pins kept.
+     - the sign-off's IR figure on each rail and the drop at each macro (``make power-report``)
+   * - P6
+     - The section said that an open gate during a reset loads a register without a reset value with whatever its input holds. For the crossing's data hold registers that breaks the hold rule: with ``hresetn`` alone acting one ``hclk`` edge after a launch of word A, the held register would load the new word B while ``ck_mc`` can still capture, so a start that was never launched could run, or a torn RESV word could land.
+     - high
+     - Each register keeps its release 2.0 load condition behind the gate, so the hold registers load only at their launch and never during a reset. The specification says so.
+     - the directed reset checks (``make gate-reset``): the held and snapshot words do not change from a launch to its acknowledge through either reset
+   * - P7
+     - The argument that a shut list's wait counter is 0 rested on no stated rule. Had the counter kept a value when the list emptied, the next refusal would start from a different wait than release 2.0's and the grant order could change.
+     - medium
+     - The specification states that the counter is cleared in the edge at which the head empties and counts only while the head is valid.
+     - the proof that the gated list equals the list clocked in every cycle, at its outputs and macro pins from reset (``make gate-proofs``), which fails without the request term or the broadcast term of the enable (``make gate-proofs-fault``)
+   * - P8
+     - "Every register of the list" did not match the 153 flops counted in the list, and the BIST collar cannot go behind the list gate: the last compare of a March element comes one edge after the broadcast has settled, when the gate would be shut.
+     - medium
+     - The specification names the list's 149 registers behind the gate and keeps the collar's four flops on the clock.
+     - both ``mbist`` runs of the bench on the RTL and both netlists, and the gate proof
+   * - P9
+     - A macro gate placed beside its clock pin lies in the pin channel, which the floorplan keeps for buffers.
+     - low
+     - The buffer sits in the channel as before and the gate next to it, both legalized with the buffers.
+     - the floorplan and layout checks on the final layout (``make check-layout``)
+   * - P10
+     - The macro gates' enables were put in the class of the macro reads, whose slack does not cover a path into a gate. The power bounds were rounded (58.9 mW is 19.97% below 73.60 mW, 14.8 mW is 9.9% below 16.43 mW), the drop bound at the DDR5-6800 grade had no derivation, one reference pointed to a section that did not describe the macro clocks, and the head was given as four entries in two places where it has five.
+     - low
+     - The enables have a budget class of their own. The targets show the exact shares beside the stated bounds. The DDR5-6800 bound is release 2.0's figure. The text is corrected.
+     - the release's targets table and the class report

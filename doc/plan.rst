@@ -98,7 +98,7 @@ The block has one module per file. Units marked x2 have one copy per subchannel,
    * - ``mcs_retry_list``
      - x8
      - centre, macro on the north edge
-     - FIFO of one 256x32 macro, write pairing, four head entries in flops, head wait and head-time counters
+     - FIFO of one 256x32 macro, write pairing, five head entries in flops, head wait and head-time counters
    * - ``mcs_grant``
      - x2
      - centre
@@ -526,7 +526,7 @@ The last figure is the cost of counting the header in T3 although it may be writ
 Retry list
 ~~~~~~~~~~
 
-An entry is 16 bits (tag 8, stamp 8) and a macro word holds two. Pushes pair up in a pair register and write a word for every two, and a refill read brings two entries into the four head flops at the centre. The macro is accessed at most once a cycle, and a word write has the port ahead of a refill read.
+An entry is 16 bits (tag 8, stamp 8) and a macro word holds two. Pushes pair up in a pair register and write a word for every two, and a refill read brings two entries into the five head places at the centre. The macro is accessed at most once a cycle, and a word write has the port ahead of a refill read.
 
 A refusal storm into one list is one push a cycle, which is 0.5 word writes a cycle. Commands free slots of that subchannel at most once every two cycles, so command-freed grants pop that list at most every second cycle, which is 0.25 refill reads a cycle. The storm plus the pops needs 0.75 accesses a cycle, and the remaining quarter absorbs the phase between reads and writes (item 2). A raised reservation can release a token every cycle to the same list, which raises the demand to 1.0. Reads and writes then alternate and still fit the port, with the heads serving one grant a cycle.
 
@@ -551,7 +551,7 @@ The block has two clocks, and they are asynchronous.
      - west edge
      - ``mcs_ahb_regs`` and the hclk side of ``mcs_cfg_cdc``
 
-The ``ck_mc`` tree has its root at the centre of the strip and is balanced to both halves and to the west end. There are no generated or divided clocks. Clock gates (``mcs_clock_gate``, with ``scan_en`` as test enable) sit only on the bank, row and class flops of each entry, which load at allocation alone. That is one gate per entry, 108 at QUEUE_DEPTH = 54.
+The ``ck_mc`` tree has its root at the centre of the strip and is balanced to both halves and to the west end. There are no generated or divided clocks. Clock gates (``mcs_clock_gate``, with ``scan_en`` as test enable) sit on the bank, row and class flops of each entry, which load at allocation alone, one gate per entry, 108 at QUEUE_DEPTH = 54. Release 2.1 adds the gates of *Power recovery* on the macros, the open-row tables, the retry lists and the crossing.
 
 Configuration crosses from ``hclk`` to ``ck_mc``, and status crosses back, over four-phase handshakes. The data is held stable while the request is high, and the request and acknowledge pass through ``mcs_sync``. Each of the four phases passes a two-flop synchronizer, which takes up to 3 cycles of the receiving clock, so a round trip takes about 2 x (3 ``ck_mc`` + 3 ``hclk``) cycles, which is 22 ns or 19 ``ck_mc`` cycles at the DDR5-6800 grade and 21 ns or 21 cycles at the DDR5-8000 grade. A status copy read over AHB was taken in ``ck_mc`` at most 9 ``ck_mc`` + 11 ``hclk`` cycles before (its own crossing and the whole round trip of 8 ``ck_mc`` + 8 ``hclk`` to the next capture), which is 32.4 ``ck_mc`` cycles at the DDR5-6800 grade and 36.5 at the DDR5-8000 grade. The held data is constrained between the clocks by a maximum delay of one period of the receiving clock and is not a false path. The configuration word carries RESV (56 bits), PRIO (16 bits), SHIFT (8 bits) and the BIST start.
 
@@ -599,7 +599,7 @@ Modes
      - 0
      - 10 ns
      - 10 ns
-     - the 16 chains shift, functional resets bypassed, clock gates open
+     - the 16 chains shift, functional resets bypassed, register clock gates open
    * - mbist
      - 0
      - 0
@@ -1011,6 +1011,170 @@ Slot and layout
 ~~~~~~~~~~~~~~~
 
 The block keeps its slot on the die: the outline, the pin places and both pin orders of release 1.0 stay, and the sign-off's frozen check compares the final layout's outline, ports, pins and pin order with those of release 1.0's final layout, from a copy of its outline, rows, pins and macros in ``views/release_1_0/``. The LEF abstract of the new layout is byte-equal to release 1.0's. The macros stay in their slots, since the reads out of them keep the most slack of any ``ck_mc`` class (+179 ps in run g02) and no other class is short of room. The east 16 um of the strip are the mirror of the west end's control region, which the outline keeps. The placer puts only buffers and fill there, since no unit of subchannel 1 has a reason to move east of its retry lists, and every class meets its budget without it. The strip stays as spare rows for hold buffers and a later functional ECO, as the fill sites served ECO 1.
+
+Power recovery
+--------------
+
+Release 2.0 draws 86.25 mW at the DDR5-8000 grade and 73.60 mW at the DDR5-6800 grade on the workload at TT. The project's power report (``make power-report``, ``scripts/power_report.py``) reads the sign-off's own power and IR output of a run and splits it by group, unit, register bank and macro. Run q01 gives it for layout g05 at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run q01, layout g05)
+     - DDR5-8000 (mW)
+     - DDR5-6800 (mW)
+   * - macros, the specification's figure
+     - 21.76
+     - 18.40
+   * - macros, clock pin (1.345 pJ on each edge of the 16 pins)
+     - 43.04
+     - 36.60
+   * - macros, other pins and leakage
+     - 2.19
+     - 2.17
+   * - registers clocked in every cycle (6,456)
+     - 8.83
+     - 7.54
+   * - registers behind the entry arrays' gates (2,700) and the 108 gates
+     - 0.36
+     - 0.31
+   * - clock tree buffers
+     - 4.12
+     - 3.52
+   * - other logic
+     - 5.94
+     - 5.07
+   * - outside the macros
+     - 19.26
+     - 16.43
+
+Leakage is 2.21 mW, of which 2.06 mW is in the macros. The eight retry-list macros are clocked in every cycle and see no other pin change in the workload window, since no request is refused there. The eight header slices are read or written in every cycle. Of the registers that are clocked in every cycle, the open-row tables (1,152 flops, 1.45 mW at DDR5-8000), the retry lists (1,224 flops, 1.55 mW) and the configuration crossing (387 flops, 0.35 mW) hold their values in most cycles of the workload.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is an ``mcs_clock_gate``. Its enable is taken from registers, never from the decision of the admission loop or the pickers, because the gate samples its enable at the gate's own clock pin, which the tree reaches ahead of the registers behind it. Every gate is open while the reset of its domain is asserted, so every register behind it takes its reset value at the synchronous reset. Each register keeps its release 2.0 load condition behind the gate, so an edge that the gate lets through loads only what release 2.0 loaded at that edge. The crossing's data hold registers therefore load only at their launch, never during a reset, as the hold rule of *Clocks, resets and modes* requires, and the open-row rows, which have no load condition of their own besides the bank's event, load the event's row at an open edge and are read only once their bank is opened again. A gate on registers has ``scan_en`` as its test enable, so it is open in shift. A macro gate has its test enable tied low, because under ``test_mode`` the wrappers bypass the read data and a macro holds no scan state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers or pins behind it
+     - enable (each ORed with the domain's reset)
+     - func
+     - mbist
+     - budget class
+   * - macro clock, in each wrapper (16)
+     - the macro's clock pin
+     - the collar's macro chip enable, functional or BIST
+     - open in each read or write cycle; a retry-list macro is stopped while its list is empty
+     - open in each March step that accesses the macro
+     - gate enables
+   * - open-row bank, in each open-row table (2 x 32)
+     - the 18 row flops of one bank
+     - an event that opens that bank (``evt_valid``, ``evt_act`` and not ``evt_all``, ``evt_bank``)
+     - open in the cycle after an activate to the bank
+     - closed (no events)
+     - gate enables
+   * - open-bank flags, in each open-row table (2)
+     - the 32 open flags
+     - ``evt_valid``
+     - open in the cycle after each sequencer event
+     - closed
+     - gate enables
+   * - retry list, in each list (8)
+     - the list's own registers: 5 head entries, head count, wait counter, pair and word registers, both pointers, the landing flag and the BIST input register (149 flops); the four flops of the macro's BIST collar (compare, expected background and sticky fail) stay on the clock, since the last compare of a March element comes after the broadcast has settled
+     - the list is not empty (head count, pair, word write, pointers unequal or a refill landing), or a request of the list's subchannel and class is in T1, or the BIST broadcast differs from the list's BIST input register
+     - open while the list holds entries and in each cycle in which a request of its class and subchannel is in admission
+     - open while the broadcast changes
+     - gate enables
+   * - status snapshot, ``ck_mc`` side of the crossing (1)
+     - the 102 snapshot flops
+     - the status launch
+     - open once per status round trip
+     - as in func
+     - crossings
+   * - configuration copies, ``ck_mc`` side (1)
+     - ``cfg_valid``, ``cfg_resv``, ``cfg_prio``, ``cfg_shift`` (81 flops)
+     - the configuration capture
+     - open once per configuration transfer
+     - as in func
+     - crossings
+   * - held configuration, ``hclk`` side (1)
+     - the 81 held flops
+     - the configuration launch
+     - open once per configuration transfer
+     - as in func
+     - crossings (``hclk``)
+   * - status copy, ``hclk`` side (1)
+     - the 97 copy flops
+     - the status capture
+     - open once per status round trip
+     - as in func
+     - crossings (``hclk``)
+
+The ``ck_mc`` gates open during a reset of ``mc_rst_n``, through its synchronized copy ``rst_n``, and the ``hclk`` gates during ``hresetn``. A reset of ``hresetn`` alone leaves the ``ck_mc`` gates on their enables, and the reset values reach the ``ck_mc`` copies through a configuration transfer, as *Resets* gives.
+
+The retry-list gate rests on the list's own update rule. While the list is empty, no refill is under way and no request of its subchannel and class is in T1, nothing can be pushed (a push needs a refusal of such a request), nothing can be popped (a grant needs a head), and every register would load its own value, so stopping the clock changes no output. The wait counter is cleared in the edge at which the head becomes empty, which the gate lets through because the head was valid, and it counts stamp ticks only while the head is valid, so it is 0 in every cycle in which the gate can be shut. A new head's wait starts from its own stamp, and the saturated value 255 carries over only to a head that follows a saturated one. The BIST input register loads the broadcast in every cycle, so it needs a new edge only when the broadcast differs from it. A proof compares the gated list with the same list clocked in every cycle, at its outputs and macro pins from reset, with a push only from a request in T1 (``make gate-proofs``). Leaving the request term or the broadcast term out of the enable makes it fail (``make gate-proofs-fault``).
+
+Registers that stay on mux enables, with the reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reason
+   * - granted-tag and owed-tag vectors, counts, held and owed (``mcs_admit``)
+     - the enables come out of the single-cycle admission loop
+   * - ready bits, group keys, winners, starve counts (pickers)
+     - the enables come out of the pickers
+   * - entry ages, urgent and row-hit bits
+     - they load at every allocation and row event, which is nearly every cycle of the workload
+   * - ingress stages, header write buffers and hold registers, command ports
+     - they load in every cycle of the workload
+   * - sequencer event register of each open-row table (24 flops)
+     - it loads from the sequencer pins, so an enable would be a port path into a gate, for 0.05 mW
+   * - BIST input registers of the header stores, MBIST controller, AHB registers
+     - 0.05 mW or less each
+
+A bank or macro whose enable cannot be timed at 1,000 ps with the margin of *Where the 1,000 ps go* stays ungated, and this section then names the path. The enables form a budget class of their own, the gate enables: each has the 805 ps of logic and wire less the gate's lead on the registers behind it and the gate's setup, which is about 600 ps at SS for the deepest gate. Each enable above is a few levels of logic from registers: the bank decode of the open-row table, the empty test of a list (an 8-bit compare of the pointers) with the request decode from the port register, the handshake terms of the crossing, and the collar's chip-enable multiplexer behind the list's refill start or the header store's port schedule. The gate's setup is taken at its clock pin, which the tree reaches ahead of the registers by the gate's delay and the tree below it (60 to 170 ps at SS).
+
+The tree builder would give the macros a tree of their own, clocked well ahead of the registers, so the layout flow takes the macros' clocks off the tree before it is built and hangs each on the net one level above the leaf whose registers lie nearest, through a BUFx8 beside the pin. A gated macro keeps its gate, and the gate's clock input is what the flow takes off and hangs, one level higher again to make up for the gate's own delay. The BUFx8 sits between the gate and the 25 fF pin, in the macro's pin channel as before, because ICGx1 alone drives that pin with about 355 ps of slew at SS, and the gate sits next to the buffer, both legalized with the buffers. The tree is then balanced again with the macro pins on it. The register gates are placed with the logic, and the tree builder balances the registers behind them with the others.
+
+Power grid at the header columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop of release 2.0 at the DDR5-8000 grade is local. On VDD it is 20.1 mV and 19.7 mV at the first header slice of each subchannel and 12.2 to 17.9 mV at the other six slices, at most 4.3 mV at the retry-list macros and at most 7.0 mV at any cell. On VSS it is 18.6 mV at worst, also at a header slice (run q01). The header slices stay busy in every cycle, so the gates do not lower it. The straps and vias that feed the two header columns are strengthened in ``flow/pdn.tcl``, which finds the columns from the placed 64x28 macros. M8, M9 and the block's supply pins stay as they are, so the chip's grid connects as before and the LEF abstract of release 1.0 stands.
+
+Targets
+~~~~~~~
+
+All figures are the sign-off's, at TT on the same workload window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - DDR5-8000
+     - DDR5-6800
+   * - ``power_mw``, at least 20% below release 2.0's 86.25 and 73.60 mW (69.0 and 58.88)
+     - at most 69.0 mW
+     - at most 58.9 mW
+   * - ``power_mw`` less ``macro_power_mw``, the gates' own power counted, at least 10% below release 2.0's 19.25 and 16.43 mW (17.33 and 14.79)
+     - at most 17.3 mW
+     - at most 14.8 mW
+   * - ``leakage_power_mw``
+     - at most 2.21 mW
+     - at most 2.21 mW
+   * - static drop on each rail
+     - at most 18.9 mV
+     - at most 17.2 mV
+
+The bounds are the sign-off's figures rounded as stated, and the release's table gives each result to two decimals against the exact share. The drop bound at the DDR5-8000 grade is 3% of the slow corner's 0.63 V, which *Power grid* took first. At the DDR5-6800 grade it is release 2.0's own 17.2 mV, so the drop may not grow there.
+
+From run q01 the estimate is about 21.5 and 18.3 mW less in the retry-list macros' clock pins, and about 1.3, 1.3 and 0.3 mW less in the open-row tables, the retry lists and the crossing at DDR5-8000 (1.1, 1.1 and 0.25 mW at DDR5-6800), before the smaller clock tree and the gates' own power. Every other target of both grades stands, with the worst setup at DDR5-8000 at least +25 ps at SS.
+
+The function is release 2.0's, and so is the bench. The gates are covered by the bench's twelve runs on the RTL and on both netlists, by the four-state check after reset, which reads every register behind a new gate that has a reset value, by a directed check of each gated unit that resets it while it holds state (every list with head and macro entries, open banks, loaded configuration copies), by scan shift through every chain, by the project's clock slew check at every pin of the tree, and by a report of each gate's enable slack at both grades.
 
 Floorplan
 ---------
