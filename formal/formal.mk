@@ -11,20 +11,68 @@ MUTANT_FAULTS    ?= m95
 SBY              ?= sby
 PYTHON           ?= python3
 
-RETRY_LIST_RTL := rtl/mcs_pkg.sv rtl/mcs_mbist_collar.sv rtl/mcs_sram_256x32.sv rtl/mcs_retry_list.sv
-RETRY_LIST_FORMAL := formal/retry_list.sby formal/retry_list_check.sv formal/macro_boxes.v formal/mutate.py
+RETRY_LIST_RTL := rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv rtl/mcs_mbist_collar.sv rtl/mcs_sram_256x32.sv rtl/mcs_retry_list.sv
+RETRY_LIST_FORMAL := formal/retry_list.sby formal/retry_list_check.sv formal/macro_boxes.v formal/cell_boxes.v formal/mutate.py
+
+# The list's registers load through a clock gate, which the prover cannot follow.
+# Both copies load them on the gate's own enable at the clock edge, on the same line.
+GATED_LIST := always_ff @(posedge list_clk) begin
+ENABLED_LIST := always_ff @(posedge clk) if (list_enable || scan_en) begin
 
 # Line of a check in the retry list, found by its text so that the proof follows the RTL.
 retry_list_check_line = $(shell grep -n -F '$(1)' rtl/mcs_retry_list.sv | cut -d: -f1)
 
 $(MUTANT_PROOF_DIR)/%/retry_list.sby: $(RETRY_LIST_RTL) $(RETRY_LIST_FORMAL)
-	rm -rf $(@D) && mkdir -p $(@D)/mutants
+	rm -rf $(@D) && mkdir -p $(@D)/mutants $(@D)/generated
 	ln -s $(CURDIR)/rtl $(@D)/rtl
 	ln -s $(CURDIR)/formal $(@D)/formal
-	$(PYTHON) formal/mutate.py $* rtl/mcs_retry_list.sv $(@D)/mutants/mcs_retry_list_mutant.sv
+	test "$$(grep -c -F '$(GATED_LIST)' rtl/mcs_retry_list.sv)" = 6 \
+	  || { echo "the six gated register blocks of the retry list not found"; exit 1; }
+	sed -e 's/$(GATED_LIST)/$(ENABLED_LIST)/' rtl/mcs_retry_list.sv > $(@D)/generated/mcs_retry_list.sv
+	$(PYTHON) formal/mutate.py $* rtl/mcs_retry_list.sv $(@D)/mutants/mcs_retry_list_gated.sv
+	sed -e 's/$(GATED_LIST)/$(ENABLED_LIST)/' $(@D)/mutants/mcs_retry_list_gated.sv > $(@D)/mutants/mcs_retry_list_mutant.sv
 	behind=$(call retry_list_check_line,assert (head_valid || (!pair_valid && !write_valid && macro_empty && !landing))); \
 	test -n "$$behind" || { echo "retry list check not found"; exit 1; }; \
 	sed -e "s/@BEHIND@/$$behind/" formal/retry_list.sby > $@
+
+# GATE OF THE RETRY LIST
+# The gated list, loading on the gate's enable, is compared with the same list
+# clocked in every cycle, which is release 2.0's list. The fault cases leave a
+# term out of the enable and must fail.
+GATE_PROOF_DIR ?= build/gate_proofs
+LIST_ENABLE_TERMS := request_here bist
+list_enable_fault_request_here := s/ || request_here / /
+list_enable_fault_bist := s/ || (bist_bus != bist_q) / /
+
+$(GATE_PROOF_DIR)/%/retry_list.sby: $(RETRY_LIST_RTL) $(RETRY_LIST_FORMAL)
+	rm -rf $(@D) && mkdir -p $(@D)/mutants $(@D)/generated
+	ln -s $(CURDIR)/rtl $(@D)/rtl
+	ln -s $(CURDIR)/formal $(@D)/formal
+	test "$$(grep -c -F '$(GATED_LIST)' rtl/mcs_retry_list.sv)" = 6 \
+	  || { echo "the six gated register blocks of the retry list not found"; exit 1; }
+	sed -e 's/$(GATED_LIST)/$(ENABLED_LIST)/' rtl/mcs_retry_list.sv > $(@D)/generated/enabled.sv
+	sed -e '$(list_enable_fault_$(patsubst fault_%,%,$*))' $(@D)/generated/enabled.sv > $(@D)/generated/mcs_retry_list.sv
+	$(if $(filter list,$*),cmp,! cmp) -s $(@D)/generated/enabled.sv $(@D)/generated/mcs_retry_list.sv \
+	  || { echo "the enable of the retry list's gate is not as the case expects"; exit 1; }
+	sed -e 's/^module mcs_retry_list\b/module mcs_retry_list_mutant/' -e 's/$(GATED_LIST)/always_ff @(posedge clk) begin/' \
+	  rtl/mcs_retry_list.sv > $(@D)/mutants/mcs_retry_list_mutant.sv
+	behind=$(call retry_list_check_line,assert (head_valid || (!pair_valid && !write_valid && macro_empty && !landing))); \
+	test -n "$$behind" || { echo "retry list check not found"; exit 1; }; \
+	sed -e "s/@BEHIND@/$$behind/" formal/retry_list.sby > $@
+
+.PHONY: gate-proofs gate-proofs-fault
+gate-proofs: $(GATE_PROOF_DIR)/list/retry_list.sby
+	rm -rf $(GATE_PROOF_DIR)/list/retry_list_gate
+	cd $(GATE_PROOF_DIR)/list && $(SBY) -f retry_list.sby gate
+	grep -q '^PASS' $(GATE_PROOF_DIR)/list/retry_list_gate/status
+
+gate-proofs-fault: $(addprefix $(GATE_PROOF_DIR)/fault_,$(addsuffix /retry_list.sby,$(LIST_ENABLE_TERMS)))
+	for term in $(LIST_ENABLE_TERMS); do \
+	  rm -rf $(GATE_PROOF_DIR)/fault_$$term/retry_list_gate; \
+	  (cd $(GATE_PROOF_DIR)/fault_$$term && $(SBY) -f retry_list.sby gate); \
+	  grep -q '^FAIL' $(GATE_PROOF_DIR)/fault_$$term/retry_list_gate/status \
+	    || { echo "gate proof without the $$term term did not fail"; exit 1; }; \
+	done
 
 mutant-proof-m25: $(MUTANT_PROOF_DIR)/m25/retry_list.sby
 	cd $(MUTANT_PROOF_DIR)/m25 && $(SBY) -f retry_list.sby m25

@@ -1,5 +1,7 @@
 // Handshake crossings of configuration to ck_mc and of status to hclk.
 module mcs_cfg_cdc (
+  input  logic             scan_en,
+
   // HCLK SIDE
   input  logic             hclk,
   input  logic             hresetn,
@@ -104,7 +106,16 @@ module mcs_cfg_cdc (
   // Held from the launch until the next launch, which comes only after a full handshake.
   // No launch is made while either reset is active, because ck_mc may still capture a
   // request it caught just before the reset reached it.
-  always_ff @(posedge hclk) begin
+  logic held_clk;
+
+  mcs_clock_gate u_held_gate (
+    .clk         (hclk),
+    .enable      (cfg_launch || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (cfg_launch) begin
       held_resv  <= resv_h;
       held_prio  <= prio_h;
@@ -144,20 +155,33 @@ module mcs_cfg_cdc (
 
   // An hclk reset alone leaves these alone, so traffic runs on the old values until
   // the defaults arrive.
+  logic copies_clk;
+
+  mcs_clock_gate u_copies_gate (
+    .clk         (clk),
+    .enable      (cfg_capture || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copies_clk)
+  );
+
+  always_ff @(posedge copies_clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+      cfg_resv  <= '0;
+      cfg_prio  <= '0;
+      cfg_shift <= '0;
+    end else if (cfg_capture) begin
+      cfg_valid <= 1'b1;
+      cfg_resv  <= held_resv;
+      cfg_prio  <= held_prio;
+      cfg_shift <= held_shift;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_valid  <= 1'b0;
-      cfg_resv   <= '0;
-      cfg_prio   <= '0;
-      cfg_shift  <= '0;
       bist_start <= 1'b0;
     end else begin
-      if (cfg_capture) begin
-        cfg_valid <= 1'b1;
-        cfg_resv  <= held_resv;
-        cfg_prio  <= held_prio;
-        cfg_shift <= held_shift;
-      end
       bist_start <= cfg_capture & held_start;
     end
   end
@@ -194,7 +218,16 @@ module mcs_cfg_cdc (
   // Loaded only at a launch, which waits out both resets, because hclk learns of a ck_mc
   // reset two edges late and may still capture a request it has already caught.
   // PASS is not carried, since it follows from DONE and FAIL.
-  always_ff @(posedge clk) begin
+  logic snapshot_clk;
+
+  mcs_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (status_launch || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (status_launch) begin
       snapshot.idle         <= status.idle;
       snapshot.bist_busy    <= status.bist_busy;
@@ -235,7 +268,16 @@ module mcs_cfg_cdc (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  logic copy_clk;
+
+  mcs_clock_gate u_copy_gate (
+    .clk         (hclk),
+    .enable      (status_capture || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!hresetn) begin
       copy <= '0;
     end else if (status_capture) begin

@@ -3,12 +3,14 @@ module mcs_retry_list (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               scan_en,
 
   // STAMP
   input  logic [7:0]         stamp,
   input  logic               stamp_tick,    // stamp advances at the end of this cycle
 
   // PUSH AND POP
+  input  logic               request_here,  // a request of this list's subchannel and class is in T1
   input  logic               push_valid,
   input  logic [15:0]        push_entry,    // {tag, stamp}
   input  logic               pop,
@@ -88,7 +90,26 @@ module mcs_retry_list (
   assign mem_we   = write_valid;
   assign mem_addr = write_valid ? write_pointer : read_pointer;
 
-  always_ff @(posedge clk) begin
+  // LIST CLOCK
+  // An empty list with no refill under way and no request of its subchannel and
+  // class in T1 can take no push or pop, and its wait counter stays 0, so every
+  // register below would load its own value. The BIST input register needs an
+  // edge only when the broadcast changes. The enable comes from registers alone,
+  // not from the push or the pop, which the admission loop decides late.
+  logic list_enable;
+  logic list_clk;
+
+  assign list_enable = head_valid || pair_valid || write_valid || !macro_empty || landing
+                    || request_here || (bist_bus != bist_q) || !rst_n;
+
+  mcs_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (!rst_n) begin
       bist_q <= '0;
     end else begin
@@ -165,11 +186,11 @@ module mcs_retry_list (
   assign to_pair   = push_valid & ~direct & ~pair_valid;
   assign to_write  = push_valid & ~direct & pair_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     head_entry <= pop ? head_if[1] : head_if[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n) begin
       head_count <= '0;
       wait_count <= '0;
@@ -184,7 +205,7 @@ module mcs_retry_list (
   assign head_wait  = wait_count;
 
   // TAIL PATH STATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n) begin
       pair_valid    <= 1'b0;
       write_valid   <= 1'b0;
@@ -200,7 +221,7 @@ module mcs_retry_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (to_pair) begin
       pair_entry <= push_entry;
     end
@@ -208,7 +229,7 @@ module mcs_retry_list (
 
   // The pair register keeps the older entry through the write cycle. A push in that
   // cycle may load it again, because the macro or the head takes the word at the same edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (to_write) begin
       write_upper <= push_entry;
     end

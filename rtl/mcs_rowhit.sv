@@ -4,6 +4,7 @@ module mcs_rowhit #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // SEQUENCER EVENTS
   input  logic                          seq_evt_valid,
@@ -58,7 +59,18 @@ module mcs_rowhit #(
   assign evt_opens = evt_act && !evt_all;
 
   // OPEN-ROW TABLE
-  always_ff @(posedge clk) begin
+  // The table holds between events, so its flags and each bank's row sit behind
+  // clock gates, open at an event and while the reset is asserted.
+  logic flags_clk;
+
+  mcs_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (evt_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (!rst_n) begin
       bank_open <= '0;
     end else if (evt_valid) begin
@@ -70,10 +82,22 @@ module mcs_rowhit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (evt_valid && evt_opens) begin
-      open_row[evt_bank] <= evt_row;
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic        row_clk;
+    logic [17:0] row;
+
+    mcs_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      ((evt_valid && evt_opens && evt_bank == 5'(b)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= evt_row;
     end
+
+    assign open_row[b] = row;
   end
 
   // QUEUED ENTRIES

@@ -37,12 +37,26 @@ module mcs_sram_64x28 (
     .bist_fail   (bist_fail)
   );
 
+  // MACRO CLOCK
+  // The macro draws its clock pin's energy on every edge, whatever ce_in, so its
+  // clock runs only in access cycles and during the reset. Its read data holds
+  // while the clock is stopped. Under test_mode the read data is bypassed, so the
+  // gate needs no test enable.
+  logic macro_clk;
+
+  mcs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce || !rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x28 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -107,6 +107,7 @@ module pothole_mcs #(
   logic [1:0][3:0][7:0] head_tag;
   logic [1:0][3:0][7:0] head_wait;
   logic [1:0][3:0]      push_valid;
+  logic [1:0][3:0]      request_here;
   logic [15:0]          push_entry;
   logic [1:0][3:0]      eligible;
   logic [1:0][3:0]      grant;
@@ -202,6 +203,7 @@ module pothole_mcs #(
   );
 
   mcs_cfg_cdc u_cfg_cdc (
+    .scan_en      (scan_en),
     .hclk         (hclk),
     .hresetn      (hresetn),
     .resv_h       (ahb_resv),
@@ -344,132 +346,158 @@ module pothole_mcs #(
   );
 
   // RETRY LISTS
+  // Each list's clock gate opens for a request of its subchannel and class in
+  // T1, taken from the port register ahead of the admission decision.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        request_here[s][c] = req_valid && (req_subch == 1'(s)) && (req_class == 2'(c));
+      end
+    end
+  end
+
   mcs_retry_list u_retry_list_s0c0 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[0][0]),
-    .push_entry (push_entry),
-    .pop        (grant[0][0]),
-    .head_valid (head_valid[0][0]),
-    .head_tag   (head_tag[0][0]),
-    .head_wait  (head_wait[0][0]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[0])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[0][0]),
+    .push_valid   (push_valid[0][0]),
+    .push_entry   (push_entry),
+    .pop          (grant[0][0]),
+    .head_valid   (head_valid[0][0]),
+    .head_tag     (head_tag[0][0]),
+    .head_wait    (head_wait[0][0]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[0])
   );
 
   mcs_retry_list u_retry_list_s0c1 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[0][1]),
-    .push_entry (push_entry),
-    .pop        (grant[0][1]),
-    .head_valid (head_valid[0][1]),
-    .head_tag   (head_tag[0][1]),
-    .head_wait  (head_wait[0][1]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[1])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[0][1]),
+    .push_valid   (push_valid[0][1]),
+    .push_entry   (push_entry),
+    .pop          (grant[0][1]),
+    .head_valid   (head_valid[0][1]),
+    .head_tag     (head_tag[0][1]),
+    .head_wait    (head_wait[0][1]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[1])
   );
 
   mcs_retry_list u_retry_list_s0c2 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[0][2]),
-    .push_entry (push_entry),
-    .pop        (grant[0][2]),
-    .head_valid (head_valid[0][2]),
-    .head_tag   (head_tag[0][2]),
-    .head_wait  (head_wait[0][2]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[2])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[0][2]),
+    .push_valid   (push_valid[0][2]),
+    .push_entry   (push_entry),
+    .pop          (grant[0][2]),
+    .head_valid   (head_valid[0][2]),
+    .head_tag     (head_tag[0][2]),
+    .head_wait    (head_wait[0][2]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[2])
   );
 
   mcs_retry_list u_retry_list_s0c3 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[0][3]),
-    .push_entry (push_entry),
-    .pop        (grant[0][3]),
-    .head_valid (head_valid[0][3]),
-    .head_tag   (head_tag[0][3]),
-    .head_wait  (head_wait[0][3]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[3])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[0][3]),
+    .push_valid   (push_valid[0][3]),
+    .push_entry   (push_entry),
+    .pop          (grant[0][3]),
+    .head_valid   (head_valid[0][3]),
+    .head_tag     (head_tag[0][3]),
+    .head_wait    (head_wait[0][3]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[3])
   );
 
   mcs_retry_list u_retry_list_s1c0 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[1][0]),
-    .push_entry (push_entry),
-    .pop        (grant[1][0]),
-    .head_valid (head_valid[1][0]),
-    .head_tag   (head_tag[1][0]),
-    .head_wait  (head_wait[1][0]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[4])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[1][0]),
+    .push_valid   (push_valid[1][0]),
+    .push_entry   (push_entry),
+    .pop          (grant[1][0]),
+    .head_valid   (head_valid[1][0]),
+    .head_tag     (head_tag[1][0]),
+    .head_wait    (head_wait[1][0]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[4])
   );
 
   mcs_retry_list u_retry_list_s1c1 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[1][1]),
-    .push_entry (push_entry),
-    .pop        (grant[1][1]),
-    .head_valid (head_valid[1][1]),
-    .head_tag   (head_tag[1][1]),
-    .head_wait  (head_wait[1][1]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[5])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[1][1]),
+    .push_valid   (push_valid[1][1]),
+    .push_entry   (push_entry),
+    .pop          (grant[1][1]),
+    .head_valid   (head_valid[1][1]),
+    .head_tag     (head_tag[1][1]),
+    .head_wait    (head_wait[1][1]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[5])
   );
 
   mcs_retry_list u_retry_list_s1c2 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[1][2]),
-    .push_entry (push_entry),
-    .pop        (grant[1][2]),
-    .head_valid (head_valid[1][2]),
-    .head_tag   (head_tag[1][2]),
-    .head_wait  (head_wait[1][2]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[6])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[1][2]),
+    .push_valid   (push_valid[1][2]),
+    .push_entry   (push_entry),
+    .pop          (grant[1][2]),
+    .head_valid   (head_valid[1][2]),
+    .head_tag     (head_tag[1][2]),
+    .head_wait    (head_wait[1][2]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[6])
   );
 
   mcs_retry_list u_retry_list_s1c3 (
-    .clk        (ck_mc),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .stamp      (stamp),
-    .stamp_tick (stamp_tick),
-    .push_valid (push_valid[1][3]),
-    .push_entry (push_entry),
-    .pop        (grant[1][3]),
-    .head_valid (head_valid[1][3]),
-    .head_tag   (head_tag[1][3]),
-    .head_wait  (head_wait[1][3]),
-    .bist_bus   (bist_bus),
-    .bist_fail  (bist_fail_rl[7])
+    .clk          (ck_mc),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .stamp        (stamp),
+    .stamp_tick   (stamp_tick),
+    .request_here (request_here[1][3]),
+    .push_valid   (push_valid[1][3]),
+    .push_entry   (push_entry),
+    .pop          (grant[1][3]),
+    .head_valid   (head_valid[1][3]),
+    .head_tag     (head_tag[1][3]),
+    .head_wait    (head_wait[1][3]),
+    .bist_bus     (bist_bus),
+    .bist_fail    (bist_fail_rl[7])
   );
 
   // GRANT ARBITERS
@@ -544,6 +572,7 @@ module pothole_mcs #(
   ) u_rowhit_s0 (
     .clk           (ck_mc),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .seq_evt_valid (seq0_evt_valid),
     .seq_evt_act   (seq0_evt_act),
     .seq_evt_all   (seq0_evt_all),
@@ -661,6 +690,7 @@ module pothole_mcs #(
   ) u_rowhit_s1 (
     .clk           (ck_mc),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .seq_evt_valid (seq1_evt_valid),
     .seq_evt_act   (seq1_evt_act),
     .seq_evt_all   (seq1_evt_all),
