@@ -161,6 +161,72 @@ xcheck-fault: $(RTL_FILES) tests/cases/xcheck_fault.sed
 	test "$$(grep -c '^FAIL .*: [0-9]* known bits in words that were never written' \
 	    $(SIM_BUILD)/xcheck/zero_start/check.log)" -eq $(XCHECK_MEMORIES)
 
+# DIRECTED RESET CHECKS OF THE GATED UNITS
+# Three unit testbenches start from X: the retry list with its macro and the
+# macro's gate, the open-row table and the configuration crossing. Each bench
+# ends on one RESULT line.
+GATE_RESET_BENCHES := list rowhit cdc
+GATE_RESET_BUILD := $(SIM_BUILD)/gate_reset
+
+# $(call gate_reset_run,SOURCES,FOLDER,BENCHES) leaves the simulator's exit code in FOLDER/BENCH/status
+gate_reset_run = for bench in $(3); do \
+	    mkdir -p $(2)/$$bench && rm -f $(2)/$$bench/sim.log $(2)/$$bench/check.log \
+	    && { $(SIM) sim $(SIM_OPTIONS) --timescale 1ns/10fs --top gate_reset_$${bench}_tb \
+	        $(addprefix -I ,$(RTL_INCLUDES)) $(1) $(SIM_MODELS) tests/sim/gate_reset_tb.sv \
+	        > $(2)/$$bench/sim.log 2>&1; echo $$? > $(2)/$$bench/status; } || exit 1; \
+	done
+
+# $(call gate_reset_verdicts,FOLDER) keeps the verdict lines in FOLDER/check.log
+# and fails unless there is exactly one RESULT line
+gate_reset_verdicts = grep -E '^(PASS|FAIL|RESULT) ' $(1)/sim.log > $(1)/check.log; \
+	test "$$(grep -c '^RESULT ' $(1)/check.log)" -eq 1 \
+	    || { tail -20 $(1)/sim.log; echo "$(1): no single RESULT line"; exit 1; }
+
+.PHONY: gate-reset gate-reset-fault
+
+gate-reset: $(RTL_FILES) $(SIM_MODELS) tests/sim/gate_reset_tb.sv
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@$(call gate_reset_run,$(RTL_FILES),$(GATE_RESET_BUILD)/rtl,$(GATE_RESET_BENCHES))
+	@for bench in $(GATE_RESET_BENCHES); do \
+	    folder=$(GATE_RESET_BUILD)/rtl/$$bench; \
+	    $(call sim_status,$$folder); \
+	    $(call gate_reset_verdicts,$$folder); \
+	    cat $$folder/check.log; \
+	    ! grep -qi 'error' $$folder/sim.log || { grep -i 'error' $$folder/sim.log | head -5; exit 1; }; \
+	    grep -q "^RESULT PASS gate_reset_$${bench}_tb " $$folder/check.log && ! grep -q '^FAIL' $$folder/check.log \
+	        || { echo "gate_reset_$${bench}_tb failed"; exit 1; }; \
+	done
+
+# $(call gate_reset_fault,NAME,RTL FILE,BENCH,CHECKS) runs BENCH on a copy of
+# the RTL with tests/cases/gate_reset_NAME.sed applied to RTL FILE, and fails
+# unless every one of CHECKS fails. The RTL's own assertions may end the run
+# with exit 1, so the RESULT line is what counts.
+gate_reset_fault = folder=$(GATE_RESET_BUILD)/fault_$(1); mkdir -p $$folder \
+	&& sed -f tests/cases/gate_reset_$(1).sed $(2) > $$folder/$(notdir $(2)) \
+	&& ! cmp -s $(2) $$folder/$(notdir $(2)) \
+	&& $(call gate_reset_run,$(patsubst $(2),$$folder/$(notdir $(2)),$(RTL_FILES)),$$folder,$(3)) \
+	&& status=$$(cat $$folder/$(3)/status) && test "$$status" -le 1 \
+	    || { tail -20 $$folder/$(3)/sim.log; echo "fault $(1): simulator exit $$status"; exit 1; }; \
+	$(call gate_reset_verdicts,$$folder/$(3)); \
+	grep '^FAIL .*: [0-9]* failures$$' $$folder/$(3)/check.log; \
+	grep -q "^RESULT FAIL gate_reset_$(3)_tb " $$folder/$(3)/check.log \
+	    || { echo "fault $(1): gate_reset_$(3)_tb did not fail"; exit 1; }; \
+	for check in $(4); do \
+	    grep -q "^FAIL $$check: [0-9]* failures$$" $$folder/$(3)/check.log \
+	        || { echo "fault $(1): $$check did not fail"; exit 1; }; \
+	done
+
+# The list gate and the open-bank flag gate without their reset terms, the
+# configuration copies' gate without its reset term, the held configuration
+# loading at every edge of its gate, and the 256x32 macro clocked in every cycle.
+gate-reset-fault: $(RTL_FILES) $(SIM_MODELS) tests/sim/gate_reset_tb.sv $(wildcard tests/cases/gate_reset_*.sed)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@$(call gate_reset_fault,list_gate,rtl/mcs_retry_list.sv,list,list_gates_in_reset)
+	@$(call gate_reset_fault,rowhit_flags,rtl/mcs_rowhit.sv,rowhit,rowhit_reset_one_edge rowhit_reset_minimum rowhit_gates_in_reset)
+	@$(call gate_reset_fault,cfg_copies,rtl/mcs_cfg_cdc.sv,cdc,cdc_ck_mc_reset cdc_sweep_ck_mc_reset cdc_gates_in_reset)
+	@$(call gate_reset_fault,cfg_held,rtl/mcs_cfg_cdc.sv,cdc,cdc_sweep_hclk_reset)
+	@$(call gate_reset_fault,macro_gate,rtl/mcs_sram_256x32.sv,list,macro_clock)
+
 # PORT TRACES FOR THE REFERENCE MODEL
 # The bench runs of design.json with the port trace bound to the block. The
 # trace is read by the model compare, which lives in model/model_py.mk.
