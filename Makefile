@@ -114,7 +114,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
-  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault gate-proofs gate-proofs-fault \
+  xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault gate-proofs gate-proofs-fault gate-reset gate-reset-fault \
   check-design-8000 check-grade-constraints check-function-8000
 
 ci:
@@ -137,7 +137,7 @@ ci:
 SIGNOFF_RUNS := signoff-run count-exceptions views-read views-read-fault signoff-run-8000 power-report power-report-fault
 SIGNOFF_CHECKS := check-layout check-own-faults check-clocks check-clocks-fault \
   check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault \
-  model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep gate-proofs gate-proofs-fault
+  model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep gate-proofs gate-proofs-fault gate-reset gate-reset-fault
 
 # The sign-off's checks run side by side; its figures do not depend on the
 # job count, so it may use more cores than the layout.
