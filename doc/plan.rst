@@ -951,7 +951,10 @@ Port budgets count from the mean clock arrival at the registers, so the clock's 
 Cells, clock tree and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis maps to LVT and SLVT cells against the DDR5-8000 grade's constraints, and the placement and tree repairs swap cells to SLVT on the paths that still miss, with the slack margin of the flow (50 ps after placement and the tree). No region or cone is fixed to SLVT by hand: the cones that take it are the ones that the repairs find short of time. In run g02 the driving cells on the 100 worst setup paths of each class are SLVT in these shares: admission 64%, grant 57%, pickers 40%, mesh inputs 34%, macro reads 5%, sequencer ports and mesh outputs 0 to 1%. The first synthesis at the DDR5-8000 grade (run g01, QUEUE_DEPTH = 54) has 50,962 cells, 9,154 of them registers, and 7.8% SLVT; QUEUE_DEPTH stays 54, since no report gives a reason to change it. The routed layout has 11.6% of its standard cells in SLVT (6,766 of 58,196, fill and taps not counted; run g02). The share is checked on the final layout by the layout check against the 35% limit.
+Synthesis maps to LVT and SLVT cells against the DDR5-8000 grade's constraints, and the placement and tree repairs swap cells to SLVT on the paths that still miss, with the slack margin of the flow (50 ps after placement and the tree). No region or cone is fixed to SLVT by hand: the cones that take it are the ones that the repairs find short of time. In run g02 the driving cells on the 100 worst setup paths of each class are SLVT in these shares: admission 64%, grant 57%, pickers 40%, mesh inputs 34%, macro reads 5%, sequencer ports and mesh outputs 0 to 1%. The first synthesis at the DDR5-8000 grade (run g01, QUEUE_DEPTH = 54) has 50,962 cells, 9,154 of them registers, and 7.8% SLVT; QUEUE_DEPTH stays 54, since no report gives a reason to change it. The routed layout has 11.6% of its standard cells in SLVT (6,766 of 58,196, fill and taps not counted; run g02). The share is checked on the final layout by the layout check against the 35% limit. The picture below shows only the macros and those SLVT cells of layout g05, with the supply pins on M9 (``make picture-slvt``). They sit where the repairs found paths short of time at 1,000 ps: the admission and grant logic at the centre and the entry arrays and pickers of both halves.
+
+.. image:: images/pothole_mcs_slvt.png
+   :alt: SLVT cells of layout g05
 
 The ``ck_mc`` tree is built as for release 1.0, without inverters, its skew bounded and its trunk buffered every 60 um; the chains are ordered along it after it is built. Its insertion delay does not enter the port budgets (above). Its skew enters every register-to-register path; in layout h01b it was 26 ps over all sinks at SS.
 

@@ -244,16 +244,18 @@ check-clocks-fault: $(FLOW_BUILD)/final.def
 
 # PICTURES
 # Drawn by the open tool from the DEF, since the flow's database is not readable there.
+# $(call flow_picture,DEF,PNG[,WIDTH]) draws at 0.2 um a pixel, or WIDTH pixels wide.
 FLOW_PICTURE_FINAL ?= doc/images/pothole_mcs_final.png
-flow_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_IMAGE=$(2) \
+flow_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_IMAGE=$(2) $(if $(3),FLOW_IMAGE_WIDTH=$(3)) \
 	  FLOW_LEFS='$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)' \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/picture.tcl
 
 picture: $(FLOW_BUILD)/3_place.def
 	$(call flow_picture,$<,$(FLOW_PICTURE))
 
+# The README opens with this one, so it is drawn 900 pixels wide.
 picture-final: $(FLOW_BUILD)/final.def
-	$(call flow_picture,$<,$(FLOW_PICTURE_FINAL))
+	$(call flow_picture,$<,$(FLOW_PICTURE_FINAL),900)
 
 # Where SLVT sits: a copy of the final DEF with only the macros and the SLVT
 # logic cells placed, drawn as the whole layout is.

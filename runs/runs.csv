@@ -96,3 +96,4 @@ w25,2026-12-25,229f80c (checkout of pre),whole sign-off of the DDR5-6800 grade u
 ci08,2026-12-25,229f80c,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"20 of 20 checks passed","1716 s, beside w24 and w26"
 w26,2026-12-25,229f80c,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF PASS 31 (record 29 of 29); exception count 5469, view reads 17 and all six faults; project checks 18 of 18; final DEF byte-equal to g05","make exit 0 after 7753 s at 8 threads and 10 jobs; about an hour of it waiting for the lock of w24 and w25"
 q01,2026-12-25,229f80c (run w26's sign-off folders),power report of layout g05 at both grades,54,58196,9154,,,,,,23147,"DDR5-8000: 86.25 mW (macros 66.99: specification 21.76, clock pins 43.04, leakage 2.06), registers every cycle 8.83, clock tree 4.12, other logic 5.94, outside the macros 19.26; DDR5-6800: 73.60, outside 16.43; worst drop 20.1 mV VDD at u_header_store_s1.u_slice0","scripts/power_report.py; the reasons of release 2.1's gates and grid"
+m08,2026-12-25,748f394,mutant-proofs-deep at THREADS 8 and 15 twice each and mutant-proofs-fault from empty build folders,54,,,,,,,,,"deep 4 of 4 passed (1043, 1126, 1023, 1019 s); fault cases 3 of 3 failed as they must (31 s)","each SBY task in a folder of its own"

@@ -4,11 +4,7 @@ POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes o
 
 ![Routed layout of release 2.0, run g05](doc/images/pothole_mcs_final.png)
 
-The picture shows the routed block of run g05, the layout of release 2.0 (drawn by `make picture-final`): the eight retry-list macros along the north edge, four at each end, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The grey strip at the east end holds buffers and fill only (*Specification of POTHOLE-MCS*, Speed grades, gives the reason).
-
-![SLVT cells of release 2.0, run g05](doc/images/pothole_mcs_slvt.png)
-
-The second picture shows only the macros and the 6,766 SLVT cells of the same layout (drawn by `make picture-slvt`), with the supply pins on M9. The SLVT cells sit where the repairs found paths short of time at 1,000 ps: the admission and grant logic at the centre and the entry arrays and pickers of both halves.
+The picture shows the routed block of run g05, the layout of release 2.0 (drawn 900 pixels wide by `make picture-final`): the eight retry-list macros along the north edge, four at each end, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The grey strip at the east end holds buffers and fill only (*Specification of POTHOLE-MCS*, Speed grades, gives the reason).
 
 **Release 2.0** is one layout (run g05) in release 1.0's slot with release 1.1's function, made at the DDR5-8000 grade with release 1.1's RTL unchanged, and signed off at both grades. `make signoff` from a clean checkout of commit 229f80c gives SIGNOFF PASS with `signoff/pothole_mcs.toml` (DDR5-6800) and with `signoff/pothole_mcs_8000.toml` (DDR5-8000), with the project's 18 checks passing and the final DEF byte-equal to g05 (run w26), and both pass the release bars (runs w24 and w25). The bench now judges each grade from the `ck_mc` period it runs at (*Release 2.0* below).
 
@@ -33,7 +29,9 @@ In clean checkouts of the release commits (229f80c is the last that changes code
 | w26 | `make signoff THREADS=8 SIGNOFF_JOBS=10` on commit 229f80c | pothole_mcs: SIGNOFF PASS, 31 passed (record 29 of 29); pothole_mcs_8000: SIGNOFF PASS, 31 passed (record 29 of 29); the exception count (5,469 endpoints) and the view reads (17 reads, six faults seen) 3 of 3; project checks 18 of 18; final DEF byte-equal to g05; make exit 0 after 129 min, of which about an hour waiting for w24's and w25's lock |
 | ci08 | `.ci/run` on commit 229f80c in a fresh clone with an empty home | 20 of 20 checks passed in 1,716 s |
 
-No figure of the records moved (w24 and w25 against the rows that w17 and w18 wrote, apart from rounded digits), so the records were not written again. Record: `runs/w23_release_2_0_both_grades.rst`; the bench's runs are in `runs/b02_bench_at_both_grades.rst`, the earlier runs of this release (w17 to w22, where the DDR5-8000 grade stood open on release 1.1's bench) in `runs/w19_release_2_0.rst`, and the trial runs that decided the approach in `runs/g02_speed_grade_trial.rst`.
+No figure of the records moved (w24 and w25 against the rows that w17 and w18 wrote, apart from rounded digits), so the records were not written again.
+
+`make signoff` on commit 229f80c can fail in its project checks on a race: the seven occupancy tasks of `mutant-proofs-deep` ran side by side from one .sby file in one folder, and SBY keeps one status database per .sby file, which each task opens as it starts. In a clean-checkout run of 25beeec one task stopped in the database's setup with a disk I/O error and the check failed, while both sign-off runs passed with every figure of the tables below and a byte-equal final DEF. The sign-off runs and their figures do not depend on it. Commit 748f394 gives each SBY task a folder and a .sby copy of its own (run m08, `runs/m08_proof_folders.rst`). Record: `runs/w23_release_2_0_both_grades.rst`; the bench's runs are in `runs/b02_bench_at_both_grades.rst`, the earlier runs of this release (w17 to w22, where the DDR5-8000 grade stood open on release 1.1's bench) in `runs/w19_release_2_0.rst`, and the trial runs that decided the approach in `runs/g02_speed_grade_trial.rst`.
 
 ## Targets and results of release 2.0 at the DDR5-8000 grade
 
