@@ -63,6 +63,9 @@ proc eco_mode_scenes {spef name} {
 
 # VIOLATIONS
 # A miss is any slack below 0. The hold margin of placement is not applied.
+# Setup slack between 0 and ECO_SETUP_AIM ps is no miss, but the repair runs
+# on it and aims there.
+set eco_setup_aim [expr {[info exists ::env(ECO_SETUP_AIM)] ? $::env(ECO_SETUP_AIM) : 0}]
 set eco_kinds {setup -max_delay hold -min_delay slew -max_slew capacitance -max_capacitance fanout -max_fanout}
 
 proc eco_count {scenes} {
@@ -96,6 +99,7 @@ proc eco_worst {scenes delay} {
 
 proc eco_survey {when} {
   set total 0
+  set ::eco_worst_setup ""
   set scene_sets [list flow {slow fast}]
   foreach mode $::eco_modes {
     lappend scene_sets $mode [list ${mode}_slow ${mode}_fast]
@@ -109,6 +113,9 @@ proc eco_survey {when} {
     }
     set setup [eco_worst $scenes max]
     set hold [eco_worst $scenes min]
+    if {$::eco_worst_setup eq "" || $setup < $::eco_worst_setup} {
+      set ::eco_worst_setup $setup
+    }
     append line " (worst setup $setup ps, worst hold $hold ps)"
     eco_note $line
     if {($setup < 0 && [dict get $counts setup] == 0) || ($hold < 0 && [dict get $counts hold] == 0)} {
@@ -135,9 +142,9 @@ if {$eco_check_only} {
 }
 
 set total [eco_survey before]
-if {$total == 0} {
+if {$total == 0 && $::eco_worst_setup >= $eco_setup_aim} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
-  eco_note "no violation in any mode at either corner, [file tail $::env(ECO_INPUT)] passed on unchanged"
+  eco_note "no violation in any mode at either corner and setup at the aim of $eco_setup_aim ps, [file tail $::env(ECO_INPUT)] passed on unchanged"
   close $eco_report
   exit
 }

@@ -111,7 +111,7 @@ FLOW_OVERFLOW = scripts/route_overflow.sh
 
 $(FLOW_BUILD)/5_route.def: $(call content_key,$(FLOW_KEYS)/route,$(addprefix $(FLOW_BUILD)/4_cts,.def .odb .sdc) \
   $(addprefix $(FLOW_DIR)/hooks/,pre_global_route.tcl post_global_route.tcl),$(FLOW_KEY_VALUES))
-	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/congestion*.rpt
 	cp $(FLOW_BUILD)/4_cts.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
 	$(FLOW_ORFS) $(FLOW_CTS_DONE) $(FLOW_RESULTS)/5_1_grt.odb
@@ -127,12 +127,15 @@ $(FLOW_BUILD)/5_route.def: $(call content_key,$(FLOW_KEYS)/route,$(addprefix $(F
 # corners on extracted parasitics. Where something misses, it repairs,
 # legalizes the changed cells, routes and fills again, and a second session
 # must find the written database clean. Where nothing misses, the input is
-# copied as it is. $(call flow_eco,ODB,SDC,OUT,REPORT,LOG) runs it.
+# copied as it is. $(call flow_eco,ODB,SDC,OUT,REPORT,LOG) runs it. The repair
+# aims at 25 ps of setup slack, the specification's allowance for skew at SS,
+# where it runs at all.
+FLOW_ECO_SETUP_AIM := 25
 FLOW_ECO_INPUTS := $(FLOW_DIR)/eco.tcl tools/eco_repair.tcl tools/eco_route.tcl $(FLOW_DIR)/hooks/layer_rc.tcl \
   $(FLOW_DIR)/hooks/pre_global_route.tcl
 flow_eco = rm -f $(4) && \
 	{ $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=$(5) ECO_INPUT=$(abspath $(1)) \
-	  ECO_SDC=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) > $(3).log 2>&1 \
+	  ECO_SDC=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) ECO_SETUP_AIM=$(FLOW_ECO_SETUP_AIM) > $(3).log 2>&1 \
 	  || { tail -20 $(3).log; exit 1; }; } && \
 	{ cmp -s $(1) $(3) || $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=$(5)_check \
 	  ECO_INPUT=$(abspath $(3)) ECO_SDC=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3)) ECO_REPORT=$(abspath $(4)) \
@@ -145,7 +148,7 @@ eco: $(FLOW_BUILD)/5_eco.def
 # The unchanged DEF is copied without its date, which would be older than
 # the stage's key.
 $(FLOW_BUILD)/5_eco.def: $(call content_key,$(FLOW_KEYS)/eco,$(addprefix $(FLOW_BUILD)/5_route,.def .odb .sdc) $(FLOW_ECO_INPUTS), \
-  $(FLOW_KEY_VALUES))
+  $(FLOW_KEY_VALUES) $(FLOW_ECO_SETUP_AIM))
 	$(call flow_eco,$(FLOW_BUILD)/5_route.odb,$(FLOW_BUILD)/5_route.sdc,$(FLOW_BUILD)/5_eco.odb,$(FLOW_BUILD)/eco.rpt,5_4_eco)
 	if cmp -s $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_eco.odb; then cp $(FLOW_BUILD)/5_route.def $@; \
 	else FLOW_ODB=$(FLOW_BUILD)/5_eco.odb FLOW_DEF=$@ $(FLOW_WRITE_DEF); fi
@@ -215,7 +218,8 @@ check-own-fault-%: $(OWN_FAULT_LAYOUTS)
 
 # Each CI check of the hooks must reject a spoiled copy of the floorplan.
 # The overflow gate must stop on a congestion report of a reroute after
-# repair, with a clean table in the log.
+# repair, with a clean table in the log, and on one of the whole reroute
+# that stands for it.
 check-flow-faults: $(FLOW_BUILD)/2_floorplan.def
 	FLOW_ODB=$(FLOW_BUILD)/2_floorplan.odb FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
 	  $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit tests/cases/flow_checks_fault.tcl
@@ -223,6 +227,10 @@ check-flow-faults: $(FLOW_BUILD)/2_floorplan.def
 	cp tests/cases/overflow_fault.log $(FLOW_BUILD)/overflow_fault/5_1_grt.log
 	cp tests/cases/overflow_fault.rpt $(FLOW_BUILD)/overflow_fault/congestion_post_repair_timing.rpt
 	$(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault/empty
+	! $(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault
+	touch $(FLOW_BUILD)/overflow_fault/congestion_reroute.rpt
+	$(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault
+	cp tests/cases/overflow_fault.rpt $(FLOW_BUILD)/overflow_fault/congestion_reroute.rpt
 	! $(FLOW_OVERFLOW) $(FLOW_BUILD)/overflow_fault/5_1_grt.log $(FLOW_BUILD)/overflow_fault
 
 # CLOCK TREES ON THE FINAL LAYOUT

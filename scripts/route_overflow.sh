@@ -16,8 +16,20 @@ if [ -z "$total" ]; then
 fi
 echo "global route overflow $total"
 
+# Where the reroutes after the repairs left edges over, the whole design was
+# routed again; its table is then the last in the log, and its report stands
+# for theirs.
 over=0
-for report in "$reports"/congestion.rpt "$reports"/congestion_post_*.rpt; do
+if [ -e "$reports"/congestion_reroute.rpt ]; then
+  for report in "$reports"/congestion_post_*.rpt; do
+    [ -s "$report" ] || continue
+    echo "global route overflow: $(grep -c '^violation type' "$report") edges over in $(basename "$report"), routed again"
+  done
+  checked=("$reports"/congestion.rpt "$reports"/congestion_reroute.rpt)
+else
+  checked=("$reports"/congestion.rpt "$reports"/congestion_post_*.rpt)
+fi
+for report in "${checked[@]}"; do
   [ -s "$report" ] || continue
   echo "global route overflow: $(grep -c '^violation type' "$report") edges over in $(basename "$report")"
   over=1
