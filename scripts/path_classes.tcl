@@ -33,6 +33,7 @@ set classes [list \
   sequencer_outputs [list -to [get_ports -filter "direction == output" seq*]] \
   hclk_to_ck_mc [list -from [get_clocks hclk] -to $ck_mc_registers] \
   ck_mc_to_hclk [list -from [get_clocks ck_mc] -to $hclk_registers] \
+  gate_enables [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]] \
   ck_mc [list -from [get_clocks ck_mc] -to [get_clocks ck_mc]] \
 ]
 
