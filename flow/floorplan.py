@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--top", default="pothole_mcs")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pins", required=True, help="folder of the pin order files")
+    parser.add_argument("--slot", help="DEF whose DIEAREA the die must keep, in place of the utilization target")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -188,6 +189,21 @@ def main():
         if core_width * core_height > 2 * needed:
             break
     _, core_height, core_width, die_height, die_width = best
+
+    # A layout in an earlier release's slot keeps its die whatever its cells.
+    if args.slot:
+        match = re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(args.slot).read_text())
+        area = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", Path(args.slot).read_text())
+        if not match or not area:
+            sys.exit(f"floorplan: no units or DIEAREA from the origin in {args.slot}")
+        unit = int(match.group(1))
+        die_width = round(int(area.group(1)) / unit, 4)
+        die_height = round(int(area.group(2)) / unit, 4)
+        core_height = round(die_height - 2 * MARGIN, 4)
+        core_width = round(die_width - 2 * MARGIN, 4)
+        rows = core_height / ROW
+        if abs(rows - round(rows)) > 1e-6 or round(rows) % 2:
+            sys.exit(f"floorplan: the slot's core height {core_height} is no whole number of row pairs")
     core_area = core_width * core_height
     utilization = (cell_area + macro_area) / core_area
 

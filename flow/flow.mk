@@ -21,7 +21,10 @@ FLOW_SLOW_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_PLATFORM)/lib/NLDM/as
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_STAGE_HOOKS := $(addprefix $(FLOW_DIR)/hooks/,pre_cts.tcl post_cts.tcl scan_reorder.tcl pre_global_route.tcl post_global_route.tcl \
   final_timing.tcl)
-FLOW_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pdn.tcl \
+# Release 2.1 has fewer cells than the release that set the slot, so the die
+# is taken from that release's layout rather than from the cell area.
+FLOW_SLOT := views/release_1_0/pothole_mcs_pins.def
+FLOW_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pdn.tcl $(FLOW_SLOT) \
   $(filter-out $(FLOW_STAGE_HOOKS),$(wildcard $(FLOW_DIR)/hooks/*.tcl)) $(wildcard $(FLOW_DIR)/pins/*.txt)
 
 # The netlist is copied in as the flow's own synthesis result, and -o keeps
@@ -60,7 +63,7 @@ $(FLOW_BUILD)/2_floorplan.def: $(call content_key,$(FLOW_KEYS)/floorplan,$(FLOW_
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/floorplan
 	mkdir -p $(FLOW_RESULTS)
 	$(FLOW_PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
-	  --pins $(FLOW_DIR)/pins --out $(FLOW_BUILD)/floorplan
+	  --pins $(FLOW_DIR)/pins --slot $(FLOW_SLOT) --out $(FLOW_BUILD)/floorplan
 	cp -p $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp -p $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc
