@@ -453,7 +453,7 @@ Release 2.1 keeps release 2.0's function and lowers its power with clock gates o
      - Class 0 of subchannel 0 holds three refused requests in its head flops when ``mc_rst_n`` alone pulses for its minimum length. Nothing loads the list, so a gate on its enable alone stays shut and the head-valid flops keep 1 while the counts in ``mcs_admit`` reset to 0. The arbiter then grants a tag that the crosspoint has dropped, ``held`` never returns to 0 and every BIST start is refused.
      - high
      - A gate is open while its domain's reset is asserted.
-     - the directed reset checks of the gated units (``make gate-reset``), with every list holding head, pair and macro entries; the four-state check after reset over every register behind a new gate (``make xcheck``); each fails with the reset term taken out of the enable
+     - the directed reset checks of the gated units (``make gate-reset``): a list holding head, pair and macro entries, open banks and loaded copies come out of a one-edge or minimum reset cleared, and every gate passes each edge while its reset is asserted; with a reset term taken out of a gate's enable they fail (``make gate-reset-fault``). Without its reset term the list gate still resets the list's outputs, because a list that holds anything keeps its gate open, so only the check at the gate's output sees that fault
    * - P2
      - The list heads load in the cycle in which owed rises and pop in the grant cycle, both decided in the single-cycle admission loop. Behind a gate the enable meets the gate's setup at its own clock pin, ahead of the flops by the gate's delay (60 to 170 ps at SS), so the loop, which missed by 71 ps on layout h01b at 1,000 ps, would lose 55 to 200 ps more.
      - high
@@ -492,8 +492,8 @@ Release 2.1 keeps release 2.0's function and lowers its power with clock gates o
    * - P9
      - A macro gate placed beside its clock pin lies in the pin channel, which the floorplan keeps for buffers.
      - low
-     - The buffer sits in the channel as before and the gate next to it, both legalized with the buffers.
-     - the floorplan and layout checks on the final layout (``make check-layout``)
+     - The gated macros stay on the tree, so the placer and the tree builder place the gate and its buffer like the other clock cells; the hand placement at the pin is gone.
+     - the floorplan and layout checks on the final layout (``make check-layout``) and the clock report (``make check-clocks``)
    * - P10
      - The macro gates' enables were put in the class of the macro reads, whose slack does not cover a path into a gate. The power bounds were rounded (58.9 mW is 19.97% below 73.60 mW, 14.8 mW is 9.9% below 16.43 mW), the drop bound at the DDR5-6800 grade had no derivation, one reference pointed to a section that did not describe the macro clocks, and the head was given as four entries in two places where it has five.
      - low

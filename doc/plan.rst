@@ -1142,7 +1142,7 @@ Registers that stay on mux enables, with the reason:
 
 A bank or macro whose enable cannot be timed at 1,000 ps with the margin of *Where the 1,000 ps go* stays ungated, and this section then names the path. The enables form a budget class of their own, the gate enables: each has the 805 ps of logic and wire less the gate's lead on the registers behind it and the gate's setup, which is about 600 ps at SS for the deepest gate. Each enable above is a few levels of logic from registers: the bank decode of the open-row table, the empty test of a list (an 8-bit compare of the pointers) with the request decode from the port register, the handshake terms of the crossing, and the collar's chip-enable multiplexer behind the list's refill start or the header store's port schedule. The gate's setup is taken at its clock pin, which the tree reaches ahead of the registers by the gate's delay and the tree below it (60 to 170 ps at SS).
 
-The tree builder would give the macros a tree of their own, clocked well ahead of the registers, so the layout flow takes the macros' clocks off the tree before it is built and hangs each on the net one level above the leaf whose registers lie nearest, through a BUFx8 beside the pin. A gated macro keeps its gate, and the gate's clock input is what the flow takes off and hangs, one level higher again to make up for the gate's own delay. The BUFx8 sits between the gate and the 25 fF pin, in the macro's pin channel as before, because ICGx1 alone drives that pin with about 355 ps of slew at SS, and the gate sits next to the buffer, both legalized with the buffers. The tree is then balanced again with the macro pins on it. The register gates are placed with the logic, and the tree builder balances the registers behind them with the others.
+The layout flow takes an ungated macro's clock pin off the tree before it is built and hangs it on the net one level above the nearest register leaf afterwards, because the tree builder would otherwise give the macros a tree of their own, clocked well ahead of the registers. A gated macro stays on the tree instead: the builder sees its gate as a sink, balances the branch behind the gate with the registers, and buffers the gate's output to the 25 fF pin within the tree's slew aim of 40 ps, where ICGx1 alone would give about 355 ps at SS. The gate and its buffer are placed by the placer and the tree builder like the other clock cells. A first layout that hung each gate by hand two levels above the nearest leaf, with a BUFx8 beside the pin, clocked the macros up to 40 ps after the registers at SS and left a skew of 60 ps (run l04); on the tree the macros arrive among the registers and the skew is 26 ps, as in release 2.0 (run l05). The register gates are placed with the logic, and the tree builder balances the registers behind them with the others.
 
 Power grid at the header columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1177,7 +1177,7 @@ The bounds are the sign-off's figures rounded as stated, and the release's table
 
 From run q01 the estimate is about 21.5 and 18.3 mW less in the retry-list macros' clock pins, and about 1.3, 1.3 and 0.3 mW less in the open-row tables, the retry lists and the crossing at DDR5-8000 (1.1, 1.1 and 0.25 mW at DDR5-6800), before the smaller clock tree and the gates' own power. Every other target of both grades stands, with the worst setup at DDR5-8000 at least +25 ps at SS.
 
-The function is release 2.0's, and so is the bench. The gates are covered by the bench's twelve runs on the RTL and on both netlists, by the four-state check after reset, which reads every register behind a new gate that has a reset value, by a directed check of each gated unit that resets it while it holds state (every list with head and macro entries, open banks, loaded configuration copies), by scan shift through every chain, by the project's clock slew check at every pin of the tree, and by a report of each gate's enable slack at both grades.
+The function is release 2.0's, and so is the bench. The gates are covered by the bench's twelve runs on the RTL and on both netlists, by the proof of the gated retry list, by directed reset checks of each gated unit (``make gate-reset``), which start from an unknown state, see every gate pass each edge while its reset is asserted, and reset each unit while it holds state (a list with head, pair and macro entries, open banks, loaded configuration copies), by the four-state check of the block's outputs after reset, by scan shift through every chain, by the project's clock slew check at every pin of the tree, and by a report of each gate's enable slack at both grades.
 
 Floorplan
 ---------
