@@ -4,7 +4,7 @@
 # on a mutant that the bench catches and passes only when the proof fails.
 
 MUTANT_PROOF_DIR ?= build/mutant_proofs
-MUTANT_PROOFS    ?= m25
+MUTANT_PROOFS    ?= m25 m18
 MUTANT_DEEP_PROOFS ?= m17 m98
 OCCUPANCY_TASKS  ?= places class0 class1 class2 class3 totals vector guarantee
 MUTANT_FAULTS    ?= m95
@@ -146,6 +146,28 @@ mutant-proof-m17 mutant-proof-m98: mutant-proof-%: $(MUTANT_PROOF_DIR)/idle_%/id
 	cd $(MUTANT_PROOF_DIR)/idle_$* && $(SBY) -f idle.sby $*
 	grep -q '^PASS' $(MUTANT_PROOF_DIR)/idle_$*/idle_$*/status
 
+# MACRO CLOCK GATE
+# Mutant 18 of release 2.1 opens a retry-list macro's gate outside the reset
+# rather than in it. The proof compares the wrapper with its mutant: the macro
+# pins, the outputs and the collar agree, and where the two macro clocks rise
+# apart the macro's chip enable was low, so the macro does nothing there.
+MACRO_GATE_RTL := rtl/mcs_pkg.sv rtl/mcs_clock_gate.sv rtl/mcs_mbist_collar.sv rtl/mcs_sram_256x32.sv
+MACRO_GATE_FORMAL := formal/macro_gate.sby formal/macro_gate_check.sv formal/macro_boxes.v formal/mutate.py \
+  tb/models/ICGx1_ASAP7_75t_L.sv
+
+$(MUTANT_PROOF_DIR)/macro_%/macro_gate.sby: $(MACRO_GATE_RTL) $(MACRO_GATE_FORMAL)
+	rm -rf $(@D) && mkdir -p $(@D)/mutants
+	ln -s $(CURDIR)/rtl $(@D)/rtl
+	ln -s $(CURDIR)/formal $(@D)/formal
+	ln -s $(CURDIR)/tb $(@D)/tb
+	$(PYTHON) formal/mutate.py $* rtl/mcs_sram_256x32.sv $(@D)/mutants/mcs_sram_256x32_mutant.sv
+	cp formal/macro_gate.sby $@
+
+mutant-proof-m18: $(MUTANT_PROOF_DIR)/macro_m18/macro_gate.sby
+	rm -rf $(MUTANT_PROOF_DIR)/macro_m18/macro_gate_m18
+	cd $(MUTANT_PROOF_DIR)/macro_m18 && $(SBY) -f macro_gate.sby m18
+	grep -q '^PASS' $(MUTANT_PROOF_DIR)/macro_m18/macro_gate_m18/status
+
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 # The proofs of mutants 17 and 98 take about 35 minutes of one core, so
@@ -156,7 +178,8 @@ mutant-proofs-deep:
 # The idle proof of mutant 98 without the front-end guarantee, and the occupancy proof
 # on an admission that leaves an accepted request out of occ, must both fail.
 mutant-proofs-fault: $(addprefix $(MUTANT_PROOF_DIR)/,$(addsuffix /retry_list.sby,$(MUTANT_FAULTS))) \
-                     $(MUTANT_PROOF_DIR)/idle_m98_unassumed/idle.sby $(OCCUPANCY_DIR)/accept_uncounted/occupancy.sby
+                     $(MUTANT_PROOF_DIR)/idle_m98_unassumed/idle.sby $(OCCUPANCY_DIR)/accept_uncounted/occupancy.sby \
+                     $(MUTANT_PROOF_DIR)/macro_macro_gate_inverted/macro_gate.sby
 	for mutant in $(MUTANT_FAULTS); do \
 	  (cd $(MUTANT_PROOF_DIR)/$$mutant && $(SBY) -f retry_list.sby $$mutant); \
 	  grep -q '^FAIL' $(MUTANT_PROOF_DIR)/$$mutant/retry_list_$$mutant/status \
@@ -165,8 +188,11 @@ mutant-proofs-fault: $(addprefix $(MUTANT_PROOF_DIR)/,$(addsuffix /retry_list.sb
 	-cd $(MUTANT_PROOF_DIR)/idle_m98_unassumed && $(SBY) -f idle.sby m98_unassumed
 	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/idle_m98_unassumed/idle_m98_unassumed/status \
 	  || { echo "idle proof without the guarantee did not fail"; exit 1; }
+	-cd $(MUTANT_PROOF_DIR)/macro_macro_gate_inverted && $(SBY) -f macro_gate.sby macro_gate_inverted
+	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/macro_macro_gate_inverted/macro_gate_macro_gate_inverted/status \
+	  || { echo "macro gate proof of a gate open out of access cycles did not fail"; exit 1; }
 	-cd $(OCCUPANCY_DIR)/accept_uncounted && $(SBY) -f occupancy.sby accept_uncounted
 	grep -q '^FAIL' $(OCCUPANCY_DIR)/accept_uncounted/occupancy_accept_uncounted/status \
 	  || { echo "occupancy proof of the uncounted accept did not fail"; exit 1; }
 
-.PHONY: mutant-proofs mutant-proofs-deep mutant-proofs-fault mutant-proof-occupancy mutant-proof-m25 mutant-proof-m17 mutant-proof-m98
+.PHONY: mutant-proofs mutant-proofs-deep mutant-proofs-fault mutant-proof-occupancy mutant-proof-m25 mutant-proof-m17 mutant-proof-m98 mutant-proof-m18

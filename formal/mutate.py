@@ -22,6 +22,10 @@ MUTANTS = {
     # drawn mutant 98 (survived): '!entries_waiting' stuck at 1 in be_idle
     "m98": ("mcs_cmd_out", IDLE_TERM,
             "be_idle <= 1'b1 && !pick_valid && !landing && !seq_cmd_valid;"),
+    # drawn mutant 18 of release 2.1 (survived): the macro gate open out of reset, not in it
+    "m18": ("mcs_sram_256x32", "macro_ce || !rst_n", "macro_ce || rst_n"),
+    # planted fault: the macro gate open in every cycle but those of an access
+    "macro_gate_inverted": ("mcs_sram_256x32", "macro_ce || !rst_n", "!macro_ce"),
     # planted fault: an accepted new request does not raise occ
     "accept_uncounted": ("mcs_admit", ACCEPT_COUNT,
                          "            3'b010:  occ[s][c] <= occ[s][c] + 7'd1;"),
