@@ -641,3 +641,59 @@ To take again:
      - the chains are stitched and ordered again on the new placement and tree, so test patterns must be generated again from it
 
 The chip takes the grade's port budgets (*Port budgets*), its power and IR drop (*Power and IR drop*) and, at the DDR5-8000 grade, the longer BIST bounds: a tester that watches ``bist_done`` waits 35 ``ck_mc`` cycles after the write of BIST_START, and software keeps the poll time-out of 12,100 cycles.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function at about 30% less power: clock gates stop the retry-list macros and the registers that hold in most cycles, and a stronger grid over the two header columns lowers the worst static drop (*Specification of POTHOLE-MCS*, Power recovery). It is one new layout (l12) in the same slot, signed off at both grades (runs w27 and w28).
+
+Unchanged, and kept by the sign-off's frozen check against release 1.0's final layout (4 of 4 items in runs w27 and w28):
+
+- the outline, every pin, its layer, shape and place, and both pin orders; the LEF abstract is byte-equal to that of release 1.0
+- the macros' places and orientations, and the supply pins on M9; the chip's grid connects as before
+- the ports' behaviour and the register map; the bench of release 2.0 passes unchanged
+
+To take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what changed
+   * - GDS, DEF, netlist, SPEF
+     - a new synthesis, placement, tree and routing: 48,606 cells at synthesis with 202 clock gates (50,946 and 108), 56,448 placed standard cells (58,196), 3.4% of them SLVT (11.6%)
+   * - Liberty, SS, TT and FF
+     - every arc; the committed copies in ``views/`` are those of l12
+   * - SDC
+     - the five files as in release 2.0, with the new clock arrival (``ck_mc`` 258.7 ps at SS against 243.9 ps)
+   * - chain description
+     - the chains are stitched and ordered again, so test patterns must be generated again
+   * - power and drop for the chip's budget
+     - the figures below, in place of those of *Power and IR drop*
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on the workload at TT
+     - DDR5-8000, run w27
+     - DDR5-6800, run w28
+   * - power
+     - 60.56 mW (86.25 mW in release 2.0)
+     - 51.74 mW (73.60 mW)
+   * - of it in the 16 macros
+     - 45.5 mW (67.0 mW)
+     - 38.9 mW (57.2 mW)
+   * - leakage
+     - 2.16 mW
+     - 2.16 mW
+   * - clock network
+     - 3.2 mW
+     - 2.8 mW
+   * - static IR drop, VDD, at the worst header slice
+     - 8.3 mV (1.19% of 0.7 V)
+     - 7.1 mV (1.01%)
+   * - static IR drop, VSS
+     - 8.1 mV
+     - 6.9 mV
+
+The workload keeps the retry lists empty, since no request is refused in it, so their macros draw no clock-pin power there. A workload that refuses requests clocks a retry list's macro in each cycle of a word write or refill, at up to 2.69 mW per macro at DDR5-8000 (2.29 mW at DDR5-6800), as in release 2.0, so the chip's budget for the block's peak should keep release 2.0's 86.25 and 73.60 mW; the figures above are the block's power on the workload. The clock insertion at the pins moved: the ``ck_mc`` mean arrival is 258.7 ps at SS, 193.7 ps at TT and 156.6 ps at FF (run w27), and ``hclk`` 141.6, 105.3 and 84.8 ps, so the chip's tree must allow 14.8 ps more on ``ck_mc`` at SS than for release 2.0.

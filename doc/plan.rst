@@ -1149,6 +1149,8 @@ Power grid at the header columns
 
 The static drop of release 2.0 at the DDR5-8000 grade is local. On VDD it is 20.1 mV and 19.7 mV at the first header slice of each subchannel and 12.2 to 17.9 mV at the other six slices, at most 4.3 mV at the retry-list macros and at most 7.0 mV at any cell. On VSS it is 18.6 mV at worst, also at a header slice (run q01). The header slices stay busy in every cycle, so the gates do not lower it. The straps and vias that feed the two header columns are strengthened in ``flow/pdn.tcl``, which finds the columns from the placed 64x28 macros. M8, M9 and the block's supply pins stay as they are, so the chip's grid connects as before and the LEF abstract of release 1.0 stands.
 
+The release 2.0 grid gave most slices one M6 strap of each net, since the core's M6 pitch of 5.4 um is close to a slice's height, so a slice's 5.4 mA at DDR5-8000 went through seven two-cut vias from M5 to M6 (7.5 mV on one via at slice 0 of subchannel 1), and each column had one M7 strap of each net. With three M6 straps a slice and M7 at 2.7 um over each column (*Power grid*), the worst drop at DDR5-8000 is 8.3 mV on VDD and 8.1 mV on VSS, and 7.1 and 6.9 mV at DDR5-6800 (runs w27 and w28). The added straps take M6 tracks over the columns, where the west half's wires cross to the centre, so global routing keeps 10% of M6 rather than 15% (run l12).
+
 Targets
 ~~~~~~~
 
@@ -1176,6 +1178,8 @@ All figures are the sign-off's, at TT on the same workload window.
 The bounds are the sign-off's figures rounded as stated, and the release's table gives each result to two decimals against the exact share. The drop bound at the DDR5-8000 grade is 3% of the slow corner's 0.63 V, which *Power grid* took first. At the DDR5-6800 grade it is release 2.0's own 17.2 mV, so the drop may not grow there.
 
 From run q01 the estimate is about 21.5 and 18.3 mW less in the retry-list macros' clock pins, and about 1.3, 1.3 and 0.3 mW less in the open-row tables, the retry lists and the crossing at DDR5-8000 (1.1, 1.1 and 0.25 mW at DDR5-6800), before the smaller clock tree and the gates' own power. Every other target of both grades stands, with the worst setup at DDR5-8000 at least +25 ps at SS.
+
+Release 2.1's layout l12 draws 60.56 and 51.74 mW at the two grades, 15.10 and 12.87 mW outside the macros, with 2.162 mW of leakage and a worst drop of 8.3 and 7.1 mV (runs w27 and w28). In layout l07 the repairs had left 8,331 SLVT cells and the leakage was 2.229 mW, over the target, so the flow now gives each SLVT cell with more than 40 ps of setup slack back to its LVT twin after the repairs at global route. In l12 8,035 of 9,930 go back and 1,895 stay SLVT. The worst setup at DDR5-8000 is +42.6 ps at SS.
 
 The function is release 2.0's, and so is the bench. The gates are covered by the bench's twelve runs on the RTL and on both netlists, by the proof of the gated retry list, by directed reset checks of each gated unit (``make gate-reset``), which start from an unknown state, see every gate pass each edge while its reset is asserted, and reset each unit while it holds state (a list with head, pair and macro entries, open banks, loaded configuration copies), by the four-state check of the block's outputs after reset, by scan shift through every chain, by the project's clock slew check at every pin of the tree, and by a report of each gate's enable slack at both grades.
 
@@ -1329,6 +1333,16 @@ Signals route on M2 to M7. The grid of ``flow/pdn.tcl`` uses these layers.
      - 0.12
      - 2.16
      - picks up the macro's M4 supply bars
+   * - M6 over each header slice
+     - horizontal
+     - 0.288
+     - 2.16
+     - three straps of each net per slice, joined to M7 (release 2.1)
+   * - M7 over each header column
+     - vertical
+     - 0.544
+     - 2.7
+     - a quarter of the core's pitch over the whole core height, so that every slice reaches M8 of both nets (release 2.1)
    * - M6
      - horizontal
      - 0.288

@@ -97,3 +97,9 @@ ci08,2026-12-25,229f80c,CI dry run in a fresh clone with an empty home,54,,,,,,,
 w26,2026-12-25,229f80c,make signoff from a clean checkout at both grades,54,58196,9154,39.7,0,8.9,0,0,23147,"pothole_mcs SIGNOFF PASS 31 (record 29 of 29); pothole_mcs_8000 SIGNOFF PASS 31 (record 29 of 29); exception count 5469, view reads 17 and all six faults; project checks 18 of 18; final DEF byte-equal to g05","make exit 0 after 7753 s at 8 threads and 10 jobs; about an hour of it waiting for the lock of w24 and w25"
 q01,2026-12-25,229f80c (run w26's sign-off folders),power report of layout g05 at both grades,54,58196,9154,,,,,,23147,"DDR5-8000: 86.25 mW (macros 66.99: specification 21.76, clock pins 43.04, leakage 2.06), registers every cycle 8.83, clock tree 4.12, other logic 5.94, outside the macros 19.26; DDR5-6800: 73.60, outside 16.43; worst drop 20.1 mV VDD at u_header_store_s1.u_slice0","scripts/power_report.py; the reasons of release 2.1's gates and grid"
 m08,2026-12-25,748f394,mutant-proofs-deep at THREADS 8 and 15 twice each and mutant-proofs-fault from empty build folders,54,,,,,,,,,"deep 4 of 4 passed (1043, 1126, 1023, 1019 s); fault cases 3 of 3 failed as they must (31 s)","each SBY task in a folder of its own"
+l04,2026-12-26,e284fd9 (RTL; flow of an uncommitted trial),layout of the gated RTL with M6 keeping 10% and macros hung by hand,54,,9154,0.8,,,0,,,"flow setup +0.8 ps; check-clocks fails: skew 60.4 ps at SS, 61.5 ps slew at TT","die sized from the cell area (337.5 x 67.5 um), which the slot forbids"
+l05,2026-12-26,e284fd9 (RTL; flow of an uncommitted trial),gated macros left on the tree,54,,9154,24.0,,9.5,0,,,"sign-off slack only (so05): setup +24.0 ps, hold +9.5 ps; skew 25.7 ps at SS","smaller die as l04"
+l07,2026-12-26,e284fd9 (RTL; flow of an uncommitted trial),with the header-column grid and the ECO aim of 25 ps,54,,9154,43.4,,9.1,0,,,"flow setup +43.4 ps; sign-off power and IR (so07_pw): 61.21 mW, 8.3 mV, leakage 2.229 mW over 2.21","smaller die as l04"
+l12,2026-12-26,6623a35,release 2.1 layout on release 1.0's die,54,56448,9154,35.4,,8.2,0,0,23147,"flow setup +35.4 ps, hold +8.2 ps; 8035 of 9930 SLVT cells back to LVT; LEF byte-equal to release 1.0's","make final at 4 threads"
+w27,2026-12-26,6623a35,whole sign-off of the DDR5-8000 grade with record,54,56448,9154,42.6,0,8.5,0,0,23147,"power 60.56 mW, outside the macros 15.10, leakage 2.162, drop 8.3 mV; lines 99.743% branches 97.554%; mutants 28 of 30 and 19 of 20","SIGNOFF PASS, 30 passed; 24 min at 14 jobs; record written"
+w28,2026-12-26,6623a35,whole sign-off of the DDR5-6800 grade with record,54,56448,9154,170.3,0,8.5,0,0,23147,"power 51.74 mW, outside the macros 12.87, leakage 2.162, drop 7.1 mV","SIGNOFF PASS, 30 passed; 25 min at 14 jobs; record written"
