@@ -131,3 +131,28 @@ The drop at DDR5-8000 (w27): on VDD 6.6 to 8.3 mV at the header slices (12.2 to 
    :alt: VDD drop of release 2.1, run w27
 
 The mutant draw moved with the RTL. Survivors are 18, 24 and 99: 24 and 99 are release 2.0's 25 and 98 (the same changes, whose proofs stand), and 18 is new, the reset term of a retry-list macro's gate inverted, which ``make mutant-proofs`` now proves changes no output. Branch coverage is 97.55% against release 2.0's 98.476%, with three new uncovered branches, each the hold branch of a register behind a new gate that opens only at its load or during the reset: the ``ck_mc`` configuration copies (``rtl/mcs_cfg_cdc.sv``, the ``else if (cfg_capture)``), the ``hclk`` status copy (``else if (status_capture)``) and the open-bank flags (``rtl/mcs_rowhit.sv``, ``else if (evt_valid)``). The bench is locked, and the branches cannot be reached in any case; writing those registers to load at every edge of their gate would remove them, and is left for the next change of the RTL, since it would move the layout and the draw again. The miss stands in ``tb/pending``.
+
+Release runs
+------------
+
+In a clean checkout of commit 93502a6 (the records of w27 and w28 and the pending row), ``make final views THREADS=4`` rebuilt l12 with a byte-equal final DEF (sha256 43ddd6db...). The release runs and ``make signoff`` from another clean checkout shared one lock, so one whole sign-off ran at a time.
+
+.. code-block:: text
+
+   w29  signoff run signoff/pothole_mcs_8000.toml --release -j 14
+        PASS  rebuilt 4 of 4   PASS  record 29 of 29
+        SIGNOFF PASS pothole_mcs_8000: 30 passed; not applicable: lock, antenna, levels, faults
+   w30  signoff run signoff/pothole_mcs.toml --release -j 14
+        PASS  lock 3 of 3   PASS  rebuilt 4 of 4   PASS  record 29 of 29
+        SIGNOFF PASS pothole_mcs: 31 passed; not applicable: antenna, levels, faults
+   w31  make signoff THREADS=4 SIGNOFF_JOBS=14
+        SIGNOFF PASS pothole_mcs: 30 passed; not applicable: lock, antenna, levels, faults
+        SIGNOFF PASS pothole_mcs_8000: 31 passed; not applicable: antenna, levels, faults
+        5653 endpoints over 3 modes, sign-off figure 5653
+        views-read: 17 reads passed
+        views-read-fault: all six faults seen
+        sign-off runs and the checks on their results: 7 passed, 0 failed
+        project checks: 22 passed, 0 failed
+        make signoff exit 0 after 7209 s
+
+The lock was not compared in w29, whose folder had no copy of the locked files beside it; it was compared in w30 and in w31's DDR5-8000 run, and ``signoff lock`` passes in the work tree. In w31 the layout check gives 1,895 SLVT cells of 56,448 (3.4%), chains of 572 to 573 flops and two lockup latches, and the clock report 41.2 ps of clock slew at worst at TT and 45.1 ps at SS, with a ``ck_mc`` skew of 31.7 ps at SS over 8,908 sinks. CI (run ci09, ``.ci/run`` on 93502a6 in a fresh clone with an empty home) passed 24 of 24 checks in 4,174 s.

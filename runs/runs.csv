@@ -103,3 +103,8 @@ l07,2026-12-26,e284fd9 (RTL; flow of an uncommitted trial),with the header-colum
 l12,2026-12-26,6623a35,release 2.1 layout on release 1.0's die,54,56448,9154,35.4,,8.2,0,0,23147,"flow setup +35.4 ps, hold +8.2 ps; 8035 of 9930 SLVT cells back to LVT; LEF byte-equal to release 1.0's","make final at 4 threads"
 w27,2026-12-26,6623a35,whole sign-off of the DDR5-8000 grade with record,54,56448,9154,42.6,0,8.5,0,0,23147,"power 60.56 mW, outside the macros 15.10, leakage 2.162, drop 8.3 mV; lines 99.743% branches 97.554%; mutants 28 of 30 and 19 of 20","SIGNOFF PASS, 30 passed; 24 min at 14 jobs; record written"
 w28,2026-12-26,6623a35,whole sign-off of the DDR5-6800 grade with record,54,56448,9154,170.3,0,8.5,0,0,23147,"power 51.74 mW, outside the macros 12.87, leakage 2.162, drop 7.1 mV","SIGNOFF PASS, 30 passed; 25 min at 14 jobs; record written"
+pre2,2026-12-26,93502a6,make final views at 4 threads in a clean checkout,54,56448,9154,,,,0,,23147,"final DEF byte-equal to l12 (sha256 43ddd6db...)","951 s"
+w29,2026-12-26,93502a6 (checkout of pre2),whole sign-off of the DDR5-8000 grade under the release bars,54,56448,9154,42.6,0,8.5,0,0,23147,"rebuilt 4 of 4, record 29 of 29; lock not applicable in that folder","SIGNOFF PASS, 30 passed; 1536 s at 14 jobs"
+w30,2026-12-26,93502a6 (checkout of pre2),whole sign-off of the DDR5-6800 grade under the release bars,54,56448,9154,170.3,0,8.5,0,0,23147,"lock 3 of 3, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 3333 s including about 25 min waiting for the lock"
+w31,2026-12-26,93502a6,make signoff from a clean checkout at both grades,54,56448,9154,42.6,0,8.5,0,0,23147,"pothole_mcs SIGNOFF PASS 30; pothole_mcs_8000 SIGNOFF PASS 31; exception count 5653, view reads 17 and all six faults, power report and its fault; project checks 22 of 22; final DEF byte-equal to l12","make exit 0 after 7209 s at 4 threads and 14 jobs, sharing the lock of w29 and w30"
+ci09,2026-12-26,93502a6,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"24 of 24 checks passed","4174 s, beside the sign-off runs"

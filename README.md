@@ -2,93 +2,85 @@
 
 POTHOLE-MCS is the retry-token request scheduler of one DDR5 channel. It takes one 112-bit request header a cycle from the mesh crosspoint, admits or refuses it against its QoS class's reserved slots, owes refused requesters a token that it grants when a slot frees, and issues one column command per subchannel every two cycles to the DDR5 command sequencer. It is a flat ASAP7 block with about 50,000 cells, 16 SRAM macros, memory BIST on every macro and 16 scan chains. One layout serves two speed grades: DDR5-6800, with `ck_mc` at 850 MHz, and DDR5-8000, with `ck_mc` at 1,000 MHz.
 
-![Routed layout of release 2.0, run g05](doc/images/pothole_mcs_final.png)
+![Routed layout of release 2.1, run l12](doc/images/pothole_mcs_final.png)
 
-The picture shows the routed block of run g05, the layout of release 2.0 (drawn 900 pixels wide by `make picture-final`): the eight retry-list macros along the north edge, four at each end, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The grey strip at the east end holds buffers and fill only (*Specification of POTHOLE-MCS*, Speed grades, gives the reason).
+The picture shows the routed block of run l12, the layout of release 2.1 (drawn 900 pixels wide by `make picture-final`): the eight retry-list macros along the north edge, four at each end, the two header-slice columns on the south edge, and the mesh, sequencer and AHB pins on their edges. The grey strip at the east end holds buffers and fill only (*Specification of POTHOLE-MCS*, Speed grades, gives the reason).
 
-**Release 2.0** is one layout (run g05) in release 1.0's slot with release 1.1's function, made at the DDR5-8000 grade with release 1.1's RTL unchanged, and signed off at both grades. `make signoff` from a clean checkout of commit 229f80c gives SIGNOFF PASS with `signoff/pothole_mcs.toml` (DDR5-6800) and with `signoff/pothole_mcs_8000.toml` (DDR5-8000), with the project's 18 checks passing and the final DEF byte-equal to g05 (run w26), and both pass the release bars (runs w24 and w25). The bench now judges each grade from the `ck_mc` period it runs at (*Release 2.0* below).
+**Release 2.1** is release 2.0's function at about 30% less power, in the same slot, signed off at both grades. Clock gates stop the retry-list macros and the registers that hold in most cycles, and a stronger grid over the two header columns brings the worst static drop from 20.1 to 8.3 mV (*Specification of POTHOLE-MCS*, Power recovery). `make signoff` from a clean checkout of commit 93502a6, the last that changes code, gives SIGNOFF PASS with both configurations and the project's 22 checks (run w31), and both pass the release bars (runs w29 and w30).
 
-## Release 2.0
+## Release 2.1
 
-What changed since release 1.1:
+What changed since release 2.0:
 
-- ECO 1 is part of the main line: its RTL change is in `rtl/mcs_cfg_cdc.sv`, its bench tests in `tb/` and its runs in `design.json`. The ECO's patches, its layout stage, its configuration and its views are gone from the main line; releases 1.0 and 1.1 build from their commits (below).
-- The DDR5-8000 grade: *Specification of POTHOLE-MCS*, Speed grades, says where the 1,000 ps go in each path class, how SLVT cells and the tree serve the shorter period, what the grid carries at the scaled macro power, and the crossing bounds at the new clock ratio. *Interface of POTHOLE-MCS* gives both grades' figures. A reviewer who saw only the requirements, the specification and the grade's limits found G1 to G6 before the constraints changed (*Design review of POTHOLE-MCS*, Speed grades).
-- The constraints read the grade from `SPEED_GRADE` (6800 or 8000) and stop without it. The layout is made at the DDR5-8000 grade, the tighter for every path. `signoff/pothole_mcs_8000.toml` signs off that grade with its locked limits and `design_8000.json` (the design description at 1.000 ns, written by `scripts/grade_design.py`); `signoff/pothole_mcs.toml` signs off the DDR5-6800 grade with its locked limits, unchanged. Both take their shared settings from `signoff/pothole_mcs.common.toml`.
-- A new layout (run g05) from the same RTL, with no new stage: layout h01b of release 1.0, timed at 1,000 ps, missed by 79.2 ps on 625 endpoints in the pickers and the admission loop (run g00); the new one meets 1,000 ps by sizing and SLVT cells (11.6% of the cells against 3.7%). The outline, the pins and both pin orders of release 1.0 stay, and the sign-off's frozen check compares them with release 1.0's final layout (`views/release_1_0/`). The LEF abstract came out byte-equal to release 1.0's.
-- The bench judges each grade from its period (run record `runs/b02_bench_at_both_grades.rst`). The storm run's age bursts start on chosen stamps, so that every word bit of every retry list takes both values by construction at either period; release 1.1's bench met that goal by chance of the seed and the clock ratio and failed its own stimulus check at 1,000 ps. The BIST bounds, the wait with no transfer under way and the status age come from the specification's phase counts at the run's periods: 31, 8, 88 and 65 cycles and a status age of 33 at 1,176.5 ps, 33, 8, 98 and 73 and 37 at 1,000 ps. The picks test adds a pick whose header is still in the write buffer, which no run had reached at 1,000 ps. A reviewer who saw only the requirements, the specification, the interface and the bench's diff found B1 to B3, all fixed (*Design review of POTHOLE-MCS*, Bench at both speed grades). The interface now states the 33 and 37 cycles for every status copy.
-- The views hold one SDC for each mode and grade, written side by side; the Liberty models are new.
-
-In clean checkouts of the release commits (229f80c is the last that changes code; the commits after it change only documents and run records):
+- Power report: `scripts/power_report.py` (`make power-report`) splits a sign-off run's power by group, unit, register bank and macro, with the drop at each macro. Run q01 gave release 2.0's figures, the reason for each change below (`runs/q01_power_of_release_2_0.rst`).
+- Clock gates, reviewed before the RTL changed (*Design review of POTHOLE-MCS*, Power recovery, P1 to P10): one in each SRAM wrapper, open in access cycles and during the reset (the retry-list macros drew 21.5 mW from their clock pins at DDR5-8000 with no access); one per bank of each open-row table and one for its open flags; one for each retry list's 149 registers, open while the list holds anything, for a request of its subchannel and class in T1 or for a change of the BIST broadcast; four in the crossing. 202 gates in all, 108 before. Enables out of the admission loop and the pickers stay mux enables. `make gate-proofs` proves the gated retry list equal to the list clocked in every cycle, `make gate-reset` resets each gated unit while it holds state, and both see their faults fail.
+- Grid: M7 straps at a quarter of the core's pitch over each header column and three M6 straps of each net per slice, with M8, M9 and the supply pins kept; the LEF abstract stays byte-equal to release 1.0's.
+- Layout l12 (`runs/l12_release_2_1_layout.rst`): gated macros stay on the tree, which balances them; M6 keeps 10% of its tracks; a full reroute where the reroutes after the repairs leave an edge over; SLVT cells with over 40 ps of setup slack go back to LVT (8,035 of 9,930); the post-route ECO aims at +25 ps; the die is taken from release 1.0's layout.
+- SBY tasks run in folders of their own, so `make signoff` no longer depends on the order in which the deep proofs start (run m08).
 
 | run | command | verdict |
 |---|---|---|
-| w23 | `make signoff-run-8000 THREADS=8 SIGNOFF_JOBS=8` on commit fd14bfa, on the layout of a fresh `make final views` (run pre, byte-equal to g05) | pothole_mcs_8000: SIGNOFF PASS, 31 passed (bench 16 of 16, coverage, mutants and gate-level simulation 24 of 24, record 29 of 29); 34 min |
-| w24 | `signoff run signoff/pothole_mcs_8000.toml --release -j 7` on commit 229f80c, in the checkout of w23 | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 41 min |
-| w25 | `signoff run signoff/pothole_mcs.toml --release -j 7` on commit 229f80c, in the same checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 33 min after 22 min waiting for the lock |
-| w26 | `make signoff THREADS=8 SIGNOFF_JOBS=10` on commit 229f80c | pothole_mcs: SIGNOFF PASS, 31 passed (record 29 of 29); pothole_mcs_8000: SIGNOFF PASS, 31 passed (record 29 of 29); the exception count (5,469 endpoints) and the view reads (17 reads, six faults seen) 3 of 3; project checks 18 of 18; final DEF byte-equal to g05; make exit 0 after 129 min, of which about an hour waiting for w24's and w25's lock |
-| ci08 | `.ci/run` on commit 229f80c in a fresh clone with an empty home | 20 of 20 checks passed in 1,716 s |
+| w27 | `signoff run signoff/pothole_mcs_8000.toml --record -j 14` on layout l12 (commit 6623a35) | SIGNOFF PASS, 30 passed, record written; 24 min |
+| w28 | `signoff run signoff/pothole_mcs.toml --record -j 14` on layout l12 | SIGNOFF PASS, 30 passed, record written; 25 min |
+| pre2 | `make final views THREADS=4` in a clean checkout of commit 93502a6 | final DEF byte-equal to l12 (sha256 43ddd6db...); 16 min |
+| w29 | `signoff run signoff/pothole_mcs_8000.toml --release -j 14` in that checkout | SIGNOFF PASS under the release bars, 30 passed (rebuilt 4 of 4, record 29 of 29; the lock was not applicable in that folder, and `signoff lock` passes in the work tree); 26 min |
+| w30 | `signoff run signoff/pothole_mcs.toml --release -j 14` in the same checkout | SIGNOFF PASS under the release bars, 31 passed (lock 3 of 3, rebuilt 4 of 4, record 29 of 29); 56 min, about 25 of them waiting for the lock |
+| w31 | `make signoff THREADS=4 SIGNOFF_JOBS=14` on commit 93502a6, sharing the lock of w29 and w30 | pothole_mcs: SIGNOFF PASS, 30 passed; pothole_mcs_8000: SIGNOFF PASS, 31 passed (lock 3 of 3); the exception count (5,653 endpoints), the view reads (17 reads, six faults seen) and the power report with its fault case, 7 of 7; project checks 22 of 22; final DEF byte-equal to l12; make exit 0 after 120 min, part of it waiting for the lock of w29 and w30 |
+| ci09 | `.ci/run` on commit 93502a6 in a fresh clone with an empty home | 24 of 24 checks passed in 4,174 s, beside the sign-off runs |
 
-No figure of the records moved (w24 and w25 against the rows that w17 and w18 wrote, apart from rounded digits), so the records were not written again.
+Power by group at TT on the workload window (`make power-report`), release 2.0 (run q01) against release 2.1 (runs w27 and w28), in mW:
 
-`make signoff` on commit 229f80c can fail in its project checks on a race: the seven occupancy tasks of `mutant-proofs-deep` ran side by side from one .sby file in one folder, and SBY keeps one status database per .sby file, which each task opens as it starts. In a clean-checkout run of 25beeec one task stopped in the database's setup with a disk I/O error and the check failed, while both sign-off runs passed with every figure of the tables below and a byte-equal final DEF. The sign-off runs and their figures do not depend on it. Commit 748f394 gives each SBY task a folder and a .sby copy of its own (run m08, `runs/m08_proof_folders.rst`). Record: `runs/w23_release_2_0_both_grades.rst`; the bench's runs are in `runs/b02_bench_at_both_grades.rst`, the earlier runs of this release (w17 to w22, where the DDR5-8000 grade stood open on release 1.1's bench) in `runs/w19_release_2_0.rst`, and the trial runs that decided the approach in `runs/g02_speed_grade_trial.rst`.
-
-## Targets and results of release 2.0 at the DDR5-8000 grade
-
-Figures come from run w17 (whole sign-off of `signoff/pothole_mcs_8000.toml` with record, layout g05) and are compared again, within 2%, by the release run w24 and by w26, `make signoff` from a clean checkout, both on commit 229f80c; w26 rebuilt the layout byte for byte; the bench, coverage, mutant and gate-level figures are those of w24, and the project's checks those of w19, all 18 passing again in w26.
-
-| target | specification | result | run | state |
+| group | DDR5-8000, 2.0 | DDR5-8000, 2.1 | DDR5-6800, 2.0 | DDR5-6800, 2.1 |
 |---|---|---|---|---|
-| `ck_mc` at 1,000 MHz, `hclk` at 400 MHz, every mode at SS and FF with extracted parasitics, 5% OCV and the port budgets (mesh 450 ps, sequencer 400 ps, AHB 1,250 ps) | no violation | worst setup +39.7 ps (func and mbist, SS, `u_picker_s1.group_key` to `group_hold`), worst hold +8.9 ps (FF, `u_retry_list_s0c2.bist_q[7]` to its macro's address pin); 54 of 54 slack items | w17, w19 | met |
-| slew, capacitance, fanout, port buffers | sign-off electrical | 19 of 19 items | w17 | met |
-| clock tree, port registers near the mean arrival | 5% of the period or 30 ps | `ck_mc` mean arrival 243.9 ps at SS, port registers within 6.5 ps (7.1 ps at FF); clock-pin slew 30.1 ps at TT (limit 60); 24 of 24 items | w17 | met |
-| clock slew at every pin of the tree, skew, insertion delay (project's clock report) | 60 ps at TT | worst 38.2 ps at TT and 50.3 ps at SS; `ck_mc` 215.9 to 275.7 ps at SS (skew 26.1 ps over 8,908 sinks), port registers within 8.2 ps (9.6 ps in shift) | w19, `make check-clocks` | met |
-| power, static IR drop | at most 3% per rail, with 1.77 mW per 256x32 and 0.95 mW per 64x28 | 86.25 mW on the workload (67.0 mW in the macros); 2.87% (20.1 mV) on VDD, 2.65% on VSS | w17 | met, 0.13 points to spare |
-| SLVT share | at most 35% | 11.6% of the standard cells (6,766 of 58,196; 8.6% of their area) | w19, `make check-layout` | met |
-| ingress and issue rate, admission and grant latency | at least 1,000 per 1,000 cycles; at most 4 and 5 cycles | 1,000 and 1,000; 3 and 4 | w17 | met |
-| MBIST | all 16 macros in at most 12,000 cycles | 16 passed in 5,131 cycles; the planted fault in macro 10 is reported | w17 | met |
-| BIST status at 1,000 ps | `bist_done` falls within 35 cycles (9 idle), the wait ends within 100 (75 idle), status copies at most 37 cycles old, no stale read | the bench checks 33 (8 idle), 98 (73 idle) and 37 cycles, from the phase counts at the run's periods; at most 24 (7 idle), 70 (58 idle) and 29 measured; 0 stale reads in 13,079 judged; each bound fails on a planted late start, wait or status copy (`make bench-faults`) | w24, b03 | met |
-| bench | twelve runs | 16 of 16 items; the storm run's age bursts set all 256 word bits of the retry lists both ways by construction (seeds 1 to 16 pass at both periods, `make storm-seeds`) | w24, b02 | met |
-| coverage, mutants, gate-level simulation | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught; every run on both netlists | 99.741% of lines and 98.476% of branches, as at the DDR5-6800 grade (no exclusions); 28 of 30 and 19 of 20 caught, survivors 17, 25 and 98 as at the DDR5-6800 grade; gate-level simulation 24 of 24 | w24 | met |
-| equivalence, structure, crossings | sign-off logic checks | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 11 of 11 | w17 | met |
-| outline, pins and pin orders of release 1.0 | kept | frozen 4 of 4 against release 1.0's final layout (ports, pins, pin order, outline); LEF abstract byte-equal to release 1.0's | w17, g05 | met |
-| die area, cells | at most 23,150 um2; about 50,000 cells | 23,147 um2; 50,946 cells at synthesis (50,840 logic cells), 9,154 registers, QUEUE_DEPTH = 54; 58,196 placed standard cells | w17 | met |
-| router markers, DRC, LVS, antennas | none | 0 router violations, DRC 3 of 3 (0 violations), LVS 7 of 7 (no LVS deck in the kit: metal traced to pins), no antenna rules in the kit | w17 | met |
-| timing exceptions | each with a reason, none blanket | 12 counted, 5,469 excepted endpoints; `make count-exceptions` finds the same sum | w17, w19 | met |
-| record | within 2% of `runs/signoff.csv` | written by w17; 29 of 29 compared, no figure moved | w17, w24, w26 | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 passed (lock, rebuilt and record compared) | w24 | met |
+| macros, the specification's figure | 21.76 | 21.76 | 18.40 | 18.40 |
+| macros, clock pins | 43.04 | 21.51 | 36.60 | 18.29 |
+| macros, other pins and leakage | 2.19 | 2.19 | 2.17 | 2.17 |
+| registers clocked in every cycle | 8.83 (6,456) | 5.40 (3,687) | 7.54 | 4.60 |
+| registers behind gates, and the gates | 0.36 (2,700, 108 gates) | 0.80 (5,469, 202 gates) | 0.31 | 0.68 |
+| clock tree buffers | 4.12 | 3.14 | 3.52 | 2.68 |
+| other logic | 5.94 | 5.77 | 5.07 | 4.91 |
+| `power_mw` | 86.25 | 60.56 (-29.8%) | 73.60 | 51.74 (-29.7%) |
+| outside the macros | 19.26 | 15.10 (-21.6%) | 16.43 | 12.87 (-21.7%) |
+| `leakage_power_mw` | 2.215 | 2.162 | 2.215 | 2.162 |
 
-## Targets and results of release 2.0 at the DDR5-6800 grade
+Drop at the header columns at DDR5-8000: 6.6 to 8.3 mV on VDD and at most 8.1 mV on VSS (release 2.0: 12.2 to 20.1 mV and 18.6 mV); at DDR5-6800, 7.1 and 6.9 mV (17.2 mV on VDD before). Maps of both releases are in the run record.
 
-Figures come from run w18 (whole sign-off of `signoff/pothole_mcs.toml` with record, layout g05), compared again by the release run w25 and by w26, both on commit 229f80c; the bench, coverage and mutant figures are those of w25, and the project's checks those of w19 and w26.
+## Targets and results of release 2.1
 
-| target | specification | result | run | state |
-|---|---|---|---|---|
-| `ck_mc` at 850 MHz, `hclk` at 400 MHz, every mode at SS and FF with extracted parasitics, 5% OCV and the port budgets (mesh 530 ps, sequencer 470 ps, AHB 1,250 ps) | no violation | worst setup +186.7 ps (func, SS, `mesh_req_valid` to `mesh_req_ready`; +216.2 ps between registers), worst hold +8.9 ps (FF); 54 of 54 slack items | w18, w19 | met |
-| slew, capacitance, fanout, port buffers; clock tree and port registers | as for release 1.0 | 19 of 19 and 24 of 24 items | w18, w19 | met |
-| power, static IR drop | at most 3% per rail, with 1.5 mW per 256x32 and 0.8 mW per 64x28 | 73.60 mW on the workload (57.2 mW in the macros); 2.45% (17.2 mV) on VDD, 2.27% on VSS | w18 | met |
-| ingress and issue rate, admission and grant latency | at least 1,000 per 1,000 cycles; at most 4 and 5 cycles | 1,000 and 1,000; 3 and 4 | w18 | met |
-| MBIST and the BIST status | all 16 macros in at most 12,000 cycles; `bist_done` within 32 cycles (9 idle), wait within 90 (65 idle), status copies at most 33 cycles old, no stale read | 16 passed in 5,131 cycles; the bench checks 31 (8 idle), 88 (65 idle) and 33 cycles; at most 21 (7 idle), 58 (49 idle) and 25 measured; 0 stale reads in 14,683 judged | w18, b03 | met |
-| bench, coverage, mutants, gate-level simulation | twelve runs; 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | bench 16 of 16; 99.741% of lines and 98.476% of branches (no exclusions); 28 of 30 and 19 of 20 caught, survivors 17, 25 and 98 proved unobservable again on this RTL (`make mutant-proofs`, `make mutant-proofs-deep`); gate-level simulation 24 of 24 | w25, w26 | met |
-| equivalence, structure, crossings, frozen | as above | 6 of 6, 6 of 6, 7 of 7, 11 of 11, 4 of 4 | w18 | met |
-| scan chains | 16 of at most 600 flops, lockups between clocks | 16 chains of 571 to 573 flops, 2 lockup latches; every flop at its position after a load in the shift simulation of the final netlist; hops through the latches meet setup and hold in shift without the crossing exceptions (hold 20.4 ps into the latches at FF) | w19 (`make check-layout`, `make scan-shift`, `make check-lockup-hops`) | met |
-| no control output unknown after reset | four-state simulation | none unknown, on RTL and netlist | w19, `make xcheck` | met |
-| reference model against the RTL | cycle by cycle at the ports | 0 mismatches on workload, two random runs and a directed run | w19, `make model-compare` | met |
-| hand-off views | each read by the tool that takes it; each bad copy fails | 17 reads passed; all six faults seen; the five SDC views written side by side, equal in content to those written one after another | w26, `make views-read`, `make views-read-fault` | met |
-| post-route ECO stage | repairs later misses, changes a clean layout not at all | g05: nothing to repair, routed database passed on unchanged; planted setup and hold misses all repaired | g05; w21, w26 | met |
-| record | within 2% of `runs/signoff.csv` | written by w18; 29 of 29 compared, no figure moved | w18, w25, w26 | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 passed (lock, rebuilt and record compared) | w25 | met |
+The power targets are those of *Specification of POTHOLE-MCS*, Power recovery; every other target of release 2.0 stands at both grades. Figures come from runs w27 (DDR5-8000) and w28 (DDR5-6800), whole sign-offs with record on layout l12, compared again by the release runs and by `make signoff` from a clean checkout (runs w29, w30 and w31).
 
-Power at the two grades on the same workload (TT, func): 86.25 mW at 1,000 MHz (macros 67.0 mW, clock 4.2 mW, leakage 2.2 mW) against 73.60 mW at 850 MHz (macros 57.2 mW, clock 3.6 mW, leakage 2.2 mW); layout h01b drew 73.18 mW at 850 MHz.
+| target | specification | DDR5-8000 | DDR5-6800 | run | state |
+|---|---|---|---|---|---|
+| `power_mw` | at most 69.0 and 58.9 mW | 60.56 mW (-29.8%) | 51.74 mW (-29.7%) | w27, w28 | met |
+| `power_mw` less `macro_power_mw` | at most 17.3 and 14.8 mW | 15.10 mW (-21.6%) | 12.87 mW (-21.7%) | w27, w28 | met |
+| `leakage_power_mw` | at most 2.21 mW | 2.162 mW | 2.162 mW | w27, w28 | met |
+| static drop, each rail | at most 18.9 and 17.2 mV (3% of 0.7 V in the sign-off) | 8.3 mV VDD (1.19%), 8.1 mV VSS | 7.1 mV VDD (1.01%), 6.9 mV VSS | w27, w28 | met |
+| timing, every mode at SS and FF, extracted, 5% OCV, port budgets | no violation; setup at least +25 ps at SS at DDR5-8000 | setup +42.6 ps, hold +8.5 ps; 54 of 54 slack items | setup +170.3 ps, hold +8.5 ps | w27, w28 | met |
+| gate enables (class report, flow parasitics) | timed at the gate | setup +128.2 ps at SS, hold +79.9 ps at FF, over all 202 gates | setup +304.7 ps, hold +79.9 ps | `make timing-classes` on l12 | met |
+| electrical, clock tree, port registers | sign-off's electrical and clocks | 19 of 19 and 24 of 24; `ck_mc` arrival 258.7 ps at SS, skew 19.5 ps, port registers within 7.9 ps, clock-pin slew 28.4 ps at TT | as at DDR5-8000 | w27, w28 | met |
+| clock slew at every pin of the tree, the gates' nets included | 60 ps at TT (`make check-clocks`) | worst 41.2 ps at TT and 45.1 ps at SS; `ck_mc` 226.1 to 293.8 ps at SS (skew 31.7 ps over 8,908 sinks), port registers within 8.6 ps (9.2 ps in shift); 18 clocks over 9 corners and modes pass | the same tree | w31, `make check-clocks` | met |
+| SLVT share | at most 35% | 3.4% (1,895 of 56,448 standard cells, 2.6% of their area) | the same | w31, `make check-layout` | met |
+| scan | 16 chains of at most 600 flops | 16 chains of 572 to 573 flops, every scan flop on one chain, 2 lockup latches | the same | w31, `make check-layout` | met |
+| MBIST | all 16 macros within 12,000 cycles | 16 passed in 5,131 cycles | the same | w27, w28 | met |
+| rates and latencies | 1,000 per 1,000 cycles; at most 4 and 5 cycles | 1,000 and 1,000; 3 and 4 | the same | w27, w28 | met |
+| equivalence, structure, crossings, gate-level simulation | every run on both netlists | equiv 6 of 6, rtl 6 of 6, structure 7 of 7, crossings 11 of 11, gate-level simulation 24 of 24 | the same | w27, w28 | met |
+| coverage | at least release 2.0's 99.741% of lines and 98.476% of branches, new uncovered items listed | 99.743% of lines, 97.554% of branches: three new uncovered branches, each the hold branch of a register behind a new gate that opens only at its load or in the reset (listed in `tb/pending` and the run record) | the same | w27, w28 | missed on branches |
+| mutants | 26 of 30 and 14 of 20 caught, every survivor proved or listed | 28 of 30 and 19 of 20; survivors 18, 24 and 99; 24 and 99 are release 2.0's 25 and 98, and 18 (a macro gate's reset term inverted) is proved to change no output (`make mutant-proofs`) | the same draw | w27, w28 | met |
+| outline, pins, pin orders of release 1.0 | kept | frozen 4 of 4; LEF abstract byte-equal to release 1.0's | the same | w27, w28 | met |
+| die area, cells | at most 23,150 um2; about 50,000 cells | 23,147 um2; 48,606 cells at synthesis, 9,154 registers, 56,448 placed standard cells | the same | w27 | met |
+| router markers, DRC, LVS | none | 0, DRC 3 of 3, LVS 7 of 7 | the same | w27, w28 | met |
+| project checks | all pass | 22 of 22 (layout, own faults, clocks, lockup hops, ECO fault, scan shift and order, four-state check, model compare, mutant proofs and deep proofs, gate proofs, gate reset checks, each with its fault case); exception count 5,653 endpoints as in the sign-off; 17 view reads and all six faults seen | | w31 | met |
+| record and release bars | within 2%; nothing open | records written by w27 and w28; `--release` SIGNOFF PASS on both, 29 of 29 figures compared | the same | w29, w30 | met |
 
-## Releases 1.0 and 1.1
+## Earlier releases
 
-Both earlier releases are layout h01b in the same slot, at the DDR5-6800 grade only. Each builds and signs off from its own commit: `git checkout COMMIT` in a clean clone, then `make signoff` (about 95 minutes at 4 threads). Their README gives their targets tables and runs.
+Releases 1.0 and 1.1 are layout h01b in the same slot, at the DDR5-6800 grade only; release 2.0 is layout g05, signed off at both grades. Each builds and signs off from its own commit: `git checkout COMMIT` in a clean clone, then `make signoff` (about 95 minutes at 4 threads for 1.0 and 1.1, and about 130 minutes at 8 threads for 2.0). Their README gives their targets tables and runs.
 
 | release | commit | layout | what it is | runs |
 |---|---|---|---|---|
 | 1.0 | 0531334 | h01b (final DEF sha256 b013a4b7...) | the first release | w13: `make signoff` SIGNOFF PASS (30 checks, project checks 22 of 22); w14: `--release` SIGNOFF PASS |
 | 1.1 | 0a3c2b8 | h01b and the ECO 1 layout on it (final DEF sha256 f9ebc1a9...) | release 1.0 with ECO 1, made by a scripted stage on the routed layout | w15: `make signoff` SIGNOFF PASS on both configurations (30 and 31 checks, project checks 22 of 22 and 9 of 9); w16: `--release` SIGNOFF PASS |
+| 2.0 | 229f80c (README of 25beeec) | g05 (final DEF sha256 79496a83...) | release 1.1's function at both grades, made at the DDR5-8000 grade | w26: `make signoff` SIGNOFF PASS on both configurations (31 each, project checks 18 of 18); w24, w25: `--release` SIGNOFF PASS. `make signoff` on 229f80c can fail in its project checks on a race of the deep proofs' SBY tasks, which shared one status database; the sign-off runs and their figures do not depend on it, and 748f394 fixes it (run m08) |
 
 ## Hand-off views
 
@@ -105,18 +97,26 @@ The hand-off views are built, not committed, by `make views` into `build/views/`
 | SDC | `pothole_mcs_func_6800.sdc`, `_mbist_6800.sdc`, `_func_8000.sdc`, `_mbist_8000.sdc`, `_shift.sdc` | one stand-alone SDC for each mode and grade (shift mode is the same at both) with the layout's clock arrival and port budgets |
 | scan description | `scan_description.txt` | chain, position, flop, clock, lockup latch and ports, traced from the final DEF |
 
-`make views-read` reads each of them with the tool that would consume it, and the sign-off's rebuilt check compares the committed LEF and Liberty copies with a fresh build. `doc/integration.rst` gives the integrator the rest, and its section *Release 2.0* says what to take again.
+`make views-read` reads each of them with the tool that would consume it, and the sign-off's rebuilt check compares the committed LEF and Liberty copies with a fresh build. `doc/integration.rst` gives the integrator the rest, and its section *Release 2.1* says what to take again.
 
 ## Open
 
-Nothing is open at either grade: both sign-off configurations pass with no pending list. Limits of the checks and margins that we found and left:
+Both sign-off configurations pass. One target of release 2.1 is missed and stands in `tb/pending`:
 
-- Static IR drop at the DDR5-8000 grade: 20.1 mV on VDD, 2.87% of the typical corner's 0.7 V that the sign-off applies, 0.9 mV to spare. The specification first read the limit as 3% of the slow corner's 0.63 V (18.9 mV), which this drop exceeds by 1.2 mV; *Specification of POTHOLE-MCS*, Power grid and Speed grades, gives both readings.
-- Setup at the DDR5-8000 grade keeps +39.7 ps in the pickers, against the 25 ps that the design target of 780 ps leaves for skew. Hold keeps +8.9 ps at FF at both grades.
-- `make timing-classes` reads the flow's parasitics, not the sign-off's extraction: on g05 the worst `ck_mc` path is +30.6 ps there and +39.7 ps in the sign-off.
+- Branch coverage is 97.554% at both grades against release 2.0's 98.476% (runs w27 and w28). The three new uncovered branches are the hold branches of the `ck_mc` configuration copies, of the `hclk` status copy and of the open-bank flags: their gates open only at a load or during the reset, so the hold branch left in the RTL cannot be reached. Loading those registers at every edge of their gate removes the branches; that change of RTL was not made in this release, since it would move the layout and the mutant draw again. Lines are 99.743%.
+
+Limits of the checks and margins that we found and left:
+
+- The power figures are those of the sign-off's workload, which refuses no request, so the retry-list macros and their lists are stopped in it. A workload with refusals clocks them again; the chip's peak budget should keep release 2.0's figures (`doc/integration.rst`, Release 2.1).
+- The header slices are read or written in every cycle, so their gates are open throughout the workload and save nothing there; they draw 2.69 mW each from their clock pins at DDR5-8000.
+- Without its reset term the retry-list gate still resets the list's outputs, because a list that holds anything keeps its gate open; only the check at the gate's output sees that fault (`make gate-reset-fault`). The reset checks run on the RTL units, not on the netlist, and do not apply both resets together or carry a BIST start through the crossing under reset.
+- The proof of mutant 18 and the retry-list proofs take the macro as cut out and rely on it doing nothing at an edge with its chip enable low, as its model and Liberty say.
+- The flow gives SLVT cells with over 40 ps of setup slack back to LVT after the repairs at global route; 1,895 stay SLVT (3.4% of the cells). The post-route ECO aims at +25 ps and had nothing to do on l12. Global routing keeps 10% of M6, and the whole design is routed again where the reroutes after the repairs leave an edge over; on l12 neither the full reroute nor the ECO ran.
+- Layouts l01 to l11 sized the die from the cell area and were smaller than the slot; their findings were repeated on l12, but their figures are not figures of the slot (run record l12).
+- Setup at DDR5-8000 keeps +42.6 ps at SS (admission loop and pickers); hold keeps +8.5 ps at FF at both grades. `make timing-classes` reads the flow's parasitics: on l12 the worst `ck_mc` path is +37.7 ps there against +42.6 ps in the sign-off.
 - Equivalence: the deep case `first_and2` is decided only with 43 input bits held at 0 (run e02); with every input free it has no answer after 1,902 s.
 - Bench: the four stamp-bit-1 faults of lists (0, 1) and (1, 1) are caught only because `list_ages` starts its rounds on chosen stamps (run m07). No run brings a head wait to 255. Two points of the specification stay open in the bench: whether a refusal into a list that was just emptied takes the 255 of the last head popped, and the round-robin pointer's value after reset.
-- The mutant proofs of 17 and 98 assume resets of at least two cycles and leave the mesh, sequencer and retry-list inputs free of protocol rules (run m05); they passed again on this RTL in w19 and w26.
+- The mutant proofs of 17 and 98 (99 in release 2.1's draw) assume resets of at least two cycles and leave the mesh, sequencer and retry-list inputs free of protocol rules (run m05); they pass again on release 2.1's RTL in `make signoff` (run w31).
 - The reference model matches the RTL edge by edge on four runs, but a saturated head wait that decides a grant and a write-buffer drop from its second place were never decisive in them (run m04).
 - The post-route ECO stage makes one repair round (run x01).
 - The tree-aware scan order lengthens the scan wire (run h01). CI's equivalence and scan checks run on the placed design, before the reorder; `make signoff` checks the final order.
@@ -141,14 +141,16 @@ Nothing is open at either grade: both sign-off configurations pass with no pendi
 | `make equiv-deep-faults`, `make equiv-deep-fault-sim` | two single-gate fault cases that need more than the 600 s wall, with 1,200 s each and the inputs each case holds (outside CI), and the side-by-side simulation of a case's fault copy |
 | `make picture`, `make picture-final`, `make picture-slvt` | the placed and the routed layout pictures, and the macros and SLVT cells of the routed layout |
 | `make timing-classes` | the worst setup and hold slack of each path class of the specification's budget table at both grades, with the SLVT share of each class's worst paths |
-| `make signoff` | from a clean checkout: synthesis, the layout to GDS with the post-route ECO stage, the hand-off views, the whole sign-off run at each grade with one sign-off run at a time, and the project's own checks of the final layout and its views; at 8 threads it repeats the layout of run g05, and `SIGNOFF_JOBS` sets the sign-off runs' job count apart from the layout's threads |
+| `make signoff` | from a clean checkout: synthesis, the layout to GDS with the post-route ECO stage, the hand-off views, the whole sign-off run at each grade with one sign-off run at a time, and the project's own checks of the final layout and its views; at 4 threads it repeats layout l12 of release 2.1, whose views are committed (the thread count is part of each stage's key, so another count may build another layout), and `SIGNOFF_JOBS` sets the sign-off runs' job count apart from the layout's threads |
 | `make check-layout`, `make check-own-faults` | the floorplan, scan, pin, layer and SLVT checks on the final layout, and a fault case for each |
 | `make check-clocks`, `make check-clocks-fault` | skew, insertion delay and clock-network slew at every corner and mode, and its fault case |
 | `make check-lockup-hops`, `make check-lockup-hops-fault` | the shift hops through the lockup latches timed at SS and FF without the crossing exceptions, and its fault case |
 | `make scan-description` | the scan chains traced in the final DEF, written to `build/flow/scan_description.txt` |
 | `make scan-shift`, `make scan-order-fault`, `make xcheck` and their `-fault` targets | the shift through every chain with every flop read at its position, the same against a description with two flops swapped, and the four-state check after reset |
 | `make mutant-proofs`, `make mutant-proofs-fault` | the formal proof that mutant 25 changes no output of its retry list, and the fault cases of all mutant proofs |
-| `make mutant-proofs-deep` | the idle and occupancy proofs that mutants 17 and 98 change no output (in `make signoff`, not in CI) |
+| `make mutant-proofs-deep` | the idle and occupancy proofs that mutants 17 and 98 of release 2.0's draw (99 of release 2.1's) change no output, each SBY task in a folder of its own (in `make signoff`, not in CI) |
+| `make gate-proofs`, `make gate-reset` and their `-fault` targets | the proof that the gated retry list equals the list clocked in every cycle, and the reset checks of the gated units (in CI) |
+| `make power-report` | power by group, unit, bank and macro and the drop at each macro, from the sign-off runs in `build/signoff/` |
 | `make count-exceptions` | the endpoints of each timing exception per mode, counted on the sign-off run's netlist and parasitics, against that run's excepted-endpoint figure |
 | `make views` | the hand-off views of the final layout into `build/views/`, written side by side (`VIEWS_JOBS`, 5 by default) |
 | `make views-read`, `make views-read-fault` | each hand-off view read by the tool that would consume it, and a planted bad copy of each that must fail its read |
