@@ -15,9 +15,10 @@ Requirements on the mesh crosspoint
 -----------------------------------
 
 - The crosspoint must sink one response (``mesh_rsp_*``) and one grant on each grant channel (``mesh_gnt0_*``, ``mesh_gnt1_*``) in every cycle. These channels have no ready, and the block never holds them back.
-- It allocates the 8-bit tag of each request, unique among all requests outstanding on the channel, and maps responses and grants back to the requester by tag. At most 256 requests can therefore wait on a channel, and the retry lists cannot overflow.
+- It allocates the 8-bit tag of each request, unique among all requests outstanding on the channel (a request is outstanding from its first send until its command is taken at seqN), and maps responses and grants back to the requester by tag. At most 256 requests can therefore wait on a channel, and the retry lists cannot overflow.
+- Once ``mesh_req_valid`` is high, it holds it and the header unchanged until the header is taken, and withdraws it only during a ``ck_mc`` reset.
 - On a ``ck_mc`` reset of the block it must drop every tag outstanding on this channel, and withdraw a request that it holds at the port during the reset (valid high while ``mesh_req_ready`` is low), so that no token from before the reset arrives after it.
-- After a grant it resends the request with token = 1, the same tag, subchannel and class, and the rest of the header unchanged. A resend with another class or subchannel is judged as a new request, and the held slot stays counted until the next ``ck_mc`` reset.
+- After a grant it resends the request with token = 1, the same tag, subchannel and class, and the rest of the header unchanged. A resend whose class or subchannel differs from its grant is judged under the class and subchannel it names. It takes a held slot there if one exists, and the resend of the tag granted that slot is then judged as a new request. Otherwise it is judged as a new request. Either way its record is cleared, and the held slot of its granted class stays counted until the next ``ck_mc`` reset.
 - It holds back a request that conflicts with an outstanding one to the same address until the earlier one has completed. The block gives no order between requests to one address.
 - Header bits [111:73] are reserved and must be zero.
 
@@ -412,7 +413,7 @@ Memory BIST
 
 The BIST registers, their reset values and what they read during a run and after a reset of one domain are in *Interface of POTHOLE-MCS*, sections "Register map", "Macro numbering" and "BIST registers". A run takes about 5,130 ``ck_mc`` cycles (limit 12,000) and overwrites every macro.
 
-1. Stop the traffic at the crosspoint and read STATUS until IDLE (bit 0) is 1.
+1. Stop new requests at the crosspoint, which keeps resending granted requests, and read STATUS until IDLE (bit 0) is 1.
 2. Set ``bist_mode`` to 1. The mesh port closes. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
 3. Write 1 to CTRL.BIST_START.
 4. Read STATUS until BIST_BUSY (bit 1) is 1, or until ERROR.BIST_REFUSED (bit 4) is 1, which means that the start was refused. The first reads after the write can still show the results of the previous run.

@@ -123,7 +123,7 @@ The bank index of a request is header [12:8], that is {bank group, bank}, 0 to 3
 Admission
 ~~~~~~~~~
 
-A header is taken in cycle T0 when ``mesh_req_valid`` and ``mesh_req_ready`` are both high. The response for it is in cycle T0 + 2 (``mesh_rsp_valid`` = 1 with its tag), and responses come in the order of the taken headers. An accepted request can be picked from cycle T0 + 4.
+A header is taken in cycle T0 when ``mesh_req_valid`` and ``mesh_req_ready`` are both high. Once ``mesh_req_valid`` is high, the crosspoint holds it and the header unchanged until the header is taken, and withdraws it only during a ck_mc reset. The response for it is in cycle T0 + 2 (``mesh_rsp_valid`` = 1 with its tag), and responses come in the order of the taken headers. An accepted request can be picked from cycle T0 + 4.
 
 The block keeps these counts for each subchannel s and class c, and a free count per subchannel:
 
@@ -162,11 +162,11 @@ Grants
 
 A class (s, c) is eligible in a cycle when its retry list is not empty, occ[s][c] < RESV[s][c] and free[s] is at least one. Each subchannel grants at most one token per cycle, to the head of the eligible list with the highest aged priority. A grant pops that head, raises occ[s][c] and held[s][c] by one, lowers owed[s][c] and free[s] by one, records the tag, and appears on ``mesh_gntN_valid`` with the tag and class in the next cycle. Within a class, tokens are granted in the order of the refusals.
 
-A list is capped when its current head has been the head for at least 16 << SHIFT[c] stamp ticks (a per-list counter that restarts at every change of head and stops at 255). Capped lists go first, in round-robin order: a pointer per subchannel moves past the class of each grant, and the first capped class at or after the pointer wins. Among the other lists, the aged priority of list (s, c) is PRIO[c] + (wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles. Each list keeps a wait counter for its head that advances with the stamp and stops at 255. When an entry becomes head, its counter starts at (stamp now - stamp at refusal) mod 256, or at 255 if the previous head's counter had stopped there. The highest aged priority wins, then the larger wait, then the lower class number. A head is capped after at most 16 << SHIFT[c] ticks and is then served within three further grants of capped lists, so no class starves.
+A list is capped when its current head has been the head for at least 16 << SHIFT[c] stamp ticks (a per-list counter that restarts at every change of head and stops at 255). Capped lists go first, in round-robin order: a pointer per subchannel moves past the class of each grant, and the first capped class at or after the pointer wins. Both round-robin pointers start at class 0 after a ck_mc reset. Among the other lists, the aged priority of list (s, c) is PRIO[c] + (wait >> SHIFT[c]), where wait is the age of the list's head in stamp ticks. The stamp is an 8-bit counter that advances once every 16 ``ck_mc`` cycles. Each list keeps a wait counter for its head that advances with the stamp and stops at 255. When an entry becomes head, its counter starts at (stamp in its first cycle as head - stamp at refusal) mod 256, or at 255 if the previous head's counter had stopped there and the list did not become empty between them. The highest aged priority wins, then the larger wait, then the lower class number. A head is capped after at most 16 << SHIFT[c] ticks and is then served within three further grants of capped lists, so no class starves.
 
 A slot frees when its command is taken at the sequencer port. If any class of that subchannel is eligible after a slot frees in cycle F, a grant appears on ``mesh_gntN`` no later than cycle F + 5. A raised reservation makes classes eligible too, and those grants use the cycles that freed slots leave.
 
-During a ck_mc reset the crosspoint must withdraw any request it holds at the port, so that no token from before the reset arrives after it. The crosspoint must resend a granted request with token = 1, the same tag, subchannel and class, and no change to the rest of its header. A resend whose class or subchannel differs from its grant finds held of its own class at zero, so it is judged as a new request and the record is cleared. The held slot of the granted class then stays counted until the next ck_mc reset.
+During a ck_mc reset the crosspoint must withdraw any request it holds at the port, so that no token from before the reset arrives after it. The crosspoint must resend a granted request with token = 1, the same tag, subchannel and class, and no change to the rest of its header. A resend whose class or subchannel differs from its grant is judged under the class and subchannel it names. It takes a held slot there if one exists, and the resend of the tag granted that slot is then judged as a new request. Otherwise it is judged as a new request. Either way its record is cleared, and the held slot of its granted class stays counted until the next ck_mc reset.
 
 Sequencer (south edge)
 ----------------------
@@ -253,7 +253,7 @@ A row event takes one cycle. An activate of bank b opens row r, a precharge clos
 Picking
 ~~~~~~~
 
-Each subchannel starts a pick at most every second cycle and sends at most one command every two cycles, which is the rate at which BL16 bursts fill a 32-bit subchannel. A pick chooses among the entries that are ready (valid, not yet picked, bank ready, bank group not held). Of these it takes, in order of importance:
+Each subchannel starts a pick at most every second cycle and sends at most one command every two cycles, which is the rate at which BL16 bursts fill a 32-bit subchannel. Two commands of a subchannel are neither first presented nor taken in adjacent cycles. A pick chooses among the entries that are ready (valid, not yet picked, bank ready, bank group not held). Of these it takes, in order of importance:
 
 1. the highest class rank,
 2. an urgent entry (age 127),
@@ -263,7 +263,7 @@ Each subchannel starts a pick at most every second cycle and sends at most one c
 
 Each entry's age counts the requests accepted into its subchannel after it, and stops at 127.
 
-The class rank of subchannel s puts the capped classes first (starve[s][c] >> SHIFT[c] at 16 or more), in round-robin order from a pointer that moves past the class of each committed pick. The other classes follow by PRIO[c] + (starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses counts the picks committed at least two cycles before the pick's first stage.
+The class rank of subchannel s puts the capped classes first (starve[s][c] >> SHIFT[c] at 16 or more), in round-robin order from a pointer that moves past the class of each committed pick. Both round-robin pointers start at class 0 after a ck_mc reset. The other classes follow by PRIO[c] + (starve[s][c] >> SHIFT[c]), highest first, ties to the lower class number. starve[s][c] counts the picks in s that went to another class while class c had a ready entry. It stops at 255 and is cleared when class c wins a pick. The rank that a pick uses counts the picks committed at least two cycles before the pick's first stage.
 
 Order of requests
 ~~~~~~~~~~~~~~~~~
@@ -378,9 +378,9 @@ Register map
      - 0
      - refused requests since the last ck_mc reset, wraps
 
-The PRIO reset value gives PRIO = 12, 8, 4, 0 for classes 0 to 3 and SHIFT = 2 for every class, so class 0 ranks highest.
+The PRIO reset value gives PRIO = 12, 8, 4, 0 for classes 0 to 3 and SHIFT = 2 for every class, so class 0 ranks highest. Bits that hold no field read 0 and ignore writes.
 
-Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has. All fields of one transfer take effect in the same cycle. STATUS, BIST_RESULT, BIST_CYCLES and the counters are one copy of ck_mc state, taken at most 33 ``ck_mc`` cycles before the read at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and ERROR shows a ck_mc event within 64 ``ck_mc`` cycles. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set.
+Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RESV1 or PRIO takes effect in ck_mc within 64 ``ck_mc`` cycles, and STATUS.CFG_BUSY reads 1 until it has, and reads 0 again within 64 ``ck_mc`` cycles of the last such write, or of the end of a reset. A write of CTRL.BIST_START may also set it while the start travels. All fields of one transfer take effect in the same cycle. STATUS, BIST_RESULT, BIST_CYCLES and the counters are one copy of ck_mc state, taken at most 33 ``ck_mc`` cycles before the ``hclk`` edge that ends the read's data phase at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and ERROR shows a ck_mc event within 64 ``ck_mc`` cycles. After a ck_mc reset they read the ck_mc reset state once a status transfer has completed. ERROR collects events in hclk. A write of 1 clears a bit, and an event that arrives in the same cycle keeps it set. A ck_mc event that arrives while hresetn is low shows in ERROR after the release.
 
 IDLE is 1 when every occ, held and owed count is zero, no entry is valid, and no header or command is on its way through the block.
 
@@ -410,7 +410,7 @@ The start travels to ``ck_mc`` with a configuration transfer, and the results co
 
 So that software can poll STATUS.BIST_DONE alone, a start holds the BIST fields of STATUS and BIST_RESULT from its write until its answer has come back. The wait begins in the ``hclk`` cycle after the data phase of a write that takes a start (a write of 1 to CTRL.BIST_START while no start is pending or travelling). That is the data phase of the next transfer, and ``ahb_hrdata`` is formed in the data phase from registered values, so a read straight after the write is already held. During the wait STATUS reads BIST_BUSY = 1, BIST_DONE = 0 and BIST_FAIL = 0, and BIST_RESULT reads 0. BIST_CYCLES, IDLE, CFG_BUSY, the counters and ERROR are not held. The wait ends when the second status transfer lands in ``hclk`` after the acknowledge of the configuration transfer that carried the start has reached ``hclk``. That transfer's status was taken in ``ck_mc`` after the start was judged there, so from the next ``hclk`` cycle the fields show the new run (BIST_BUSY = 1) if the start was accepted, or the previous values again if it was refused. ERROR.BIST_REFUSED of a refused start is set no later than the cycle in which the wait ends. The wait ends at most 90 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase at the DDR5-6800 grade and 100 at the DDR5-8000 grade, and at most 65 and 75 when no configuration transfer is under way at the write.
 
-Polling BIST_DONE alone serves an accepted start. A refused start ends its wait with the previous values, which can include BIST_DONE = 1, so software reads ERROR.BIST_REFUSED when the poll ends, and gives the poll a time-out of 12,100 ``ck_mc`` cycles (the wait and the run). To avoid a refusal, ``bist_mode`` is set at least 4 ``ck_mc`` cycles before the write, since it passes a synchronizer, and after a ``ck_mc`` reset the start is written only once STATUS.CFG_BUSY reads 0. A start written earlier, while the crossing restarts, is dropped without an error, and the wait then ends with the reset state, in which BIST_DONE stays 0.
+Polling BIST_DONE alone serves an accepted start. A refused start ends its wait with the previous values, which can include BIST_DONE = 1, so software reads ERROR.BIST_REFUSED when the poll ends, and gives the poll a time-out of 12,100 ``ck_mc`` cycles (the wait and the run). To avoid a refusal, ``bist_mode`` is set at least 4 ``ck_mc`` cycles before the write, since it passes a synchronizer, and after a ``ck_mc`` reset the start is written only once STATUS.CFG_BUSY reads 0. A start written earlier is either dropped without an error, and its wait then ends with the reset state, in which BIST_DONE stays 0, or carried with the reload and judged as usual.
 
 ``bist_done`` falls two ``ck_mc`` cycles after the configuration transfer with an accepted start lands in ``ck_mc``. That is at most 32 ``ck_mc`` cycles after the ``hclk`` edge that ends the write's data phase at the DDR5-6800 grade and 35 at the DDR5-8000 grade, and at most 9 at both when no configuration transfer is under way at the write. A tester that watches the pin waits 32 or 35 ``ck_mc`` cycles after the write before it takes ``bist_done`` = 1 as the end of the new run.
 
@@ -563,7 +563,7 @@ Where requests meet
    * - a row event and the write of an entry of the same bank in one cycle
      - the entry's row hit counts the event
    * - a resend and a new request carry one tag
-     - not allowed: tags are unique among outstanding requests of the channel
+     - not allowed: tags are unique among outstanding requests of the channel. A request is outstanding from its first send until its command is taken at seqN.
    * - two requests to one address
      - the order is free (see Order of requests)
    * - grants of both subchannels in one cycle

@@ -231,7 +231,7 @@ Grant choice
 
 The stamp is an 8-bit counter in ``mcs_admit`` behind a 4-bit prescaler, so it ticks once every 16 ``ck_mc`` cycles. Each retry list keeps two 8-bit counters for its head, both in stamp ticks.
 
-- The wait counter gives the age of the head. When a new entry becomes head it is loaded with (stamp now - stamp at refusal) mod 256, or with 255 if the previous head's counter had saturated, because a later arrival cannot have waited less. It then advances with the stamp and stops at 255, so a long wait never wraps (R2-F6).
+- The wait counter gives the age of the head. When a new entry becomes head it is loaded with (stamp in its first cycle as head - stamp at refusal) mod 256, or with 255 if the previous head's counter had saturated and the list did not become empty between them, because its own age may have wrapped the 8-bit stamp. It then advances with the stamp and stops at 255, so a long wait never wraps (R2-F6).
 - The head-time counter restarts at 0 at every change of head, advances with the stamp and stops at 255. A list is capped once it reaches 16 << SHIFT[c]. A list that once saturated the wait counter is therefore not capped for good (R4-F2).
 
 Capped lists are served first, in round-robin order from a 2-bit pointer per subchannel that moves past the class of each grant. The other lists follow by the aged priority of *Interface of POTHOLE-MCS*, section "Grants", then the larger wait, then the lower class. A head that keeps losing is capped after at most 16 << SHIFT[c] ticks and then waits at most three grants of other capped lists, so no class starves (R3-F1, R3-F3). With SHIFT = 2 that is 64 ticks, or 1,024 cycles.
@@ -297,7 +297,7 @@ A pick takes four stages, and its command is on the port in the cycle after P3.
      - eight group winners (key and position)
      - beside the entry array
    * - P1
-     - last three tree levels (8 to 1), pick committed if P2 will be free
+     - last three tree levels (8 to 1), pick committed if P2 is empty
      - pick index, bank group held, starve counts, round-robin pointer
      - beside the entry array
    * - P2
@@ -309,7 +309,7 @@ A pick takes four stages, and its command is on the port in the cycle after P3.
      - ``seqN`` port register
      - beside the header column, over the ``seqN`` pins
 
-A pick commits at the end of P1 only when P2 will be free. Picks are therefore at least two cycles apart, and a command can only wait in the port register. No skid register exists, and a sequencer stall holds the pick in P2 without re-reading the slices.
+A pick commits at the end of P1 only when P2 is empty in that cycle. Picks are therefore at least two cycles apart, and a command can only wait in the port register. No skid register exists, and a sequencer stall holds the pick in P2 without re-reading the slices.
 
 Picking and aging
 -----------------
@@ -663,7 +663,7 @@ A reset of each domain alone has these effects.
      - takes transfers, and a write made during the reset is part of the reload
      - ``ahb_hreadyout`` high, no transfer taken during the reset
 
-Status events in a snapshot that is in flight when ``hresetn`` asserts are lost. The header slices and retry-list macros are not cleared. Their contents are dead once the valid bits, pointers and counts are reset. A channel reset closes every bank in the open-row tables while the sequencer may still hold rows open, so the first row-hit bits after it can be wrong, which costs efficiency only. The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` reset and withdraw a request it holds at the port during one, as *Interface of POTHOLE-MCS* requires.
+Status events in a snapshot that is in flight when ``hresetn`` asserts are lost. A ``ck_mc`` event that arrives while ``hresetn`` is low shows in ERROR after the release. The header slices and retry-list macros are not cleared. Their contents are dead once the valid bits, pointers and counts are reset. A channel reset closes every bank in the open-row tables while the sequencer may still hold rows open, so the first row-hit bits after it can be wrong, which costs efficiency only. The crosspoint must drop the tags outstanding on the channel with a ``ck_mc`` reset and withdraw a request it holds at the port during one, as *Interface of POTHOLE-MCS* requires.
 
 The minimum length of each reset follows from what it must clear. All control flops of a domain reset at one edge, so the T and P pipelines, the MBIST broadcast registers and the port registers need one edge once the reset has reached them. The handshakes need more, because a reset of one domain alone must also reach the other domain's side of the crossing through a synchronizer.
 

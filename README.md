@@ -115,7 +115,7 @@ Limits of the checks and margins that we found and left:
 - Layouts l01 to l11 sized the die from the cell area and were smaller than the slot; their findings were repeated on l12, but their figures are not figures of the slot (run record l12).
 - Setup at DDR5-8000 keeps +42.6 ps at SS (admission loop and pickers); hold keeps +8.5 ps at FF at both grades. `make timing-classes` reads the flow's parasitics: on l12 the worst `ck_mc` path is +37.7 ps there against +42.6 ps in the sign-off.
 - Equivalence: the deep case `first_and2` is decided only with 43 input bits held at 0 (run e02); with every input free it has no answer after 1,902 s.
-- Bench: the four stamp-bit-1 faults of lists (0, 1) and (1, 1) are caught only because `list_ages` starts its rounds on chosen stamps (run m07). No run brings a head wait to 255. Two points of the specification stay open in the bench: whether a refusal into a list that was just emptied takes the 255 of the last head popped, and the round-robin pointer's value after reset.
+- Bench: the four stamp-bit-1 faults of lists (0, 1) and (1, 1) are caught only because `list_ages` starts its rounds on chosen stamps (run m07). No run brings a head wait to 255.
 - The mutant proofs of 17 and 98 (99 in release 2.1's draw) assume resets of at least two cycles and leave the mesh, sequencer and retry-list inputs free of protocol rules (run m05); they pass again on release 2.1's RTL in `make signoff` (run w31).
 - The reference model matches the RTL edge by edge on four runs, but a saturated head wait that decides a grant and a write-buffer drop from its second place were never decisive in them (run m04).
 - The post-route ECO stage makes one repair round (run x01).
