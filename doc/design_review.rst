@@ -499,3 +499,53 @@ Release 2.1 keeps release 2.0's function and lowers its power with clock gates o
      - low
      - The enables have a budget class of their own. The targets show the exact shares beside the stated bounds. The DDR5-6800 bound is release 2.0's figure. The text is corrected.
      - the release's targets table and the class report
+
+Release 2.2 repairs
+-------------------
+
+Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start written in the first ``hclk`` cycle after ``hresetn`` alone was dropped and its wait ended with the previous run's results, and ``bist_mode`` reached the ``mesh_req_ready`` register without a synchronizer (*Specification of POTHOLE-MCS*, Modes and Resets). A reviewer who had no part in the change and saw only the requirements, the specification, the interface and the change as a diff worked starts in each cycle around ``hresetn`` alone and ``mc_rst_n`` alone, the link timing after ``hresetn``, the state kept on the ``ck_mc`` side after ``mc_rst_n`` alone, the order of the port closing against the start acceptance, and the stated delay of ready. ``hresetn`` alone, ``mc_rst_n`` alone and the ``ck_mc`` side held except as listed. The reviewer did not read the RTL outside the diff or the timing of the new path into the ready register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The port now closes one cycle after the start acceptance can see ``bist_mode`` = 1. A header taken in the cycle before it closes is not yet counted by the idle signal when the start is judged, so outside the entry order a start could be accepted with that header in the pipeline. The specification said the entry order kept this away "as it did" before, without the count.
+     - medium
+     - The specification gives the window (three cycles, one in release 2.1, whose acceptance read the same idle signal) and states that the entry order, which drains the traffic before the pin is set, is what excludes it. The RTL keeps one synchronizer for both loads.
+     - listed as a weakness in the README; both ``mbist`` runs keep the entry order
+   * - H2
+     - After ``mc_rst_n`` alone, a start written after the ``hclk`` side has seen the release, while STATUS.CFG_BUSY still reads 1, travels after the reload and runs, where the interface said such a start is dropped. Release 2.1 behaves the same.
+     - high (document)
+     - The interface says that such a start is either dropped or carried with the reload and judged as usual.
+     - a change of the text only; no bench run writes a start in that window
+   * - H3
+     - The delay of ready was stated as the fourth edge for a change in the setup and hold window of the first, which can also give the third, and "low while ``bist_mode`` = 1" left out the cycles before the synchronizer passes the pin.
+     - low
+     - The interface gives the third edge, or the third or fourth in that window, says that ready follows the old value until then, and that a header can still be taken at that edge.
+     - the bench's check of the delay in both directions
+   * - H4
+     - "Only a ``ck_mc`` reset drops a start" left out ``hresetn``, which drops a pending start too.
+     - low
+     - The specification and the RTL comment name both.
+     - the second ``mbist`` run (``bist_reset``, ``hresetn`` with a start pending)
+   * - H5
+     - After ``hresetn`` STATUS can read 0x11 between the first status and configuration transfers and 0x12 with a start written then, and the order of the two transfers rests on the two settle edges and the clock ratio, not on a handshake.
+     - low
+     - The interface gives 0x12. The order is not derived in the specification and is listed as open in the README.
+     - not derived; the bench's new ``hresetn`` start test reads STATUS after the release
+   * - H6
+     - With ``hresetn`` held past the release of ``mc_rst_n``, the new interface row for a start written after ``hresetn`` is wrong, because the ``ck_mc`` reset still seen in ``hclk`` drops that start.
+     - low
+     - The row says so.
+     - not run: no bench run overlaps the two resets in this order with a start written at the release
+   * - H7
+     - The change carried no test for either defect.
+     - low
+     - The bench gains a BIST start in the first ``hclk`` cycle after ``hresetn`` alone with ``bist_mode`` 1 and 0, and a check of the delay of ready in both directions. ``make pin-sync`` checks that the pin reaches only its synchronizer in the elaborated RTL.
+     - the bench's new checks, which fail on release 2.1's RTL; ``make pin-sync`` and its fault case

@@ -22,7 +22,7 @@ Requirements on the mesh crosspoint
 - It holds back a request that conflicts with an outstanding one to the same address until the earlier one has completed. The block gives no order between requests to one address.
 - Header bits [111:73] are reserved and must be zero.
 
-``mesh_req_ready`` is a registered output, low during and after a reset until the configuration is loaded, whenever ``bist_mode`` = 1, and while a subchannel's header write buffer could fill. Traffic that alternates between the subchannels keeps it high. A burst into one subchannel is throttled to that subchannel's write rate of one header every two cycles.
+``mesh_req_ready`` is a registered output, low during and after a reset until the configuration is loaded, while ``bist_mode`` = 1 (from the third or fourth ``ck_mc`` edge after the pin changes, since the pin passes a synchronizer), and while a subchannel's header write buffer could fill. Traffic that alternates between the subchannels keeps it high. A burst into one subchannel is throttled to that subchannel's write rate of one header every two cycles.
 
 Requirements on the sequencer
 -----------------------------
@@ -414,12 +414,12 @@ Memory BIST
 The BIST registers, their reset values and what they read during a run and after a reset of one domain are in *Interface of POTHOLE-MCS*, sections "Register map", "Macro numbering" and "BIST registers". A run takes about 5,130 ``ck_mc`` cycles (limit 12,000) and overwrites every macro.
 
 1. Stop new requests at the crosspoint, which keeps resending granted requests, and read STATUS until IDLE (bit 0) is 1.
-2. Set ``bist_mode`` to 1. The mesh port closes. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
+2. Set ``bist_mode`` to 1. The mesh port closes 3 or 4 ``ck_mc`` cycles later, and a header can still be taken until then. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
 3. Write 1 to CTRL.BIST_START.
 4. Read STATUS until BIST_BUSY (bit 1) is 1, or until ERROR.BIST_REFUSED (bit 4) is 1, which means that the start was refused. The first reads after the write can still show the results of the previous run.
 5. Read STATUS until BIST_DONE (bit 2) is 1, or wait for the ``bist_done`` pin.
 6. Read BIST_RESULT, or set ``bist_sel`` to each macro index in turn and read ``bist_fail`` two ``ck_mc`` cycles later.
-7. Clear ``bist_mode``. The queues are empty, and traffic may start again.
+7. Clear ``bist_mode``. The queues are empty, and traffic may start again once ``mesh_req_ready`` rises, 3 or 4 ``ck_mc`` cycles later.
 
 ``bist_mode`` must stay 1 until ``bist_done`` is 1. This worked sequence runs BIST with macro 10 (header slice 2 of subchannel 0) failing.
 

@@ -143,7 +143,7 @@ In each cycle the grant is decided first, from the state at the start of the cyc
 
 The owed rule keeps a new request from passing requesters that already wait in its class. A reservation may be lowered below occ. Nothing is evicted, and new requests of that class are refused until occ falls below it. The reservations of a subchannel may add up to more than QUEUE_DEPTH, because the free count governs.
 
-``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and whenever ``bist_mode`` = 1. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. The header in its admission cycle (T0 + 1) counts toward this whether or not it is accepted, so a refused header can keep ready low in the cycle after its admission. Under traffic that alternates between the subchannels ready stays high.
+``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and while ``bist_mode`` = 1. The pin reaches it through a two-flop synchronizer in ``ck_mc``, so ready takes a change of ``bist_mode`` at the third rising ``ck_mc`` edge after the change, or at the third or fourth when the change falls in the setup and hold window of the first edge. Until then it follows the pin's old value, and a header can still be taken at that edge. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. The header in its admission cycle (T0 + 1) counts toward this whether or not it is accepted, so a refused header can keep ready low in the cycle after its admission. Under traffic that alternates between the subchannels ready stays high.
 
 Decision timing
 ~~~~~~~~~~~~~~~
@@ -384,7 +384,7 @@ Values move between ``hclk`` and ``ck_mc`` over handshakes. A write to RESV0, RE
 
 IDLE is 1 when every occ, held and owed count is zero, no entry is valid, and no header or command is on its way through the block.
 
-STATUS reads 0x00000010 after ``hresetn`` (CFG_BUSY = 1, every status bit 0) until the first configuration and status transfers have landed. IDLE therefore reads 0 for the first few hundred nanoseconds after any reset.
+STATUS reads 0x00000010 after ``hresetn`` (CFG_BUSY = 1, every status bit 0) until the first configuration and status transfers have landed, or 0x00000012 while a start written in that time waits. IDLE therefore reads 0 for the first few hundred nanoseconds after any reset.
 
 Macro numbering
 ~~~~~~~~~~~~~~~
@@ -429,6 +429,8 @@ Polling BIST_DONE alone serves an accepted start. A refused start ends its wait 
      - ignored, and the wait of the first start goes on unchanged
    * - a write of BIST_START after the first start's configuration transfer has been acknowledged, while its wait goes on
      - a new start: it travels to ``ck_mc`` and the wait begins again from this write
+   * - a write of BIST_START in the first ``hclk`` cycles after ``hresetn``
+     - the start waits while the crossing restarts, travels with the reset values and is judged in ``ck_mc`` as usual, unless a ``ck_mc`` reset is still seen in ``hclk``, which drops it
    * - ``hresetn`` during the wait
      - the wait ends with the reset. A start not yet launched to ``ck_mc`` is dropped. STATUS reads 0x00000010 and BIST_RESULT 0 until the first status transfer, and then the ``ck_mc`` state, which holds the previous run's results if the start was dropped. A start written after the reset has its own wait, which holds the BIST fields over the reset values
    * - ``mc_rst_n`` during the wait

@@ -416,7 +416,7 @@ A header in T3 that meets a read, or finds older headers in the write buffer, jo
 
     n[s] = wbuf_count[s] + T3[s] + T2[s] + T1[s] + T0[s]
 
-where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1, T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. A header refused at T1 is not counted in T2, so it leaves the count (R2-F8). Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, ``bist_mode`` is 0 and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. It is at most one above it, so ready stays low for at most one extra cycle.
+where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1, T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. A header refused at T1 is not counted in T2, so it leaves the count (R2-F8). Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, the synchronized copy of ``bist_mode`` (``mode_synced``, the output of ``u_mode_sync`` in ``mcs_mbist_ctrl``) is 0 and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. It is at most one above it, so ready stays low for at most one extra cycle.
 
 With reads at most every second cycle and this rule, an exhaustive search of the buffer states finds at most two headers buffered, so two places suffice (R3-F6). The worst case is a burst into subchannel 0 while it reads in every second cycle.
 
@@ -608,12 +608,12 @@ Modes
      - 2500 ps
      - mesh port closed, March C- after an accepted start
 
-The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins, at the period of the speed grade that it is read for. ``bist_mode`` passes a synchronizer into ``ck_mc``, and ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
+The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins, at the period of the speed grade that it is read for. ``bist_mode`` is asynchronous to ``ck_mc`` and passes one two-flop synchronizer (``u_mode_sync``). Its output alone feeds the start acceptance and the mesh port's ready, so ``mesh_req_ready`` follows a change of the pin at the third ``ck_mc`` edge after it, or at the fourth when the first edge falls in the synchronizer's setup and hold window. The port therefore closes one cycle after the acceptance can see ``bist_mode`` = 1. The idle signal that the acceptance reads is two registers behind the port, so a header taken in the last cycles before the port closes is not yet counted when a start is judged, here for three cycles and in release 2.1, whose ready took the pin directly, for one. The entry order of *Memory BIST*, which stops and drains the traffic before the pin is set, is what keeps such a header away from a starting run. ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
 
 Resets
 ~~~~~~
 
-``mc_rst_n`` is asynchronous at the pin and enters ``mcs_reset_sync``, two ``ck_mc`` flops whose output is the synchronous reset of every ``ck_mc`` flop. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset, and ``test_mode`` bypasses the synchronizer with the pin itself. ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flops, because AHB-Lite releases it in step with ``hclk`` and a slave that released it later would miss the first transfer (item 10). Every handshake flop of the crossing is reset by its own domain's reset and by a synchronized copy of the other domain's reset.
+``mc_rst_n`` is asynchronous at the pin and enters ``mcs_reset_sync``, two ``ck_mc`` flops whose output is the synchronous reset of every ``ck_mc`` flop. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset, and ``test_mode`` bypasses the synchronizer with the pin itself. ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flops, because AHB-Lite releases it in step with ``hclk`` and a slave that released it later would miss the first transfer (item 10). Every handshake flop of the crossing is reset by its own domain's reset and by a synchronized copy of the other domain's reset. The ``hclk`` copy of the ``ck_mc`` reset (``u_mc_reset_sync``) is not reset by ``hresetn``, so it shows a ``ck_mc`` reset only. After ``hresetn`` the ``hclk`` side of the link stays in reset for two more ``hclk`` edges (``h_settle``), which keeps the first status transfer ahead of the first configuration transfer, so that STATUS reads CFG_BUSY = 1 until both have landed. A BIST start written in those edges waits in ``start_pending`` and travels with the reset values. Besides ``hresetn`` itself, only a ``ck_mc`` reset seen in ``hclk`` drops a start that has not been launched.
 
 A reset of each domain alone has these effects.
 
@@ -647,6 +647,9 @@ A reset of each domain alone has these effects.
    * - BIST start written but not yet in ``ck_mc``
      - cancelled
      - cancelled if not yet launched. A launched start can still reach ``ck_mc`` and run
+   * - BIST start written in the first ``hclk`` cycles after the reset
+     - dropped while the ``hclk`` side still sees the ``ck_mc`` reset, otherwise carried with the reload
+     - carried with the reset values and judged in ``ck_mc``
    * - wait of STATUS and BIST_RESULT after a start (see Memory BIST)
      - goes on until the first status transfer after both sides restart, which carries the reset state
      - ends with the reset
@@ -704,7 +707,7 @@ The copy of the status in ``hclk`` is refreshed by a free-running handshake, so 
 
 The second capture after the acknowledge always carries a status taken after the start was judged. The acknowledge reaches ``hclk`` only after ``ck_mc`` has captured the transfer, and ``bist_start`` and the refusal event follow in the next ``ck_mc`` cycle, busy and done one cycle later. The snapshot of the second capture is launched only after ``ck_mc`` has seen the acknowledge of the first capture and both handshake levels have returned to 0, which takes at least six ``ck_mc`` edges after the first capture. The first capture alone is not enough, because its snapshot may have been launched before the start arrived.
 
-A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset because of ``mc_rst_n`` (``hresetn`` high), ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written, so the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves 2.0, 1.9 and 2.5 cycles for a count that takes more alignment at a crossing, and only 0.4 of a cycle on the wait with no transfer under way. At the DDR5-8000 grade the same counts give 33.0, 7.5, 98.0 and 72.5 cycles, stated as 35, 9, 100 and 75 (*Speed grades*).
+A pending start clears both flags at the next edge, so a new start restarts the wait, and the pending term covers the cycle between. While the crossing's link is in reset with ``hresetn`` high, ``start_acked`` is cleared and ``start_landed`` is set if any term was set or a start was written. A start that is still pending when the link restarts clears both flags again, and its wait runs as for any start. That is the case of a start written in the two ``hclk`` edges after ``hresetn``. Otherwise the start was dropped by a ``ck_mc`` reset, and the wait ends at the first capture after the link restarts. That capture carries a snapshot launched after the ``ck_mc`` reset, since the status request and both of its synchronizers are reset while the link is down, and it shows the reset state. ``hresetn`` clears both flags and the pending start at once. The bounds at the clocks of func mode follow from the phase times of the crossing above (each synchronizer up to 3 cycles of its receiving clock). Counted from the ``hclk`` edge that ends the write's data phase, with a configuration transfer launched at that edge that must complete first, ``bist_done`` falls after at most 13 ``ck_mc`` + 8 ``hclk`` cycles (35.3 ns, 30.0 ``ck_mc`` cycles), and the start's acknowledge sets ``start_acked`` after at most 12 ``ck_mc`` + 12 ``hclk`` cycles. Each of the two captures that follow can take a whole status round trip of 8 ``ck_mc`` + 8 ``hclk`` cycles, so the wait ends after at most 28 ``ck_mc`` + 28 ``hclk`` cycles (102.9 ns, 87.5 ``ck_mc`` cycles). With no transfer under way the start launches one ``hclk`` cycle after the write, which gives 7.1 ``ck_mc`` cycles to the fall of ``bist_done`` and 64.6 to the end of the wait. The interface states these as 32, 9, 90 and 65 cycles, which leaves 2.0, 1.9 and 2.5 cycles for a count that takes more alignment at a crossing, and only 0.4 of a cycle on the wait with no transfer under way. At the DDR5-8000 grade the same counts give 33.0, 7.5, 98.0 and 72.5 cycles, stated as 35, 9, 100 and 75 (*Speed grades*).
 
 The ``hclk`` flops ``start_acked`` and ``start_landed`` were added as the first ECO of the layout of release 1.0. They are scan flops in a chain segment of ``hclk``.
 
