@@ -94,7 +94,7 @@ module occupancy_check #(
     .mesh_req_ready (mesh_req_ready),
     .mesh_req_hdr   (mesh_req_hdr),
     .cfg_valid      (cfg_valid),
-    .bist_mode      (bist_mode),
+    .bist_mode_synced (bist_mode),
     .wbuf_count     (wbuf_count),
     .req_valid      (req_valid),
     .req_class      (req_class),

@@ -50,15 +50,27 @@ module mcs_cfg_cdc (
   // reset length lets both sides see every reset before either one leaves it.
   logic mc_reset_h_n;
   logic h_reset_c_n;
+  logic [1:0] h_settle;
   logic link_h_n;
   logic link_c_n;
 
+  // hresetn leaves this synchronizer running, so it shows a ck_mc reset alone. The
+  // hclk side still waits two edges after hresetn, which keeps the first status
+  // transfer ahead of the first configuration transfer.
   mcs_sync u_mc_reset_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (mc_reset_h_n)
   );
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      h_settle <= 2'b00;
+    end else begin
+      h_settle <= {h_settle[0], 1'b1};
+    end
+  end
 
   mcs_sync u_h_reset_sync (
     .clk   (clk),
@@ -67,7 +79,7 @@ module mcs_cfg_cdc (
     .q     (h_reset_c_n)
   );
 
-  assign link_h_n = hresetn & mc_reset_h_n;
+  assign link_h_n = hresetn & mc_reset_h_n & h_settle[1];
   assign link_c_n = rst_n & h_reset_c_n;
 
   // CONFIGURATION, HCLK SIDE
@@ -87,11 +99,13 @@ module mcs_cfg_cdc (
   assign start_in_flight = held_start & cfg_req_h & ~cfg_ack_h;
   assign start_taken     = bist_start_h & ~start_pending & ~start_in_flight;
 
+  // A ck_mc reset drops a start that is not yet launched, as hresetn does. One written
+  // in the edges after hresetn waits and goes with the reload.
   always_ff @(posedge hclk) begin
     if (!link_h_n) begin
       cfg_req_h     <= 1'b0;
       dirty         <= 1'b1;
-      start_pending <= 1'b0;
+      start_pending <= hresetn & mc_reset_h_n & (start_taken | start_pending);
     end else begin
       if (cfg_launch) begin
         cfg_req_h <= 1'b1;

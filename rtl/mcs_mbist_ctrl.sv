@@ -3,6 +3,7 @@ module mcs_mbist_ctrl (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               bist_mode,     // pin, synchronized here
+  output logic               mode_synced,   // also closes the mesh port
   input  logic [3:0]         bist_sel,      // pin, static
   input  logic               start,         // one cycle, from the configuration crossing
   input  logic               fe_idle,
@@ -34,7 +35,6 @@ module mcs_mbist_ctrl (
   localparam logic [7:0] DRAIN_LAST = 8'd4;
 
   // START ACCEPTANCE
-  logic mode_synced;
   logic accept;
 
   mcs_sync u_mode_sync (

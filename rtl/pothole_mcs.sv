@@ -88,6 +88,7 @@ module pothole_mcs #(
   logic [15:0]        bist_pass_vector;
   logic [13:0]        bist_cycles;
   logic                 fe_idle;
+  logic                 bist_mode_synced;
   logic [1:0]           err_stale;
   logic [1:0]           err_overflow;
   logic [31:0]          accept_count;
@@ -227,6 +228,7 @@ module pothole_mcs #(
     .clk         (ck_mc),
     .rst_n       (rst_n),
     .bist_mode   (bist_mode),
+    .mode_synced (bist_mode_synced),
     .bist_sel    (bist_sel),
     .start       (bist_start),
     .fe_idle     (fe_idle),
@@ -264,7 +266,7 @@ module pothole_mcs #(
     .mesh_req_ready (mesh_req_ready),
     .mesh_req_hdr   (mesh_req_hdr),
     .cfg_valid      (cfg_valid),
-    .bist_mode      (bist_mode),
+    .bist_mode_synced (bist_mode_synced),
     .wbuf_count     (wbuf_count),
     .req_valid      (req_valid),
     .req_class      (req_class),
