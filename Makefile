@@ -107,6 +107,31 @@ bench-faults:
 age-rule-fault:
 	$(PYTHON) scripts/bench_faults.py --out $(BENCH_CASES)/faults --only age_rule_old --jobs $(THREADS)
 
+# MODE PIN INTO CK_MC
+# bist_mode is asynchronous to ck_mc, so in the elaborated RTL it may reach
+# no register but the first stage of its synchronizer. The fault case wires
+# the mesh port's ready to the pin itself.
+PIN_SYNC := build/pin_sync
+pin_sync_netlist = mkdir -p $(2) && yosys -q -l $(2)/elaborate.log -p "read_verilog -sv scripts/blackbox_cells.v; \
+	  read_slang --top pothole_mcs $(addprefix -I ,rtl $(RTL_INCLUDES)) $(1); hierarchy -top pothole_mcs; proc; flatten; opt_clean; \
+	  write_json $(2)/design.json" > /dev/null
+pin_sync_check = $(PYTHON) scripts/pin_fanout.py --json $(1)/design.json --top pothole_mcs --pin bist_mode \
+	  --allow '^u_mbist_ctrl\.u_mode_sync\.sync_stage1$$'
+
+.PHONY: pin-sync pin-sync-fault
+pin-sync: $(RTL_FILES) scripts/pin_fanout.py scripts/blackbox_cells.v
+	$(call pin_sync_netlist,$(RTL_FILES),$(PIN_SYNC)/design)
+	$(call pin_sync_check,$(PIN_SYNC)/design)
+
+pin-sync-fault: $(RTL_FILES) scripts/pin_fanout.py scripts/blackbox_cells.v tests/cases/pin_sync_fault.sed
+	mkdir -p $(PIN_SYNC)/fault
+	sed -f tests/cases/pin_sync_fault.sed rtl/pothole_mcs.sv > $(PIN_SYNC)/fault/pothole_mcs.sv
+	! cmp -s rtl/pothole_mcs.sv $(PIN_SYNC)/fault/pothole_mcs.sv
+	$(call pin_sync_netlist,$(patsubst rtl/pothole_mcs.sv,$(PIN_SYNC)/fault/pothole_mcs.sv,$(RTL_FILES)),$(PIN_SYNC)/fault)
+	! $(call pin_sync_check,$(PIN_SYNC)/fault) > $(PIN_SYNC)/fault/check.log 2>&1
+	cat $(PIN_SYNC)/fault/check.log
+	grep -q '^BAD bist_mode -> u_ingress.mesh_req_ready' $(PIN_SYNC)/fault/check.log
+
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff_ci/early
@@ -115,7 +140,7 @@ check-early: $(FLOW_BUILD)/3_place_gp.def
 # Each check runs even when an earlier one fails, and the last line counts them.
 CI_CHECKS := check-function model-py model-compare model-compare-fault check-floorplan check-floorplan-fault check-flow-faults equiv equiv-fault check-early \
   xcheck xcheck-fault scan-shift scan-shift-fault scan-order-fault mutant-proofs mutant-proofs-fault gate-proofs gate-proofs-fault gate-reset gate-reset-fault \
-  check-design-8000 check-grade-constraints check-function-8000
+  check-design-8000 check-grade-constraints check-function-8000 pin-sync pin-sync-fault
 
 ci:
 	@pass=0; fail=0; \
@@ -137,18 +162,20 @@ ci:
 SIGNOFF_RUNS := signoff-run count-exceptions views-read views-read-fault signoff-run-8000 power-report power-report-fault
 SIGNOFF_CHECKS := check-layout check-own-faults check-clocks check-clocks-fault \
   check-lockup-hops check-lockup-hops-fault eco-fault scan-shift scan-shift-fault scan-order-fault xcheck xcheck-fault \
-  model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep gate-proofs gate-proofs-fault gate-reset gate-reset-fault
+  model-py model-compare model-compare-fault mutant-proofs mutant-proofs-fault mutant-proofs-deep gate-proofs gate-proofs-fault gate-reset gate-reset-fault pin-sync pin-sync-fault
 
 # The sign-off's checks run side by side; its figures do not depend on the
 # job count, so it may use more cores than the layout.
+# SIGNOFF_ARGS=--record writes both runs' figures into the records.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LOCK := build/signoff.lock
+SIGNOFF_ARGS ?=
 
 signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
-	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-run-8000: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds views
-	flock $(SIGNOFF_LOCK) signoff run $(CONFIG_8000) -j $(SIGNOFF_JOBS)
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG_8000) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # $(call signoff_list,CHECKS,NAME) runs each check and counts them.
 signoff_list = pass=0; fail=0; \

@@ -1,0 +1,3 @@
+(* blackbox *) module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK); endmodule
+(* blackbox *) module fakeram7_64x28 (output [27:0] rd_out, input [5:0] addr_in, input we_in, input [27:0] wd_in, input clk, input ce_in); endmodule
+(* blackbox *) module fakeram7_256x32 (output [31:0] rd_out, input [7:0] addr_in, input we_in, input [31:0] wd_in, input clk, input ce_in); endmodule
