@@ -528,7 +528,7 @@ Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start 
      - The delay of ready was stated as the fourth edge for a change in the setup and hold window of the first, which can also give the third, and "low while ``bist_mode`` = 1" left out the cycles before the synchronizer passes the pin.
      - low
      - The interface gives the third edge, or the third or fourth in that window, says that ready follows the old value until then, and that a header can still be taken at that edge.
-     - the bench's check of the delay in both directions
+     - the bench's test ``bist_hreset`` in the first ``mbist`` run: ``bist_mode`` changed both ways at seven phases of ``ck_mc``, and the ready rule of every cycle (run b07)
    * - H4
      - "Only a ``ck_mc`` reset drops a start" left out ``hresetn``, which drops a pending start too.
      - low
@@ -538,7 +538,7 @@ Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start 
      - After ``hresetn`` STATUS can read 0x11 between the first status and configuration transfers and 0x12 with a start written then, and the order of the two transfers rests on the two settle edges and the clock ratio, not on a handshake.
      - low
      - The interface gives 0x12. The order is not derived in the specification and is listed as open in the README.
-     - not derived; the bench's new ``hresetn`` start test reads STATUS after the release
+     - not derived; ``bist_hreset`` reads STATUS after each release and judges every read against the hold of the BIST fields
    * - H6
      - With ``hresetn`` held past the release of ``mc_rst_n``, the new interface row for a start written after ``hresetn`` is wrong, because the ``ck_mc`` reset still seen in ``hclk`` drops that start.
      - low
@@ -548,4 +548,4 @@ Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start 
      - The change carried no test for either defect.
      - low
      - The bench gains a BIST start in the first ``hclk`` cycle after ``hresetn`` alone with ``bist_mode`` 1 and 0, and a check of the delay of ready in both directions. ``make pin-sync`` checks that the pin reaches only its synchronizer in the elaborated RTL.
-     - the bench's new checks, which fail on release 2.1's RTL; ``make pin-sync`` and its fault case
+     - ``bist_hreset``, which fails on release 2.1's RTL and passes on release 2.2's at both grades (run b07); ``make pin-sync`` and its fault case (run c01)

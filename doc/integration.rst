@@ -698,3 +698,55 @@ To take again:
      - 6.9 mV
 
 The workload keeps the retry lists empty, since no request is refused in it, so their macros draw no clock-pin power there. A workload that refuses requests clocks a retry list's macro in each cycle of a word write or refill, at up to 2.69 mW per macro at DDR5-8000 (2.29 mW at DDR5-6800), as in release 2.0, so the chip's budget for the block's peak should keep release 2.0's 86.25 and 73.60 mW; the figures above are the block's power on the workload. The clock insertion at the pins moved: the ``ck_mc`` mean arrival is 258.7 ps at SS, 193.7 ps at TT and 156.6 ps at FF (run w27), and ``hclk`` 141.6, 105.3 and 84.8 ps, so the chip's tree must allow 14.8 ps more on ``ck_mc`` at SS than for release 2.0.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two repairs at its ports (*Specification of POTHOLE-MCS*, Modes and Resets). A BIST start written in the first ``hclk`` cycles after ``hresetn`` alone now runs or is refused as any start, and ``bist_mode`` reaches ``mesh_req_ready`` only through its synchronizer, so the port closes and opens at the third ``ck_mc`` edge after the pin changes, or the third or fourth when the change falls in the synchronizer's window. The test controller's sequence under *Memory BIST* is unchanged: its wait of 4 ``ck_mc`` cycles after setting ``bist_mode`` covers the port's delay, and the crosspoint must have stopped new requests before the pin is set, since a header can still be taken until the port closes. ``bist_mode`` stays asynchronous to both clocks, with no input budget. It is one new layout (l13) in the same slot, signed off at both grades (run w32).
+
+Unchanged, and kept by the sign-off's frozen check against release 1.0's final layout (4 of 4 items in run w32): the outline, every pin, its layer, shape and place, both pin orders and the LEF abstract, byte-equal to that of release 1.0; the macros' places and orientations and the supply pins on M9; the register map.
+
+To take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what changed
+   * - GDS, DEF, netlist, SPEF
+     - a new synthesis, placement, tree and routing: 48,965 cells at synthesis with 202 clock gates, 57,713 placed standard cells, 6.1% of them SLVT (3.4% in release 2.1)
+   * - Liberty, SS, TT and FF
+     - every arc; the committed copies in ``views/`` are those of l13
+   * - SDC
+     - the five files as in release 2.1, with the new clock arrival (``ck_mc`` 270.2 ps at SS against 258.7 ps)
+   * - chain description
+     - the chains are stitched and ordered again, so test patterns must be generated again
+   * - power and drop for the chip's budget
+     - the figures below, in place of those of *Release 2.1*
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on the workload at TT
+     - DDR5-8000, run w32
+     - DDR5-6800, run w32
+   * - power
+     - 60.99 mW (60.56 mW in release 2.1)
+     - 52.10 mW (51.74 mW)
+   * - of it in the 16 macros
+     - 45.5 mW
+     - 38.9 mW
+   * - leakage
+     - 2.18 mW
+     - 2.18 mW
+   * - clock network
+     - 3.4 mW
+     - 2.9 mW
+   * - static IR drop, VDD, at the worst header slice
+     - 8.3 mV (1.19% of 0.7 V)
+     - 7.1 mV (1.01%)
+   * - static IR drop, VSS
+     - 8.1 mV
+     - 6.9 mV
+
+The retry lists stay empty in the workload, as in release 2.1, so the chip's budget for the block's peak should keep release 2.0's 86.25 and 73.60 mW. The clock insertion at the pins moved: the ``ck_mc`` mean arrival is 270.2 ps at SS, 204.1 ps at TT and 167.0 ps at FF (run w32), and ``hclk`` 141.9, 105.4 and 84.8 ps, so the chip's tree must allow 11.5 ps more on ``ck_mc`` at SS than for release 2.1.

@@ -108,3 +108,13 @@ w29,2026-12-26,93502a6 (checkout of pre2),whole sign-off of the DDR5-8000 grade 
 w30,2026-12-26,93502a6 (checkout of pre2),whole sign-off of the DDR5-6800 grade under the release bars,54,56448,9154,170.3,0,8.5,0,0,23147,"lock 3 of 3, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 3333 s including about 25 min waiting for the lock"
 w31,2026-12-26,93502a6,make signoff from a clean checkout at both grades,54,56448,9154,42.6,0,8.5,0,0,23147,"pothole_mcs SIGNOFF PASS 30; pothole_mcs_8000 SIGNOFF PASS 31; exception count 5653, view reads 17 and all six faults, power report and its fault; project checks 22 of 22; final DEF byte-equal to l12","make exit 0 after 7209 s at 4 threads and 14 jobs, sharing the lock of w29 and w30"
 ci09,2026-12-26,93502a6,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"24 of 24 checks passed","4174 s, beside the sign-off runs"
+b07,2026-12-26,ad3fdff and b88d6fe (RTL),bench with the sign-off's simulator options on release 2.1's and release 2.2's RTL at both grades' periods,54,,,,,,,,,"release 2.1: run 2 fails with 20 errors at both periods, eleven pass; release 2.2: twelve of twelve pass at both","new test bist_hreset chained into the first mbist run"
+c01,2026-12-26,9eaebea,make pin-sync and make pin-sync-fault on the elaborated RTL,54,,,,,,,,,"release 2.2: bist_mode reaches only u_mode_sync.sync_stage1; release 2.1's RTL and the fault case also reach u_ingress.mesh_req_ready and fail",
+r21,2026-12-26,ad3fdff,make final views at 4 threads in a clean checkout of release 2.1,54,56448,9154,,,,0,,23147,"final DEF byte-equal to l12 (sha256 43ddd6db...)","560 s; the layout for run c02"
+c02,2026-12-26,ad3fdff (checkout of r21),crossings check with one more entry naming bist_mode as a synchroniser,54,,,,,,,,,"fail: the entry matches no crossing, since every mode holds the pin by case analysis","81 s at 4 jobs; the entry is not committed"
+l13,2026-12-26,b88d6fe,make final views at 4 threads in the work tree,54,57713,9156,26.7,0,9.5,0,0,23147,"first global routes 2 tracks over on 2 edges, none reported after the repairs; flow figures after the post-route ECO stage, which resized 178 cells; 3527 SLVT cells kept; final DEF sha256 b9feed20...","layout of release 2.2"
+w32,2026-12-26,48867a7,make signoff with record from a clean checkout at both grades,54,57713,9156,38.7,0,9.2,0,0,23147,"pothole_mcs SIGNOFF PASS 30; pothole_mcs_8000 SIGNOFF PASS 30; records written; exception count 5653, view reads and their six faults, power report and its fault; project checks 24 of 24; final DEF byte-equal to l13","make exit 0 after 3121 s at 4 threads and 14 jobs"
+pre3,2026-12-26,48867a7 then f13382b,make final views at 4 threads in a clean checkout,54,57713,9156,,,,0,,23147,"final DEF byte-equal to l13 (sha256 b9feed20...); nothing rebuilt after the checkout of f13382b","909 s"
+ci10,2026-12-26,48867a7,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1307 s, beside the sign-off runs"
+w33,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-8000 grade under the release bars,54,57713,9156,38.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 833 s at 14 jobs"
+w34,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-6800 grade under the release bars,54,57713,9156,162.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 817 s at 14 jobs"
