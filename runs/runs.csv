@@ -118,3 +118,4 @@ pre3,2026-12-26,48867a7 then f13382b,make final views at 4 threads in a clean ch
 ci10,2026-12-26,48867a7,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1307 s, beside the sign-off runs"
 w33,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-8000 grade under the release bars,54,57713,9156,38.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 833 s at 14 jobs"
 w34,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-6800 grade under the release bars,54,57713,9156,162.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 817 s at 14 jobs"
+ci11,2026-12-26,9e5351f,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1125 s"

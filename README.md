@@ -30,6 +30,7 @@ What changed since release 2.1 (run record `runs/l13_release_2_2.rst`; the revie
 | w33 | `signoff run signoff/pothole_mcs_8000.toml --release -j 14` in that checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 14 min |
 | w34 | `signoff run signoff/pothole_mcs.toml --release -j 14` in the same checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 14 min |
 | ci10 | `.ci/run` on commit 48867a7 in a fresh clone with an empty home | 26 of 26 checks passed in 1,307 s, beside the sign-off runs |
+| ci11 | `.ci/run` on commit 9e5351f, which adds the records, the pending row and the documents | 26 of 26 checks passed in 1,125 s |
 
 ## Targets and results of release 2.2
 
