@@ -518,7 +518,7 @@ Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start 
      - The port now closes one cycle after the start acceptance can see ``bist_mode`` = 1. A header taken in the cycle before it closes is not yet counted by the idle signal when the start is judged, so outside the entry order a start could be accepted with that header in the pipeline. The specification said the entry order kept this away "as it did" before, without the count.
      - medium
      - The specification gives the window (three cycles, one in release 2.1, whose acceptance read the same idle signal) and states that the entry order, which drains the traffic before the pin is set, is what excludes it. The RTL keeps one synchronizer for both loads.
-     - listed as a weakness in the README; both ``mbist`` runs keep the entry order
+     - repaired in release 2.3 (Release 2.3 repair)
    * - H2
      - After ``mc_rst_n`` alone, a start written after the ``hclk`` side has seen the release, while STATUS.CFG_BUSY still reads 1, travels after the reload and runs, where the interface said such a start is dropped. Release 2.1 behaves the same.
      - high (document)
@@ -549,3 +549,48 @@ Release 2.2 repairs two defects of release 2.1 found at its ports: a BIST start 
      - low
      - The bench gains a BIST start in the first ``hclk`` cycle after ``hresetn`` alone with ``bist_mode`` 1 and 0, and a check of the delay of ready in both directions. ``make pin-sync`` checks that the pin reaches only its synchronizer in the elaborated RTL.
      - ``bist_hreset``, which fails on release 2.1's RTL and passes on release 2.2's at both grades (run b07); ``make pin-sync`` and its fault case (run c01)
+
+Release 2.3 repair
+------------------
+
+Release 2.3 repairs one defect of release 2.2 (item H1 above): a BIST start judged in the three cycles after a header was taken at the mesh port's last open edge was accepted, because the idle signal of the acceptance showed that header only three edges after its take, and the run then overwrote the header slices under that request. The start is now judged only with ready already low, and the count reads ``pipe_busy`` and ``fe_idle`` beside the registered idle; the run's ``busy`` also holds ready low (*Specification of POTHOLE-MCS*, Memory BIST). A reviewer who had no part in the change and saw only the requirements, the specification, the interface, the change as a diff and the changed RTL units worked a header taken at each edge from four before to one after the judged cycle, with ``bist_mode`` rising at each phase, for accepted and refused headers, a resend with a token and both subchannels; grants, resends, the write buffers, ``bist_mode`` falling during a run, a start as a run ends and a ``ck_mc`` reset; and a start that keeps the entry order at both grades. No case broke a rule in the allowed use. The reviewer did not read the configuration crossing, the retry lists, the header store, the collars or the free lists, and ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The interface said that a late header keeps the block busy until it is refused or its command has left. A header refused and logged leaves an owed count, so with the port closed its resend cannot come and every start is refused until ``bist_mode`` is cleared; a start judged up to 4 cycles after the last command is taken is refused as well; the refusal row left out a port not yet closed.
+     - medium (document)
+     - The interface ties the acceptance to IDLE's count, gives the lag of 5 cycles after the last command and the owed token of a refused header, and names the late pin in the refusal row. The integration notes' step 2 says to clear ``bist_mode``, let the crosspoint resend and drain again.
+     - a change of the text
+   * - J2
+     - The integration notes dropped release 2.2's warning that the crosspoint must stop new requests before the pin is set, and had no entry for release 2.3.
+     - medium (document)
+     - The notes gain a Release 2.3 section that says what release 2.2 needed and release 2.3 no longer needs.
+     - a change of the text
+   * - J3
+     - "Closed until ``bist_done`` rises" is exact only with that cycle counted, and a ``ck_mc`` reset during a run ends it without ``bist_done``.
+     - low
+     - The interface and the specification say through the first cycle with ``bist_done`` = 1, or until a ``ck_mc`` reset ends the run.
+     - the bench's per-cycle check of ready during a run
+   * - J4
+     - The specification's table called a logged refusal gone, spoke of three signals where two cover the edges that the registered idle misses, and its count of the start's crossing did not add up.
+     - low
+     - The table and text are corrected, and the crossing is counted as one ``hclk`` cycle, two synchronizer edges and the capture.
+     - a change of the text
+   * - J5
+     - No check covered the repair, and each new term of the acceptance matters in one narrow phase only, so a mutant of one term would survive a bench without a sweep.
+     - low
+     - The bench sweeps the judging cycle around a header taken at the last open edge, and checks in every cycle of every run that ready is low and nothing is taken during a BIST run.
+     - the bench's new test, which fails on release 2.2's RTL and passes on release 2.3's
+   * - J6
+     - The change adds paths that cross the strip unregistered: ``mesh_req_ready`` and ``pipe_busy`` into the acceptance in ``mcs_mbist_ctrl``, which may sit far from the port, and ``busy`` into ready. The specification registers signals that cross half the strip.
+     - low
+     - A register on these paths would reopen the window, so the specification lists them as exceptions to the rule. The sign-off times them as any other path.
+     - the sign-off's timing at both grades

@@ -414,7 +414,7 @@ Memory BIST
 The BIST registers, their reset values and what they read during a run and after a reset of one domain are in *Interface of POTHOLE-MCS*, sections "Register map", "Macro numbering" and "BIST registers". A run takes about 5,130 ``ck_mc`` cycles (limit 12,000) and overwrites every macro.
 
 1. Stop new requests at the crosspoint, which keeps resending granted requests, and read STATUS until IDLE (bit 0) is 1.
-2. Set ``bist_mode`` to 1. The mesh port closes 3 or 4 ``ck_mc`` cycles later, and a header can still be taken until then. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
+2. Set ``bist_mode`` to 1. The mesh port closes 3 or 4 ``ck_mc`` cycles later, and a header can still be taken until then. Such a header is served as usual, and a start written before the block is idle again is refused. A header refused there leaves an owed token, so after such a refusal clear ``bist_mode``, let the crosspoint resend and go back to step 1. Wait at least 4 ``ck_mc`` cycles, so that the pin has passed its synchronizer.
 3. Write 1 to CTRL.BIST_START.
 4. Read STATUS until BIST_BUSY (bit 1) is 1, or until ERROR.BIST_REFUSED (bit 4) is 1, which means that the start was refused. The first reads after the write can still show the results of the previous run.
 5. Read STATUS until BIST_DONE (bit 2) is 1, or wait for the ``bist_done`` pin.
@@ -702,7 +702,7 @@ The workload keeps the retry lists empty, since no request is refused in it, so 
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1 with two repairs at its ports (*Specification of POTHOLE-MCS*, Modes and Resets). A BIST start written in the first ``hclk`` cycles after ``hresetn`` alone now runs or is refused as any start, and ``bist_mode`` reaches ``mesh_req_ready`` only through its synchronizer, so the port closes and opens at the third ``ck_mc`` edge after the pin changes, or the third or fourth when the change falls in the synchronizer's window. The test controller's sequence under *Memory BIST* is unchanged: its wait of 4 ``ck_mc`` cycles after setting ``bist_mode`` covers the port's delay, and the crosspoint must have stopped new requests before the pin is set, since a header can still be taken until the port closes. ``bist_mode`` stays asynchronous to both clocks, with no input budget. It is one new layout (l13) in the same slot, signed off at both grades (run w32).
+Release 2.2 is release 2.1 with two repairs at its ports (*Specification of POTHOLE-MCS*, Modes and Resets). A BIST start written in the first ``hclk`` cycles after ``hresetn`` alone now runs or is refused as any start, and ``bist_mode`` reaches ``mesh_req_ready`` only through its synchronizer, so the port closes and opens at the third ``ck_mc`` edge after the pin changes, or the third or fourth when the change falls in the synchronizer's window. The test controller's sequence under *Memory BIST* is unchanged, and its wait of 4 ``ck_mc`` cycles after setting ``bist_mode`` covers the port's delay. ``bist_mode`` stays asynchronous to both clocks, with no input budget. It is one new layout (l13) in the same slot, signed off at both grades (run w32).
 
 Unchanged, and kept by the sign-off's frozen check against release 1.0's final layout (4 of 4 items in run w32): the outline, every pin, its layer, shape and place, both pin orders and the LEF abstract, byte-equal to that of release 1.0; the macros' places and orientations and the supply pins on M9; the register map.
 
@@ -750,3 +750,8 @@ To take again:
      - 6.9 mV
 
 The retry lists stay empty in the workload, as in release 2.1, so the chip's budget for the block's peak should keep release 2.0's 86.25 and 73.60 mW. The clock insertion at the pins moved: the ``ck_mc`` mean arrival is 270.2 ps at SS, 204.1 ps at TT and 167.0 ps at FF (run w32), and ``hclk`` 141.9, 105.4 and 84.8 ps, so the chip's tree must allow 11.5 ps more on ``ck_mc`` at SS than for release 2.1.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with one repair of the BIST start (*Specification of POTHOLE-MCS*, Memory BIST). A start is judged only once the mesh port has closed, and a header taken at the port's last open edge counts toward the block's idle, so a start judged before that header has drained is refused and the header is served as usual. Release 2.2 needed the crosspoint to stop new requests before ``bist_mode`` was set, because a start judged in the three cycles after such a take could run over that request's header; release 2.3 does not. The port also stays closed during a run, whatever ``bist_mode`` does. The test controller's sequence under *Memory BIST* is unchanged.

@@ -143,7 +143,7 @@ In each cycle the grant is decided first, from the state at the start of the cyc
 
 The owed rule keeps a new request from passing requesters that already wait in its class. A reservation may be lowered below occ. Nothing is evicted, and new requests of that class are refused until occ falls below it. The reservations of a subchannel may add up to more than QUEUE_DEPTH, because the free count governs.
 
-``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, and while ``bist_mode`` = 1. The pin reaches it through a two-flop synchronizer in ``ck_mc``, so ready takes a change of ``bist_mode`` at the third rising ``ck_mc`` edge after the change, or at the third or fourth when the change falls in the setup and hold window of the first edge. Until then it follows the pin's old value, and a header can still be taken at that edge. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. The header in its admission cycle (T0 + 1) counts toward this whether or not it is accepted, so a refused header can keep ready low in the cycle after its admission. Under traffic that alternates between the subchannels ready stays high.
+``mesh_req_ready`` is a registered output. It is low during and after reset until the configuration is loaded, while ``bist_mode`` = 1, and during a BIST run, from the cycle in which the start is accepted through the first cycle with ``bist_done`` = 1, or until a ``ck_mc`` reset ends the run. The pin reaches it through a two-flop synchronizer in ``ck_mc``, so ready takes a change of ``bist_mode`` at the third rising ``ck_mc`` edge after the change, or at the third or fourth when the change falls in the setup and hold window of the first edge. Until then it follows the pin's old value, and a header can still be taken at that edge. It also falls while a subchannel's header write buffer could fill: ready is high in a cycle only if, for both subchannels, the headers held in that subchannel's write buffer plus the headers taken for it and not yet written or buffered were at most 3 at the end of the previous cycle. The header in its admission cycle (T0 + 1) counts toward this whether or not it is accepted, so a refused header can keep ready low in the cycle after its admission. Under traffic that alternates between the subchannels ready stays high.
 
 Decision timing
 ~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ The index selects the bits of BIST_RESULT and the value of ``bist_sel``.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1 and the block idle. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
+BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1, the mesh port closed and the block idle as IDLE counts it, and a header that the port takes before it closes, at its last open edge too, is counted. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. The acceptance sees the block idle again at most 5 ``ck_mc`` cycles after the last command of a drain is taken at its ``seqN`` port. A header refused and logged there leaves an owed token, which keeps the block from idle until its resend has been served, so it can be served only after ``bist_mode`` is cleared. From an accepted start the port stays closed until the run ends, whatever ``bist_mode`` does. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
 
 The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 33 ``ck_mc`` cycles old at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and a refusal shows in ERROR about one round trip after the write.
 
@@ -421,7 +421,7 @@ Polling BIST_DONE alone serves an accepted start. A refused start ends its wait 
      - STATUS and BIST_RESULT
    * - a start accepted in ``ck_mc``
      - held until the wait ends, then the new run: BIST_BUSY = 1 until done
-   * - a start refused in ``ck_mc`` (``bist_mode`` = 0 or the block not idle)
+   * - a start refused in ``ck_mc`` (``bist_mode`` = 0 or set too late for the port to have closed, or the block not idle)
      - held until the wait ends, then the previous values, with ERROR.BIST_REFUSED = 1
    * - a start that reaches ``ck_mc`` during a run
      - held until the wait ends, then the state of the run in progress, which is not restarted

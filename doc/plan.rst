@@ -416,7 +416,7 @@ A header in T3 that meets a read, or finds older headers in the write buffer, jo
 
     n[s] = wbuf_count[s] + T3[s] + T2[s] + T1[s] + T0[s]
 
-where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1, T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. A header refused at T1 is not counted in T2, so it leaves the count (R2-F8). Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, the synchronized copy of ``bist_mode`` (``mode_synced``, the output of ``u_mode_sync`` in ``mcs_mbist_ctrl``) is 0 and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. It is at most one above it, so ready stays low for at most one extra cycle.
+where wbuf_count[s] is the number of headers in the buffer at the end of cycle t-1, T3[s] and T2[s] count the accepted headers for s in those stages during t, T1[s] counts the header for s in admission whether or not it will be accepted, and T0[s] is one when a header for s is taken in cycle t. A header refused at T1 is not counted in T2, so it leaves the count (R2-F8). Ready is high in t+1 when n[s] is at most 3 for both subchannels, the configuration is loaded, the synchronized copy of ``bist_mode`` (``mode_synced``, the output of ``u_mode_sync`` in ``mcs_mbist_ctrl``) is 0, no BIST run is under way (``busy`` of ``mcs_mbist_ctrl``) and the block is out of reset. n[s] is at least the count of the interface's ready rule, because the buffer at the end of t holds at most wbuf_count[s] + T3[s]. It is at most one above it, so ready stays low for at most one extra cycle.
 
 With reads at most every second cycle and this rule, an exhaustive search of the buffer states finds at most two headers buffered, so two places suffice (R3-F6). The worst case is a burst into subchannel 0 while it reads in every second cycle.
 
@@ -608,7 +608,7 @@ Modes
      - 2500 ps
      - mesh port closed, March C- after an accepted start
 
-The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins, at the period of the speed grade that it is read for. ``bist_mode`` is asynchronous to ``ck_mc`` and passes one two-flop synchronizer (``u_mode_sync``). Its output alone feeds the start acceptance and the mesh port's ready, so ``mesh_req_ready`` follows a change of the pin at the third ``ck_mc`` edge after it, or at the fourth when the first edge falls in the synchronizer's setup and hold window. The port therefore closes one cycle after the acceptance can see ``bist_mode`` = 1. The idle signal that the acceptance reads is two registers behind the port, so a header taken in the last cycles before the port closes is not yet counted when a start is judged, here for three cycles and in release 2.1, whose ready took the pin directly, for one. The entry order of *Memory BIST*, which stops and drains the traffic before the pin is set, is what keeps such a header away from a starting run. ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
+The three mode pins are static in every mode. Each mode has a constraint set, with the same clock definitions on the same pins, at the period of the speed grade that it is read for. ``bist_mode`` is asynchronous to ``ck_mc`` and passes one two-flop synchronizer (``u_mode_sync``). Its output alone feeds the start acceptance and the mesh port's ready, so ``mesh_req_ready`` follows a change of the pin at the third ``ck_mc`` edge after it, or at the fourth when the first edge falls in the synchronizer's setup and hold window. A BIST run also holds the port closed (*Memory BIST*). ``bist_sel`` is used as it arrives, so the ``bist_fail`` pin follows it one cycle later.
 
 Resets
 ~~~~~~
@@ -697,7 +697,25 @@ A reset alone must cover the longer of the two columns, 15 ns. The specified 8 `
 Memory BIST
 -----------
 
-The entry rule is in *Interface of POTHOLE-MCS*, section "Memory BIST". Traffic is drained until STATUS.IDLE reads 1, ``bist_mode`` is set, and BIST_START is written. The start is accepted in ``ck_mc`` only with ``bist_mode`` = 1 and both idle signals of the front and back ends high. The collars own the macros from the accepted start until done, so traffic queued before that drains normally (item 7). A start that reaches ``ck_mc`` while a run is in progress is ignored without an error.
+The entry rule is in *Interface of POTHOLE-MCS*, section "Memory BIST". Traffic is drained until STATUS.IDLE reads 1, ``bist_mode`` is set, and BIST_START is written. The start is judged in ``ck_mc`` in the cycle after it lands. It is accepted only if ``mode_synced`` is 1, ``mesh_req_ready`` is already low in that cycle, and no header taken at an earlier edge is still on its way. Ready low means that no header is taken at the edge that ends the cycle. The registered idle signal shows the headers taken up to three edges back, and two more signals cover the two edges since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header taken at the end of cycle
+     - where it is in cycle t, when the start is judged
+     - signal that shows it
+   * - t-1
+     - T1 (``req_valid``)
+     - ``pipe_busy`` of ``mcs_ingress``
+   * - t-2
+     - T2, in an owed count, or refused without a record and gone
+     - ``fe_idle`` of ``mcs_admit``, which registered ``pipe_busy`` of t-1
+   * - t-3 or earlier
+     - T3 or later, in an occ, held or owed count, or refused and gone
+     - ``idle`` of ``mcs_mbist_ctrl``, the register of ``fe_idle`` and both ``be_idle`` of t-1
+
+So a header that the port takes up to its last open edge, at any timing of ``bist_mode``, the start and the traffic, is either counted when the start is judged and refuses it, or has left the block. Ready is low in the cycle of the acceptance by that rule, and in the next because ``mode_synced`` was 1. From then on the ``busy`` flag of the run holds it low through the first cycle with ``bist_done`` = 1, whatever ``bist_mode`` does, or until a ``ck_mc`` reset clears ``busy``, so no header reaches the port while the collars own the macros. With ``bist_mode`` set 4 ``ck_mc`` cycles before the write, as the interface asks, ``mode_synced`` is 1 and ready low from the fourth ``ck_mc`` edge after the pin changes, which comes no later than the ``hclk`` edge that ends the write. The start launches one ``hclk`` cycle after that edge at the earliest, and is judged in the cycle that begins at the third ``ck_mc`` edge after the launch (two synchronizer edges and the capture), more than 4.1 ``ck_mc`` cycles after the write at DDR5-6800 and 4.5 at DDR5-8000. So a start that keeps the entry order is never refused for the port. After a drain the acceptance sees the block idle 5 cycles after the last command is taken at its ``seqN`` port (the slot frees 2 cycles after the take, then the count and both idle registers). The status bit IDLE reads the registered ``idle``, unchanged. The collars own the macros from the accepted start until done, so traffic queued before that drains normally (item 7). A start that reaches ``ck_mc`` while a run is in progress is ignored without an error.
 
 The copy of the status in ``hclk`` is refreshed by a free-running handshake, so a status transfer that lands after the start's write may have been taken in ``ck_mc`` before the start arrived there. To keep a stale BIST_DONE = 1 from the previous run away from software, the ``hclk`` side of ``mcs_cfg_cdc`` holds the BIST fields of STATUS and BIST_RESULT as a run in progress (busy 1, done, fail and pass 0) from a start taken in ``hclk`` until its answer is known to be in the copy. The hold is the OR of three terms:
 
@@ -1306,7 +1324,7 @@ Pins
 
 The mesh pins sit over the centre, where the ingress and admission logic is, with ``ck_mc`` and ``mc_rst_n`` in the middle of them. Each subchannel's command pins sit on the centre side of its header column, because the command is built from the slice read data, and its event and bank-ready pins on the outer side. The orders are written in ``flow/pins`` for the neighbours, and the floorplan check holds the placed pins to them.
 
-Pin channels are soft blockages on the pin side of each macro, at least 8 um wide, which take buffers only. Signals that cross half the strip get a register stage where they leave the centre (header write data, slot-free events, retry pushes, grant data, configuration and the BIST broadcast).
+Pin channels are soft blockages on the pin side of each macro, at least 8 um wide, which take buffers only. Signals that cross half the strip get a register stage where they leave the centre (header write data, slot-free events, retry pushes, grant data, configuration and the BIST broadcast). The BIST start's acceptance is the exception: ``mesh_req_ready`` and ``pipe_busy`` reach it in ``mcs_mbist_ctrl``, and ``busy`` and ``mode_synced`` reach the ready register, in one cycle, because a register there would let a header taken at the last open edge pass the count (*Memory BIST*).
 
 Power grid
 ~~~~~~~~~~
