@@ -130,7 +130,7 @@ pin-sync-fault: $(RTL_FILES) scripts/pin_fanout.py scripts/blackbox_cells.v test
 	$(call pin_sync_netlist,$(patsubst rtl/pothole_mcs.sv,$(PIN_SYNC)/fault/pothole_mcs.sv,$(RTL_FILES)),$(PIN_SYNC)/fault)
 	! $(call pin_sync_check,$(PIN_SYNC)/fault) > $(PIN_SYNC)/fault/check.log 2>&1
 	cat $(PIN_SYNC)/fault/check.log
-	grep -q '^BAD bist_mode -> u_ingress.mesh_req_ready' $(PIN_SYNC)/fault/check.log
+	grep -q '^BAD bist_mode -> u_\(ingress\.mesh_req_ready\|mbist_ctrl\.port_ready\) ($$dff, pin D)' $(PIN_SYNC)/fault/check.log
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DATABASE
 check-early: $(FLOW_BUILD)/3_place_gp.def

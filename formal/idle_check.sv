@@ -17,6 +17,8 @@ module idle_check (
   input  logic               bist_mode,
   input  logic [3:0]         bist_sel,
   input  logic               start,
+  input  logic               port_ready,
+  input  logic               pipe_busy,
   input  logic [15:0]        collar_fail
 );
 
@@ -133,6 +135,8 @@ module idle_check (
     .mode_synced (),
     .bist_sel    (bist_sel),
     .start       (start),
+    .port_ready  (port_ready),
+    .pipe_busy   (pipe_busy),
     .fe_idle     (fe_idle),
     .be_idle     ({ref_be_idle, be_idle_s0}),
     .collar_fail (collar_fail),
@@ -154,6 +158,8 @@ module idle_check (
     .mode_synced (),
     .bist_sel    (bist_sel),
     .start       (start),
+    .port_ready  (port_ready),
+    .pipe_busy   (pipe_busy),
     .fe_idle     (fe_idle),
     .be_idle     ({mut_be_idle, be_idle_s0}),
     .collar_fail (collar_fail),

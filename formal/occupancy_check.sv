@@ -19,6 +19,7 @@ module occupancy_check #(
   input  logic                  bist_mode,
 
   // UNITS OUTSIDE THE SCOPE
+  input  logic                  bist_busy,
   input  logic [1:0][2:0]       wbuf_count,
   input  logic [1:0][3:0]       head_valid,
   input  logic [3:0][7:0]       head_tag_s1,
@@ -95,6 +96,7 @@ module occupancy_check #(
     .mesh_req_hdr   (mesh_req_hdr),
     .cfg_valid      (cfg_valid),
     .bist_mode_synced (bist_mode),
+    .bist_busy      (bist_busy),
     .wbuf_count     (wbuf_count),
     .req_valid      (req_valid),
     .req_class      (req_class),

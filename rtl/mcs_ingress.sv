@@ -11,6 +11,7 @@ module mcs_ingress (
   // CONTROL
   input  logic            cfg_valid,
   input  logic            bist_mode_synced,
+  input  logic            bist_busy,
   input  logic [1:0][2:0] wbuf_count,
 
   // ADMISSION (T1)
@@ -128,7 +129,7 @@ module mcs_ingress (
     end
   end
 
-  assign ready_next = cfg_valid & ~bist_mode_synced & (pending[0] <= 4'd3) & (pending[1] <= 4'd3);
+  assign ready_next = cfg_valid & ~bist_mode_synced & ~bist_busy & (pending[0] <= 4'd3) & (pending[1] <= 4'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,8 @@ module mcs_mbist_ctrl (
   output logic               mode_synced,   // also closes the mesh port
   input  logic [3:0]         bist_sel,      // pin, static
   input  logic               start,         // one cycle, from the configuration crossing
+  input  logic               port_ready,    // mesh_req_ready
+  input  logic               pipe_busy,
   input  logic               fe_idle,
   input  logic [1:0]         be_idle,
   input  logic [15:0]        collar_fail,   // sticky collar flags by macro index
@@ -36,6 +38,7 @@ module mcs_mbist_ctrl (
 
   // START ACCEPTANCE
   logic accept;
+  logic quiet;
 
   mcs_sync u_mode_sync (
     .clk   (clk),
@@ -52,9 +55,14 @@ module mcs_mbist_ctrl (
     end
   end
 
+  // A start is judged only once the port is closed, so no header is taken at this edge.
+  // idle shows a header three edges after its take, so fe_idle and pipe_busy cover the
+  // headers taken two edges and one edge back.
+  assign quiet = mode_synced & ~port_ready & ~pipe_busy & fe_idle & idle;
+
   // A start during a run is ignored without an error.
-  assign accept  = start & ~busy & mode_synced & idle;
-  assign refused = start & ~busy & ~(mode_synced & idle);
+  assign accept  = start & ~busy & quiet;
+  assign refused = start & ~busy & ~quiet;
 
   // SEQUENCE STATE
   logic       background;   // 0 solid, 1 checkerboard
