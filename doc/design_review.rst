@@ -593,4 +593,4 @@ Release 2.3 repairs one defect of release 2.2 (item H1 above): a BIST start judg
      - The change adds paths that cross the strip unregistered: ``mesh_req_ready`` and ``pipe_busy`` into the acceptance in ``mcs_mbist_ctrl``, which may sit far from the port, and ``busy`` into ready. The specification registers signals that cross half the strip.
      - low
      - A register on these paths would reopen the window, so the specification lists them as exceptions to the rule. The sign-off times them as any other path.
-     - the sign-off's timing at both grades
+     - the class ``bist_start`` of ``make timing-classes`` on l14 (+181.9 ps of setup at SS at DDR5-8000, +43.9 ps of hold at FF), and the sign-off's timing at both grades

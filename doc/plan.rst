@@ -1324,7 +1324,7 @@ Pins
 
 The mesh pins sit over the centre, where the ingress and admission logic is, with ``ck_mc`` and ``mc_rst_n`` in the middle of them. Each subchannel's command pins sit on the centre side of its header column, because the command is built from the slice read data, and its event and bank-ready pins on the outer side. The orders are written in ``flow/pins`` for the neighbours, and the floorplan check holds the placed pins to them.
 
-Pin channels are soft blockages on the pin side of each macro, at least 8 um wide, which take buffers only. Signals that cross half the strip get a register stage where they leave the centre (header write data, slot-free events, retry pushes, grant data, configuration and the BIST broadcast). The BIST start's acceptance is the exception: ``mesh_req_ready`` and ``pipe_busy`` reach it in ``mcs_mbist_ctrl``, and ``busy`` and ``mode_synced`` reach the ready register, in one cycle, because a register there would let a header taken at the last open edge pass the count (*Memory BIST*).
+Pin channels are soft blockages on the pin side of each macro, at least 8 um wide, which take buffers only. Signals that cross half the strip get a register stage where they leave the centre (header write data, slot-free events, retry pushes, grant data, configuration and the BIST broadcast). The BIST start's acceptance is the exception: ``mesh_req_ready`` and ``pipe_busy`` reach it in ``mcs_mbist_ctrl``, and ``busy`` and ``mode_synced`` reach the ready register, in one cycle, because a register there would let a header taken at the last open edge pass the count (*Memory BIST*). The class report (``make timing-classes``) times them as a class of its own, ``bist_start``: on layout l14 it has +181.9 ps of setup at SS at the DDR5-8000 grade, +358.4 ps at the DDR5-6800 grade, and +43.9 ps of hold at FF, with the flow's parasitics.
 
 Power grid
 ~~~~~~~~~~

@@ -11,7 +11,7 @@ import sys
 from clock_report import MACROS, liberty
 
 CLASSES = ["admission", "pickers", "grant", "macro_reads", "mesh_inputs", "mesh_outputs", "sequencer_inputs",
-           "sequencer_outputs", "hclk_to_ck_mc", "ck_mc_to_hclk", "gate_enables", "ck_mc"]
+           "sequencer_outputs", "hclk_to_ck_mc", "ck_mc_to_hclk", "gate_enables", "bist_start", "ck_mc"]
 
 
 def run(args, corner):

@@ -34,6 +34,8 @@ set classes [list \
   hclk_to_ck_mc [list -from [get_clocks hclk] -to $ck_mc_registers] \
   ck_mc_to_hclk [list -from [get_clocks ck_mc] -to $hclk_registers] \
   gate_enables [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]] \
+  bist_start [list -from [get_cells {u_ingress.mesh_req_ready* u_ingress.req_valid* u_ingress.alloc_valid* u_ingress.wr_valid* u_mbist_ctrl.busy*}] \
+    -to [concat [get_pins -hierarchical u_mbist_ctrl.*/D] [get_pins -hierarchical u_ingress.mesh_req_ready*/D]]] \
   ck_mc [list -from [get_clocks ck_mc] -to [get_clocks ck_mc]] \
 ]
 
