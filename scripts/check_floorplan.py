@@ -500,7 +500,7 @@ def check_chains(design, lef, stitched_required):
                 found.append(("flop", owner, None))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", owner, net_of.get((owner, "Q"))))
-            elif re.match(r"(BUF|HB|INV)", master) and owner not in seen:
+            elif re.match(r"(BUF|HB|INV|CKINV)", master) and owner not in seen:
                 seen.add(owner)
                 found += next_scan(net_of.get((owner, "Y")), seen)
         return found
@@ -569,7 +569,7 @@ def check_chains(design, lef, stitched_required):
             if net not in drivers:
                 return None
             owner, pin = drivers[net]
-            if owner == "PIN" or not re.match(r"(BUF|HB|INV)", components[owner]["master"]):
+            if owner == "PIN" or not re.match(r"(BUF|HB|INV|CKINV)", components[owner]["master"]):
                 return owner if owner != "PIN" else ("PIN", pin)
             net = net_of.get((owner, "A"))
         return None
@@ -579,7 +579,7 @@ def check_chains(design, lef, stitched_required):
         for owner, pin in nets.get(net, []):
             if owner == "PIN" or direction(owner, pin) != "INPUT":
                 continue
-            if re.match(r"(BUF|HB|INV)", components[owner]["master"]) and depth < 16:
+            if re.match(r"(BUF|HB|INV|CKINV)", components[owner]["master"]) and depth < 16:
                 found += sinks(net_of.get((owner, "Y")), depth + 1)
             elif pin != "SI":
                 found.append(owner)
