@@ -578,7 +578,7 @@ Release 2.3 repairs one defect of release 2.2 (item H1 above): a BIST start judg
      - "Closed until ``bist_done`` rises" is exact only with that cycle counted, and a ``ck_mc`` reset during a run ends it without ``bist_done``.
      - low
      - The interface and the specification say through the first cycle with ``bist_done`` = 1, or until a ``ck_mc`` reset ends the run.
-     - the bench's per-cycle check of ready during a run
+     - the bench's check of ready in every cycle of a run, and the case in ``bist_take`` in which ``bist_mode`` falls during a run (run b08); no run resets ``ck_mc`` during a run with ``bist_mode`` low
    * - J4
      - The specification's table called a logged refusal gone, spoke of three signals where two cover the edges that the registered idle misses, and its count of the start's crossing did not add up.
      - low
@@ -588,7 +588,7 @@ Release 2.3 repairs one defect of release 2.2 (item H1 above): a BIST start judg
      - No check covered the repair, and each new term of the acceptance matters in one narrow phase only, so a mutant of one term would survive a bench without a sweep.
      - low
      - The bench sweeps the judging cycle around a header taken at the last open edge, and checks in every cycle of every run that ready is low and nothing is taken during a BIST run.
-     - the bench's new test, which fails on release 2.2's RTL and passes on release 2.3's
+     - ``bist_take`` in the first ``mbist`` run, which fails on release 2.2's RTL (21 of 80 starts accepted, judged in the take's cycle and the two after it) and passes on release 2.3's at both grades (run b08); the sign-off's mutants of run w36. No proof covers the acceptance
    * - J6
      - The change adds paths that cross the strip unregistered: ``mesh_req_ready`` and ``pipe_busy`` into the acceptance in ``mcs_mbist_ctrl``, which may sit far from the port, and ``busy`` into ready. The specification registers signals that cross half the strip.
      - low

@@ -754,4 +754,51 @@ The retry lists stay empty in the workload, as in release 2.1, so the chip's bud
 Release 2.3
 -----------
 
-Release 2.3 is release 2.2 with one repair of the BIST start (*Specification of POTHOLE-MCS*, Memory BIST). A start is judged only once the mesh port has closed, and a header taken at the port's last open edge counts toward the block's idle, so a start judged before that header has drained is refused and the header is served as usual. Release 2.2 needed the crosspoint to stop new requests before ``bist_mode`` was set, because a start judged in the three cycles after such a take could run over that request's header; release 2.3 does not. The port also stays closed during a run, whatever ``bist_mode`` does. The test controller's sequence under *Memory BIST* is unchanged.
+Release 2.3 is release 2.2 with one repair of the BIST start (*Specification of POTHOLE-MCS*, Memory BIST). A start is judged only once the mesh port has closed, and a header taken at the port's last open edge counts toward the block's idle, so a start judged before that header has drained is refused and the header is served as usual. Release 2.2 needed the crosspoint to stop new requests before ``bist_mode`` was set, because a start judged in the three cycles after such a take could run over that request's header; release 2.3 does not. The port also stays closed during a run, whatever ``bist_mode`` does. The test controller's sequence under *Memory BIST* is unchanged, and after a refused start it clears ``bist_mode`` so that the crosspoint can resend. It is one new layout (l14) in the same slot, signed off at both grades (run w36).
+
+Unchanged, and kept by the sign-off's frozen check against release 1.0's final layout (4 of 4 items in run w36): the outline, every pin, its layer, shape and place, both pin orders and the LEF abstract, byte-equal to that of release 1.0; the macros' places and orientations and the supply pins on M9; the register map; the timing of ``mesh_req_ready`` after a change of ``bist_mode``.
+
+To take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what changed
+   * - GDS, DEF, netlist, SPEF
+     - a new synthesis, placement, tree and routing: 49,003 cells at synthesis with 202 clock gates, 58,096 placed standard cells, 4.3% of them SLVT (6.1% in release 2.2)
+   * - Liberty, SS, TT and FF
+     - every arc; the committed copies in ``views/`` are those of l14
+   * - SDC
+     - the five files as in release 2.2, with the new clock arrival
+   * - chain description
+     - the chains are stitched and ordered again, so test patterns must be generated again
+   * - power and drop for the chip's budget
+     - the figures below, in place of those of *Release 2.2*
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on the workload at TT
+     - DDR5-8000, run w36
+     - DDR5-6800, run w36
+   * - power
+     - 61.20 mW (60.99 mW in release 2.2)
+     - 52.28 mW (52.10 mW)
+   * - of it in the 16 macros
+     - 45.5 mW
+     - 38.9 mW
+   * - leakage
+     - 2.18 mW
+     - 2.18 mW
+   * - clock network
+     - 3.4 mW
+     - 2.9 mW
+   * - static IR drop, VDD, at the worst header slice
+     - 8.3 mV (1.19% of 0.7 V)
+     - 7.1 mV (1.02%)
+   * - static IR drop, VSS
+     - 8.1 mV
+     - 6.9 mV
+
+The retry lists stay empty in the workload, as before, so the chip's budget for the block's peak should keep release 2.0's 86.25 and 73.60 mW. The clock insertion at the pins moved: the ``ck_mc`` mean arrival at the port registers is 259.1 ps at SS, 195.0 ps at TT and 158.6 ps at FF (run w36), 11.1 ps earlier at SS than in release 2.2, and ``hclk`` 159.7, 117.9 and 94.2 ps, so the chip's tree must allow 17.8 ps more on ``hclk`` at SS than for release 2.2.

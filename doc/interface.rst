@@ -404,7 +404,7 @@ The index selects the bits of BIST_RESULT and the value of ``bist_sel``.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1, the mesh port closed and the block idle as IDLE counts it, and a header that the port takes before it closes, at its last open edge too, is counted. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. The acceptance sees the block idle again at most 5 ``ck_mc`` cycles after the last command of a drain is taken at its ``seqN`` port. A header refused and logged there leaves an owed token, which keeps the block from idle until its resend has been served, so it can be served only after ``bist_mode`` is cleared. From an accepted start the port stays closed until the run ends, whatever ``bist_mode`` does. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
+BIST is entered in this order: traffic is stopped and drained until STATUS.IDLE reads 1, ``bist_mode`` is set to 1 (the mesh port closes), and CTRL.BIST_START is written. A start is accepted only with ``bist_mode`` = 1, the mesh port closed and the block idle as IDLE counts it, and a header that the port takes before it closes, at its last open edge too, is counted. Otherwise it sets ERROR.BIST_REFUSED and nothing else happens. The acceptance sees the block idle again at most 5 ``ck_mc`` cycles after the last command of a drain is taken at its ``seqN`` port. A late header that is refused and logged leaves an owed token, which keeps the block from idle until its resend has been served, and the resend can come only after ``bist_mode`` is cleared. From an accepted start the port stays closed until the run ends, whatever ``bist_mode`` does. An accepted start clears the previous results and ``bist_done``, runs March C- with a solid and a checkerboard background on all 16 macros at once, and ends within 12,000 ``ck_mc`` cycles. Then ``bist_done`` = 1, STATUS.BIST_DONE = 1, and each macro's PASS or FAIL bit is set. ``bist_fail`` shows the FAIL bit of macro ``bist_sel``. BIST overwrites every macro, so the queues must be empty before it, and they are empty after it. The results stay until the next accepted start or a ck_mc reset. ``bist_mode`` must stay 1 until ``bist_done`` is 1.
 
 The start travels to ``ck_mc`` with a configuration transfer, and the results come back with the status transfers. Every BIST field read over AHB is therefore a copy that is up to 33 ``ck_mc`` cycles old at the DDR5-6800 grade and 37 at the DDR5-8000 grade, and a refusal shows in ERROR about one round trip after the write.
 

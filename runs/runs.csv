@@ -119,3 +119,11 @@ ci10,2026-12-26,48867a7,CI dry run in a fresh clone with an empty home,54,,,,,,,
 w33,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-8000 grade under the release bars,54,57713,9156,38.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 833 s at 14 jobs"
 w34,2026-12-26,f13382b (checkout of pre3),whole sign-off of the DDR5-6800 grade under the release bars,54,57713,9156,162.7,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 817 s at 14 jobs"
 ci11,2026-12-26,9e5351f,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1125 s"
+b08,2026-12-26,f0b18b9 and f890366 (RTL) with the bench of 7c3c2fd,bench with the sign-off's simulator options on release 2.2's and release 2.3's RTL at both grades' periods,54,,,,,,,,,"release 2.2: run 2 fails at bist_take at both periods (start accepted with a header taken at the last open edge), eleven pass; with the error limit raised 21 of 80 starts accepted, judged in take+0 to take+2; release 2.3: twelve of twelve pass at both","new test bist_take chained into the first mbist run, and the port's check in every cycle of a run"
+l14,2026-12-26,f890366,make final views at 4 threads in the work tree,54,58096,9156,39.3,0,9.9,0,0,23147,"global routing ended 1 track over on 1 edge, no router violation; the repairs at global route resized 5025 cells; post-route ECO stage passed the database on unchanged; 2525 SLVT cells kept; final DEF sha256 42148c48...; class bist_start +181.9 ps setup at SS at DDR5-8000 and +43.9 ps hold (make timing-classes)","layout of release 2.3, 678 s"
+w35,2026-12-26,7c3c2fd,make signoff with record from a clean checkout at both grades,54,58096,9156,48.0,0,9.2,0,0,23147,"pothole_mcs SIGNOFF PASS 30; pothole_mcs_8000 SIGNOFF PASS 30; checks on results 7 of 7; project checks 23 of 24: check-layout's chain trace stopped at a CKINV cell on chain 13","make exit 2 after 3321 s; fixed by 1f96bb8"
+w36,2026-12-26,1f96bb8,make signoff with record from a clean checkout at both grades,54,58096,9156,48.0,0,9.2,0,0,23147,"pothole_mcs SIGNOFF PASS 30; pothole_mcs_8000 SIGNOFF PASS 30; records written; exception count 5653, view reads and their six faults, power report and its fault; project checks 24 of 24; final DEF byte-equal to l14","make exit 0 after 3533 s at 4 threads and 14 jobs"
+ci12,2026-12-26,067fdc3,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1444 s, beside run w35"
+pre4,2026-12-26,1f96bb8 then 61fba56,make final views at 4 threads in a clean checkout,54,58096,9156,,,,0,,23147,"final DEF byte-equal to l14 (sha256 42148c48...); nothing rebuilt after the checkout of 61fba56","953 s"
+w37,2026-12-26,61fba56 (checkout of pre4),whole sign-off of the DDR5-8000 grade under the release bars,54,58096,9156,48.0,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 1119 s at 14 jobs"
+w38,2026-12-26,61fba56 (checkout of pre4),whole sign-off of the DDR5-6800 grade under the release bars,54,58096,9156,219.3,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 1025 s at 14 jobs"
