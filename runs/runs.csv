@@ -127,3 +127,4 @@ ci12,2026-12-26,067fdc3,CI dry run in a fresh clone with an empty home,54,,,,,,,
 pre4,2026-12-26,1f96bb8 then 61fba56,make final views at 4 threads in a clean checkout,54,58096,9156,,,,0,,23147,"final DEF byte-equal to l14 (sha256 42148c48...); nothing rebuilt after the checkout of 61fba56","953 s"
 w37,2026-12-26,61fba56 (checkout of pre4),whole sign-off of the DDR5-8000 grade under the release bars,54,58096,9156,48.0,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 1119 s at 14 jobs"
 w38,2026-12-26,61fba56 (checkout of pre4),whole sign-off of the DDR5-6800 grade under the release bars,54,58096,9156,219.3,0,9.2,0,0,23147,"lock 2 of 2, rebuilt 4 of 4, record 29 of 29","SIGNOFF PASS, 31 passed; 1025 s at 14 jobs"
+ci13,2026-12-26,0a28fcc,CI dry run in a fresh clone with an empty home,54,,,,,,,,,"26 of 26 checks passed","1198 s"

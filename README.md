@@ -29,6 +29,7 @@ What changed since release 2.2 (run record `runs/l14_release_2_3.rst`; the revie
 | w37 | `signoff run signoff/pothole_mcs_8000.toml --release -j 14` in that checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 19 min |
 | w38 | `signoff run signoff/pothole_mcs.toml --release -j 14` in the same checkout | SIGNOFF PASS under the release bars, 31 passed (lock 2 of 2, rebuilt 4 of 4, record 29 of 29); 17 min |
 | ci12 | `.ci/run` on commit 067fdc3 in a fresh clone with an empty home | 26 of 26 checks passed in 1,444 s, beside run w35 |
+| ci13 | `.ci/run` on commit 0a28fcc, which adds the records and the documents | 26 of 26 checks passed in 1,198 s |
 
 ## Targets and results of release 2.3
 
